@@ -1,0 +1,544 @@
+=================================
+wren_dce design specification
+=================================
+
+wren_dce is the space-diversity equalizer and combiner of the backhaul modem. It
+takes complex T/2 samples from two receive front ends, aligns the two branches,
+filters and sums them in one joint fractionally spaced equalizer, removes the
+carrier phase and hands soft symbols to the demapper. It is a flat block in
+sky130hd, clocked at 75 MHz, with six SRAM macros.
+
+The ports and registers are specified in the interface notes (doc/interface.rst).
+This document gives the function, the number formats, the cycle schedule and the
+physical plan. The reference model (model/) follows it cycle by cycle, and every
+figure below that verification needs is given here once.
+
+Conventions
+===========
+
+All numbers are two's complement unless called unsigned. We use three operations
+throughout, and both the RTL and the model use exactly these.
+
+* ``rnd(v, s)`` rounds half up: ``(v + 2**(s-1)) >>> s`` for ``s > 0``, and ``v``
+  for ``s = 0``. ``>>>`` is the arithmetic shift (floor).
+* ``satN(v)`` clamps ``v`` to ``[-2**(N-1), 2**(N-1) - 1]``.
+* ``usatN(v)`` clamps ``v`` to ``[0, 2**N - 1]``.
+
+A symbol slot is six core cycles. ``P(n)`` is the first filter cycle of symbol
+``n``, and ``ph`` is the slot phase: cycle ``P(n) + k`` has ``ph = k mod 6``.
+"End of cycle c" is the rising edge that closes cycle c; a register written at
+the end of c shows the new value during c + 1.
+
+Normal operation
+================
+
+Data flow
+---------
+
+Each branch delivers one complex sample every three core cycles with its
+``rxN_valid`` strobe. The two branches may strobe in different cycles. The
+sample is registered at the port, written into the branch's alignment buffer and
+read back, either at once (the reference branch) or delayed by the skew setting
+(the other branch). Two samples per branch make up one symbol, so the combiner
+sees a symbol every six cycles.
+
+The joint equalizer holds 12 complex taps per branch and filters 12 T/2 samples
+of each branch into one combined output ``y(n)``. The carrier unit derotates
+``y(n)`` by the NCO phase, rounds it to the soft symbol ``z(n)``, slices it to a
+decision ``d(n)`` and updates the phase. The error unit forms the multimodulus
+or the decision-directed error, rotates it back by the symbol's own phase,
+rounds it to 6 bits and broadcasts it into the array, where it updates every tap
+for symbol ``n + 2``. The monitor tracks dispersion, decision error and the main
+tap of each branch, and the sequencer moves between the operating modes.
+
+Operating modes
+---------------
+
+======  ==========  ==============================================================
+code    mode        behaviour
+======  ==========  ==============================================================
+0       OUTAGE      no soft symbols; taps held at their start values, phase and
+                    frequency held at zero, averages held at 65,535; the slot
+                    counter may re-lock
+1       BLIND       multimodulus tap update with step ``mu_blind``; carrier
+                    loop frozen
+2       DD1         decision-directed tap update with step ``mu_dd``; carrier
+                    loop running with ``kp1``, ``ki1``
+3       DD2         as DD1 with the narrow carrier gains ``kp2``, ``ki2``
+======  ==========  ==============================================================
+
+The mode of symbol ``n`` is the sequencer state during cycle ``P(n)``. Every
+per-symbol choice (error kind, step, carrier gains, whether the symbol is sent)
+uses that mode, however the state moves later. The OUTAGE state itself
+overrides: while the state is OUTAGE, taps, phase and frequency are forced to
+their start values every cycle, whatever symbol is in flight.
+
+Number formats
+==============
+
+=====================  ======  ============================================
+quantity               bits    scale
+=====================  ======  ============================================
+sample ``x``           10+10   port value
+tap register ``w``     20+20   coefficient in bits 19:8, 8 fraction bits
+coefficient ``c``      12+12   ``w[19:8]``; 1024 is unity gain
+product                22      coefficient times sample
+filter output ``y``    28+28   exact sum of 48 real products a component
+NCO phase ``theta``    24      unsigned, ``2**24`` is one turn
+NCO frequency          24      signed, added to ``theta`` once a symbol
+cosine, sine           12      ``round(2047 * cos)``
+soft symbol ``z``      10+10   the demapper's scale, below
+error ``e6``           6+6     after rotation back, rounding and saturation
+=====================  ======  ============================================
+
+Constellations and the soft-symbol scale
+-----------------------------------------
+
+``CTRL.qam`` selects the constellation. Its levels per axis are odd multiples of
+the grid unit ``g = 2**k``:
+
+=====  =========  ===  ====  =================  ==============
+qam    name       L    k     outer level        ``R``
+=====  =========  ===  ====  =================  ==============
+0      QPSK       2    8     256                65,536
+1      16-QAM     4    7     384                134,349
+2      64-QAM     8    6     448                151,552
+3      256-QAM    16   5     480                155,853
+=====  =========  ===  ====  =================  ==============
+
+``R`` is the multimodulus dispersion constant of one axis,
+``g**2 * (3 * L**2 - 7) / 5`` rounded to the nearest integer. The decision of a
+10-bit soft value ``v`` is ``((v >>> (k + 1)) << (k + 1)) + g``, which is always
+on the grid. The outer level is ``512 - g``.
+
+Filter
+======
+
+Each branch ``b`` has a delay line ``x_b[0..14]`` of complex samples. A shift
+moves ``x_b[i]`` to ``x_b[i + 1]`` and loads ``x_b[0]`` from the branch's capture
+register. The lines shift at the end of every cycle with ``ph = 2`` or
+``ph = 5`` while the slot counter runs, and at no other time.
+
+For symbol ``n``, with the delay lines as they stand during cycles ``P`` and
+``P + 1``::
+
+    yr(n) = sum over b, k of ( cr_b[k] * xr_b[k] - ci_b[k] * xi_b[k] )
+    yi(n) = sum over b, k of ( cr_b[k] * xi_b[k] + ci_b[k] * xr_b[k] )
+
+with ``k = 0 .. 11`` and ``c = w[19:8]``. The real coefficient halves are read
+during cycle ``P`` and the imaginary halves during ``P + 1``. The sum is exact;
+28 bits cannot overflow. ``y(n)`` is registered at the end of ``P + 3``.
+
+Each tap cell holds two 10 x 12 multipliers (``m0``, ``m1``), shared between the
+filter and the update:
+
+=======  ======================  ======================
+cycle    ``m0``                  ``m1``
+=======  ======================  ======================
+P        ``cr * xr``             ``cr * xi``
+P + 1    ``ci * xi``             ``ci * xr``
+P + 4    ``er * xr`` (n - 1)     ``ei * xi`` (n - 1)
+P + 5    ``ei * xr`` (n - 1)     ``er * xi`` (n - 1)
+=======  ======================  ======================
+
+Cycles ``P + 2`` and ``P + 3`` leave the multipliers idle. Two 24-input adder
+trees, one for ``m0`` and one for ``m1``, each take two cycles; the first half
+runs in ``P + 1`` and ``P + 2``, the second in ``P + 2`` and ``P + 3``, and the
+combiner forms ``yr = T0(first) - T0(second)`` and ``yi = T1(first) +
+T1(second)`` in ``P + 3``.
+
+Tap update
+==========
+
+Symbol ``n``'s error ``(er, ei)`` (6 bits each) and its step ``mu`` (4 bits,
+``mu_blind`` or ``mu_dd`` by the symbol's mode, 0 with no update) are written
+into the broadcast registers at the end of ``P + 9``. The update of tap ``k`` of
+branch ``b`` uses the regressor ``x = x_b[k + 3]``, because three shifts have
+passed since ``P``::
+
+    gr = er * xr + ei * xi             (products in P + 10, sum in P + 11)
+    gi = ei * xr - er * xi             (products in P + 11, sum in P + 12)
+    wr <- sat20(wr - rnd(gr, mu))      at the end of P + 11
+    wi <- sat20(wi - rnd(gi, mu))      at the end of P + 12
+
+The update is applied only for symbols whose mode is BLIND, DD1 or DD2. The
+filter of symbol ``n + 2`` starts at ``P + 12`` with the new ``cr`` and reads the
+new ``ci`` in ``P + 13``.
+
+Start values. While the state is OUTAGE, every tap register holds zero except
+tap ``INIT.main`` of each branch, whose real part holds ``INIT.coef << 8``. The
+reset values give 512 at tap 5, so the two branches sum to unity gain.
+
+Carrier loop
+============
+
+Derotation and soft symbol (``P + 4``, ``P + 5``), with ``(cs, sn)`` the cosine
+and sine registers, which hold ``theta(n)`` during these cycles::
+
+    zr(n) = sat10(rnd(yr * cs + yi * sn, 21))
+    zi(n) = sat10(rnd(yi * cs - yr * sn, 21))
+
+``z(n)`` is registered at the end of ``P + 5``.
+
+Slicing and error (``P + 6``, ``P + 7``)::
+
+    d     = decision of z per axis (Constellations above)
+    edd   = rnd(z - d, k - 5) per axis            decision-directed error
+    emma  = sat11(rnd(z * (z*z - R), 3*k + 5))    per axis, multimodulus error
+
+Phase detector (``P + 7``)::
+
+    pe = rnd(zi * dr - zr * di, 2 * (k - 5))
+
+In the ECO revision, in mode DD1 only, ``pe`` is forced to 0 unless both
+``|dr|`` and ``|di|`` equal the outer level.
+
+Loop filter (end of ``P + 8``) and NCO (end of ``P + 9``), for a symbol in DD1
+(gains ``kp1``, ``ki1``) or DD2 (``kp2``, ``ki2``)::
+
+    freq  <- sat24(freq + rnd(pe, ki))           end of P + 8
+    prop  <- rnd(pe, kp)                         end of P + 8
+    theta <- (theta + prop + freq) mod 2**24     end of P + 9
+    (cs, sn) <- table(theta[23:14])              end of P + 9, from the new theta
+
+In BLIND, ``freq``, ``prop`` and ``theta`` hold; in OUTAGE all three are zero and
+the cosine and sine registers hold ``(2047, 0)``. ``table(i)`` gives
+``round(2047 * cos(2 pi i / 1024))`` and ``round(2047 * sin(2 pi i / 1024))``;
+``rtl/dce_nco_table.sv`` is generated from this rule by ``scripts/gen_nco_table.py``.
+
+The loop therefore closes in six cycles: ``theta(n + 1)`` is in the registers at
+``P + 10``, when ``y(n + 1)`` enters the derotator.
+
+Error rotation (``P + 8``, ``P + 9``). The error of the symbol's mode is taken
+(``emma`` in BLIND, ``edd`` in DD1 and DD2), rotated back by ``theta(n)`` and
+rounded::
+
+    er_full = e_r * cs - e_i * sn              P + 8
+    ei_full = e_i * cs + e_r * sn              P + 8
+    er = sat6(rnd(er_full, 11))                P + 9, into the broadcast registers
+    ei = sat6(rnd(ei_full, 11))
+
+The decision-directed error is delayed one cycle inside the error unit, so that
+both errors reach the rotation at ``P + 8``.
+
+Stage timing
+------------
+
+Every stage reads the configuration registers (``CTRL.qam``, ``STEP``, ``LOOP``,
+``INIT``, the thresholds) in the cycle in which this table places it, so a write
+in cycle ``W`` reaches every stage from ``W + 1``, also for a symbol in flight.
+
+=========  ====================================================================
+cycle      stage of symbol n (registers written at the end of the cycle)
+=========  ====================================================================
+P + 4      derotation products with ``(cs, sn)``
+P + 5      sums, ``rnd``, ``sat10``: ``z``
+P + 6      decision ``d`` (combinational from ``z`` and ``qam``, held while
+           ``z`` holds), ``edd``, per-axis ``z*z - R``; output register
+P + 7      ``edd`` delayed; ``emma``; ``pe``; the monitor's ``disp_inst`` and
+           ``mse_inst`` (``R`` and ``edd`` as they stand in this cycle)
+P + 8      ``freq``, ``prop``; error chosen by ``mode_c`` and rotated back;
+           ``disp`` and ``mse`` updated
+P + 9      ``theta``, ``(cs, sn)``; ``er``, ``ei``, ``mu``, update enable into
+           the broadcast registers; sequencer compares and moves
+P + 10     update products ``er*xr``, ``ei*xi``
+P + 11     update products ``ei*xr``, ``er*xi``; ``wr`` written
+P + 12     ``wi`` written
+=========  ====================================================================
+
+Monitors
+========
+
+For each symbol whose mode is not OUTAGE, at the end of ``P + 8``::
+
+    disp_inst = usat16((|zr*zr - R| + |zi*zi - R|) >> 4)
+    disp     <- disp + ((disp_inst - disp) >>> 5)
+    mse_inst  = eddr**2 + eddi**2
+    mse      <- mse + (((mse_inst << 4) - mse) >>> 5)
+
+``disp`` and ``mse`` are 16-bit unsigned registers; the differences are formed
+with a sign bit and the result cannot leave the range. Both hold 65,535 in
+OUTAGE.
+
+Tap energy. A scan counter ``j`` runs from 0 to 23 and back to 0, one step every
+core cycle from reset in every mode. During the cycle with count ``j`` the
+monitor reads tap ``j mod 12`` of branch ``j / 12`` (the coefficient pair as it
+stands in that cycle) and forms ``cr**2 + ci**2``. Over one pass of a branch it
+sums the twelve energies (28 bits) and keeps the index of the largest, the lowest
+index on a tie. Both are published to ``energy_b`` and ``main_b`` at the end of
+the cycle two cycles after the branch's last tap was read (the cycle with
+``j = 13`` for branch 0 and ``j = 1`` for branch 1).
+
+Fault flags, updated at the end of the cycle with ``j = 14``::
+
+    collapse_b = (energy_b >> 12) < FAULT.collapse
+    apart      = |main_0 - main_1| >= 2
+    slip_b     = apart and |main_b - INIT.main| >= |main_other - INIT.main|
+    fault_b    = collapse_b or slip_b
+
+Sequencer
+=========
+
+The sequencer state is a register that changes at the end of a cycle.
+
+==========  =================================================  ===========
+from        condition                                          to
+==========  =================================================  ===========
+any         core reset                                         OUTAGE
+any         ``CTRL.restart`` written as 1, any write of        OUTAGE
+            ``SKEW``, or a cadence error
+OUTAGE      end of a cycle with ``ph = 5``, a fresh lock and    BLIND
+            both buffers filled (Slot counter)
+BLIND       ``disp < HANDOVER.disp_thr`` for ``HANDOVER.dwell``  DD1
+            symbols in a row (at least one)
+DD1         ``mse < LOCK.mse_lock`` for ``HANDOVER.dwell``       DD2
+            symbols in a row (at least one)
+DD1, DD2    ``mse > LOCK.mse_loss``                            BLIND
+==========  =================================================  ===========
+
+The averages are compared at ``P + 9`` of each symbol whose mode is not OUTAGE,
+just after they were updated, and the state moves at the end of ``P + 9``. A
+dwell counter counts the symbols in a row that meet the condition of the current
+state; it clears on every change of state and on every symbol that fails the
+condition. An event of the second row wins over every other transition in the
+same cycle. The state does not move on a symbol whose mode differs from the
+current state (the two or three symbols in flight after a change).
+
+Output
+======
+
+The output register is loaded at the end of ``P + 6`` of every symbol whose mode
+is not OUTAGE, and ``sym_valid`` is high for the one cycle ``P + 7``. The other
+``sym_*`` ports hold their value between symbols and are zero after reset.
+
+========  =====================================================
+port      value for symbol n
+========  =====================================================
+sym_i     ``zr(n)``
+sym_q     ``zi(n)``
+sym_mode  mode of symbol n
+sym_lock  1 when the mode is DD2
+sym_fault ``{fault_1, fault_0}`` during ``P + 6``
+========  =====================================================
+
+Alignment and the slot counter
+==============================
+
+Skew and the reference branch
+-----------------------------
+
+``SKEW`` holds a signed delay ``s`` from -1,023 to +1,023 samples (a write of
+-1,024 is stored as -1,023). With ``s >= 0`` branch 1 is the reference branch and
+branch 0 is delayed by ``s`` samples. With ``s < 0`` branch 0 is the reference
+and branch 1 is delayed by ``-s``. At zero skew branch 1 is the reference and
+neither branch is delayed. The reference branch is the later one after
+alignment, and the slot counter locks to its strobe.
+
+Buffers
+-------
+
+Each branch writes every sample into its three macros (bits 23:20 zero) and
+reads one word back, both through port 0. For a strobe in cycle ``t``: the port
+register holds the sample during ``t + 1``, the write is presented during
+``t + 1`` to address ``a`` (a 10-bit write count of the branch, which advances
+after every write), the read is presented during ``t + 2`` to address
+``a - D`` (mod 1,024, ``D`` the branch's delay), the macro drives the word during
+``t + 3``, and the capture register takes it at the end of ``t + 3``. Port 1 is
+never used (``csb1`` high).
+
+A fill counter per branch counts writes since the last reset or ``SKEW`` write,
+and saturates at 1,024. A clear and a write in the same cycle leave the count at
+zero. A read delivers zero into the capture register unless the fill count during
+the read cycle exceeds ``D``, so no word written before the clear is ever used.
+A branch is filled while its fill count exceeds its ``D``; the reference branch
+(``D = 0``) is filled after its first write.
+
+With this schedule the capture register holds, at every shift at the end of
+``A + 4`` (``A`` a reference strobe), the branch's sample from the latest strobe
+in cycles ``A - 2`` to ``A``, delayed by ``D`` samples. The pairing of the two
+branches is therefore fixed by the skew and the strobe phases, for all three
+phase offsets.
+
+Slot counter
+------------
+
+The slot counter has two states, IDLE and RUN. In RUN, ``ph`` counts 0 to 5 and
+wraps.
+
+A flag ``fresh`` marks a lock made since the last event that sent the
+sequencer to OUTAGE. Reset and every such event clear it; entering RUN sets it.
+
+* In RUN it goes to IDLE at the end of a cycle with ``ph = 5`` while the
+  sequencer is in OUTAGE and ``fresh`` is clear. It never cuts a slot short.
+* In IDLE it locks on the third of three reference strobes spaced exactly three
+  cycles apart (``strobe`` high in cycles ``A + 1 - 6``, ``A + 1 - 3`` and
+  ``A + 1``, for port strobes in ``A - 6``, ``A - 3``, ``A``). It enters RUN with
+  ``ph = 0`` in cycle ``A + 5``, so ``A`` is the last sample of the first symbol.
+  Strobes seen before IDLE began do not count towards the three.
+* The sequencer leaves OUTAGE for BLIND at the end of a cycle with ``ph = 5``
+  while the counter is in RUN, ``fresh`` is set and both buffers are filled.
+
+Cadence check. For each branch, ``gap`` is the number of cycles since the
+branch's previous registered strobe (``strobeN``), saturating at 7, and unset
+until the first strobe after reset. A cycle is in error when ``strobeN`` is high
+and ``gap`` is not 3, or ``strobeN`` is low and ``gap`` is 3. Errors count only
+while the slot counter is in RUN and the state is not OUTAGE. An error in cycle
+``c`` raises ``cadence_err`` during ``c + 1``; the sequencer enters OUTAGE and
+``CADENCE.count`` increments at the end of ``c + 1``.
+
+A register write that restarts (``CTRL.restart`` as 1, or any ``SKEW`` write) in
+the core's access cycle ``W`` sends the sequencer to OUTAGE at the end of ``W``;
+the new skew, the cleared fill counters and the cleared ``fresh`` flag hold from
+``W + 1``.
+
+Latency
+-------
+
+The latency from the strobe of a symbol's last sample on the reference branch
+(cycle ``A``) to ``sym_valid`` is 12 cycles: port register ``A + 1``, write
+``A + 1``, read ``A + 2``, capture ``A + 3``, shift at the end of ``A + 4``,
+``P = A + 5``, ``sym_valid`` in ``P + 7 = A + 12``. Neither the skew nor the
+strobe phases move it, and it is the same for every symbol.
+
+Clocks and resets
+=================
+
+``clk`` clocks everything but the APB bridge; ``pclk`` clocks the bridge. The
+two are asynchronous.
+
+* Each reset is asserted asynchronously and released through a two-stage reset
+  synchronizer in its own domain. With ``test_mode`` high the synchronizers are
+  bypassed and the ports drive the resets directly.
+* The bridge follows ``rst_n`` through a two-stage synchronizer clocked by
+  ``pclk`` for both edges, so its outputs change only on ``pclk``. While that
+  copy is asserted the bridge completes every access in its first access cycle
+  with ``pslverr`` and no effect, and an access that is waiting when it asserts
+  ends the same way at the next ``pclk`` edge.
+* The core samples the request through a two-stage synchronizer. After a core
+  reset it performs a request only after it has seen the request low.
+* The bridge's address, direction and write-data hold registers, and the core's
+  read-data hold register, have no reset.
+* A ``presetn`` reset alone returns the bridge to idle with the request low. A
+  write that the core has already caught takes effect once, at its own address.
+* Minimum reset lengths: ``rst_n`` low for at least 9 ``clk`` cycles and 4
+  ``pclk`` cycles (120 ns at the nominal clocks); ``presetn`` low for at least 4
+  ``pclk`` cycles and 4 ``clk`` cycles (100 ns). These cover the synchronizers on
+  both sides and the return of the handshake to idle.
+* Samples presented while the core is in reset are dropped, and ``sym_valid``
+  stays low.
+
+Test
+====
+
+Full scan with eight chains: chains 0 to 6 hold the ``clk`` flops, balanced by
+length, chain 7 the ``pclk`` flops. Shift runs at 25 MHz on both clocks.
+``scan_en`` opens every clock gate through its test enable and holds each
+macro's ``csb0`` high. Clock gates sit on the delay lines, the tap registers, the
+monitor accumulators and the register file.
+
+Units
+=====
+
+=================  ==================  ==========================================
+instance           module              content
+=================  ==================  ==========================================
+u_align0, u_align1 dce_align_buffer    port register, three dce_sram_1024x8,
+                                       capture register, write count, fill
+u_sched            dce_scheduler       slot counter, cadence check
+u_fir              dce_fir_array       delay lines, NTAPS dce_tap_cell per
+                                       branch, two dce_adder_tree, combiner
+u_carrier          dce_carrier         dce_derotator, dce_slicer,
+                                       dce_phase_detector, dce_loop_filter,
+                                       dce_nco (with dce_nco_table)
+u_error            dce_error           both errors, rotation back, rounding,
+                                       four copies of the broadcast registers
+u_monitor          dce_monitor         averages, tap scan and squarer, faults
+u_seq              dce_sequencer       mode state, dwell counter
+u_out              dce_output          output register
+u_apb              dce_apb_bridge      APB slave (pclk)
+u_regs             dce_regs            core side of the handshake, registers
+=================  ==================  ==========================================
+
+Connections between units
+-------------------------
+
+=================  ==========  ==========  ===================================
+signal             from        to          meaning
+=================  ==========  ==========  ===================================
+``strobe0/1``      u_alignN    u_sched     port register's valid (cycle t+1)
+``cap0/1_i, _q``   u_alignN    u_fir       capture register, 10 bits each
+``filled0/1``      u_alignN    u_seq       the branch's buffer is filled
+``ref_branch``     u_regs      u_sched,    0 when branch 0 is the reference
+                               u_seq       (``s < 0``), 1 otherwise
+``slot_run``       u_sched     all         slot counter in RUN
+``slot_ph[2:0]``   u_sched     all         ``ph``
+``shift``          u_sched     u_fir       ``slot_run`` and ``ph`` is 2 or 5
+``cadence_err``    u_sched     u_seq,      one-cycle pulse
+                               u_regs
+``state[1:0]``     u_seq       all         sequencer state
+``mode_c[1:0]``    u_seq       u_carrier,  mode of the symbol in ``P+4..P+9``
+                               u_error,
+                               u_monitor,
+                               u_out
+``y_i, y_q[27:0]`` u_fir       u_carrier   registered at the end of ``P+3``
+``z_i, z_q[9:0]``  u_carrier   u_error,    registered at the end of ``P+5``
+                               u_monitor,
+                               u_out
+``d_i, d_q[9:0]``  u_carrier   u_error     decision of ``z``
+``cs, sn[11:0]``   u_carrier   u_error     cosine and sine registers
+``edd_i, _q[6:0]`` u_error     u_monitor   ``edd`` of the symbol, from ``P+7``
+``err_i, _q``      u_error     u_fir       broadcast copies, 6 bits each
+``upd_mu``,        u_error     u_fir       step and update enable, in the
+``upd_en``                                 broadcast registers
+``mon_sel[4:0]``   u_monitor   u_fir       scan count ``j``
+``mon_cr, _ci``    u_fir       u_monitor   coefficient pair of tap ``j``
+``reg_sel[5:0]``   u_regs      u_fir       tap register read select
+``reg_tap[19:0]``  u_fir       u_regs      selected tap register
+=================  ==========  ==========  ===================================
+
+``mode_c`` is the mode of symbol ``n`` during ``P(n) + 4`` to ``P(n) + 9``: the
+sequencer registers its state into ``mode_f`` at the end of ``P`` and copies
+``mode_f`` to ``mode_c`` at the end of ``P + 3``. Both are reset to OUTAGE and
+are set to OUTAGE at the end of every cycle in which the slot counter is IDLE.
+
+Every stage of the schedule acts only while the slot counter is in RUN, keyed
+on ``slot_ph``; ``slot_ph`` reads 0 in IDLE. A symbol in flight when the counter
+stops is dropped. After a re-lock the first slot's later stages (``ph`` 0 to 3)
+carry ``mode_c`` = OUTAGE, so nothing stale is sent or applied.
+
+Floorplan
+=========
+
+The floorplan follows the data flow from the west edge to the east edge.
+
+* The three macros of branch 0 stand in a row along the north edge at the west
+  end, those of branch 1 along the south edge, each turned so that the port 0
+  pins on its bottom edge face the logic band between the rows. Channels of at
+  least 60 um lie between the macros and at the west end of each row, because
+  the macro's left-edge pins (``clk0``, ``csb0``, ``web0``, ``addr0[9:3]``) face
+  them.
+* The sample ports sit on the west edge of the band, branch 0 above branch 1.
+* The filter array lies east of the buffers, with branch 0 taps to the north,
+  branch 1 taps to the south and the adder trees between them.
+* The carrier, error, monitor and output units lie east of the array next to the
+  soft-symbol ports, in one placement region kept at a low density, so the ECO
+  finds free sites there.
+* The APB bridge, register file and test logic lie along the south edge east of
+  the macro row, next to their pins.
+
+Sizes. A macro is 455.3 x 446.46 um, so the six cover 1.22 mm2. The outline is
+1.6 times as wide as tall at 46% utilization (standard cells, taps and macros
+over the core). The core is sized from the synthesized area with scan, the taps
+and the growth measured on a trial placement; the figures and the run that gave
+them are in the flow notes (runs/).
+
+Power. met1 rails, met4 vertical straps, met5 horizontal straps. Each macro's
+``vccd1`` and ``vssd1`` join the met5 straps that cross it. The block is fed at
+the ends of its met5 straps on the east and west edges, and the static IR drop is
+analysed from those points with 5 mW for each macro.
+
+Loops and high-fanout nets. The error broadcast (error unit to the four copies
+of the broadcast registers) and the slot-phase operand selects of the 48
+multipliers are buffered as shortest-path trees, so that every tap cell sees the
+least delay (Rao, Sadayappan, Hwang and Shor, "The rectilinear Steiner
+arborescence problem", Algorithmica 7, 1992).
