@@ -98,16 +98,16 @@ offset       name    access   fields
                               reads 0)
 0x008        SKEW    RW       [10:0] skew, signed (reset 0); -1,024 is stored
                               as -1,023
-0x00C        STEP    RW       [3:0] mu_blind (reset 12); [11:8] mu_dd
-                              (reset 11)
-0x010        LOOP    RW       [4:0] kp1 (reset 3); [12:8] ki1 (reset 10);
-                              [20:16] kp2 (reset 5); [28:24] ki2 (reset 13)
+0x00C        STEP    RW       [3:0] mu_blind (reset 6); [11:8] mu_dd
+                              (reset 8)
+0x010        LOOP    RW       [4:0] kp1 (reset 1); [12:8] ki1 (reset 7);
+                              [20:16] kp2 (reset 3); [28:24] ki2 (reset 10)
 0x014        INIT    RW       [3:0] main (reset 5); [27:16] coef, signed
-                              (reset 512)
+                              (reset 896)
 0x018        HANDOVER RW      [15:0] disp_thr (reset 14000); [31:16] dwell
-                              (reset 128)
+                              (reset 300)
 0x01C        LOCK    RW       [15:0] mse_lock (reset 1600); [31:16] mse_loss
-                              (reset 6400)
+                              (reset 9600)
 0x020        FAULT   RW       [15:0] collapse (reset 8)
 0x040        STATUS  RO       [1:0] state; [2] slot counter in RUN; [3] both
                               buffers filled; [5:4] fault flags; [7:6]

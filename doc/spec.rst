@@ -167,7 +167,10 @@ new ``ci`` in ``P + 13``.
 
 Start values. While the state is OUTAGE, every tap register holds zero except
 tap ``INIT.main`` of each branch, whose real part holds ``INIT.coef << 8``. The
-reset values give 512 at tap 5, so the two branches sum to unity gain.
+reset values give 896 at tap 5 of each branch, so a branch that arrives at 0.57
+of the grid scale already gives the full soft-symbol scale, and 256-QAM peaks
+stay inside the 10-bit samples. An ``INIT.main`` of 12 or more leaves every tap
+at zero. The tap registers are reset to the start values of the reset ``INIT``.
 
 Carrier loop
 ============
@@ -184,7 +187,7 @@ Slicing and error (``P + 6``, ``P + 7``)::
 
     d     = decision of z per axis (Constellations above)
     edd   = rnd(z - d, k - 5) per axis            decision-directed error
-    emma  = sat11(rnd(z * (z*z - R), 3*k + 5))    per axis, multimodulus error
+    emma  = sat11(rnd(z * (z*z - R), 20))         per axis, multimodulus error
 
 Phase detector (``P + 7``)::
 
@@ -220,6 +223,11 @@ rounded::
 
 The decision-directed error is delayed one cycle inside the error unit, so that
 both errors reach the rotation at ``P + 8``.
+
+The multimodulus error keeps one scale for every constellation. Its size at a
+given relative distortion follows ``R**1.5``, which is within a factor of two of
+``2**25`` for all four constellations, so a shift of 20 puts it on the same
+6-bit scale as the decision-directed error.
 
 Stage timing
 ------------

@@ -1,0 +1,136 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements by reading, with concrete cases
+worked through step by step. Each row is a case that broke the plan, how the
+plan was changed, and the test or run that shows the fix. A second round of
+cases came later; its rows start at D1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Branch 1 strobes two cycles after branch 0 at zero skew. Branch 0's read
+       data is valid for one cycle only, three cycles before the common shift,
+       so its delay line fills with unknown values.
+     - high
+     - A 20-bit capture register per branch beside its macro row, and a fixed
+       write/read/capture schedule from the branch's own strobe that holds the
+       sample at the shift for all three phase offsets.
+     - bench run ``test=phases`` on RTL and netlists with the kit's macro model
+   * - R2
+     - Skew of 1,023 samples just after reset: the delayed branch reads 1,023
+       words never written, so unknown values reach every tap, the phase and
+       the monitors.
+     - high
+     - A fill counter per branch, cleared by reset and every skew write; reads
+       deliver zero until the programmed delay has been written.
+     - bench runs ``test=phases`` (skew +1,023, -1,023, change mid-run);
+       gate-level runs from random memory contents
+   * - R3
+     - Latency was stated as 11 to 13 cycles, and two independent delay
+       registers gave up to 16 cycles.
+     - high
+     - One signed skew register delays only the earlier branch; the slot locks
+       to the reference branch, so the latency is exactly 12 cycles.
+     - every bench run prints ``latency_cycles``; the limits require the same
+       figure in every run
+   * - R4
+     - The reference branch stops and restarts two cycles early; a re-lock
+       gives a four-cycle slot in which the multipliers serve two symbols.
+     - high
+     - The slot counter re-locks only in OUTAGE, finishes its current slot
+       first, and starts the new slot at phase 0.
+     - bench run ``test=outage``
+   * - R5
+     - A one-cycle ``rst_n`` pulse after the core performed a write: the bridge
+       sees it for one ``pclk`` at most, and the core performs the old request
+       again when it leaves reset.
+     - high
+     - The core accepts a request only after it has seen it low since reset;
+       the bridge follows ``rst_n`` through its own synchronizer; minimum reset
+       lengths cover the round trip.
+     - bench run ``test=reset_min``
+   * - R6
+     - ``presetn`` asserts just after the bridge raised a write; the core has
+       caught it and writes the data of cleared hold registers to register 0.
+     - medium
+     - The hold registers have no reset; such a write lands once at its own
+       address.
+     - bench run ``test=reset_min``
+   * - R7
+     - The first update cycle held the 1.2 mm error broadcast, the operand
+       select, the multiply and the sum: about 13.6 ns at the slow corner.
+     - high
+     - Four copies of the broadcast registers inside the array; the sums move
+       into the two accumulation cycles.
+     - placed timing at ss_100C_1v60 (runs/)
+   * - R8
+     - The error rotation, rounding and 6-bit saturation in one cycle: about
+       15 ns at the slow corner.
+     - medium
+     - Rotation in P+8, rounding and saturation in P+9 on the way to the
+       broadcast registers.
+     - placed timing at ss_100C_1v60 (runs/)
+   * - R9
+     - 46% utilization was computed from the synthesized cells alone; taps,
+       scan, the clock tree and repair raise it to about 49%.
+     - medium
+     - The core is sized from the synthesized area with scan, taps and the
+       growth measured on a trial placement.
+     - the floorplan check on the placed design
+   * - R10
+     - The westmost macro of the north row had its left-edge pins against the
+       die edge.
+     - low
+     - A 60 um channel at the west end of each macro row as well.
+     - the floorplan check; first global route without overflow there
+   * - R11
+     - Tap energy needs 12 x 12 squares; the shared multipliers have a 10-bit
+       sample port.
+     - low
+     - The monitor has its own squarer and visits the taps in turn.
+     - bench run ``test=faults``; register comparison test
+   * - R12
+     - The plan named the NCO outputs as the high-fanout loop nets; they reach
+       only the derotator and the rotation back.
+     - low
+     - The error broadcast and the slot-phase operand selects are the nets
+       buffered as shortest-path trees.
+     - fanout and delay report of those nets after placement (runs/)
+   * - D1
+     - The macro drops read data shortly after the rising edge that clocks the
+       capture register. STA launches the data from the falling edge and shows
+       half a cycle of hold margin, while the real margin is the macro's short
+       hold after its own clock pin; a late capture clock takes corrupt data.
+     - high
+     - The capture registers' clock arrival is held against their macro's
+       ``clk0`` by a constraint in the functional SDC, checked after routing at
+       every corner.
+     - sign-off timing (hold) and the project's skew check at the capture
+       registers
+   * - D2
+     - The bridge's copy of ``rst_n`` asserted asynchronously, so ``pready`` and
+       ``pslverr`` changed at an arbitrary time against ``pclk`` and the
+       manager could take a success for an aborted write.
+     - high
+     - The copy passes a two-stage synchronizer on ``pclk`` for both edges, so
+       the bridge's outputs change only on ``pclk``; the minimum reset length
+       covers the delay; the core's read-data hold register has no reset.
+     - bench run ``test=reset_min``; crossing check in sign-off
+   * - D3
+     - A skew write of the opposite sign makes the other branch the reference,
+       but the slot counter stays locked to the old one, so the latency becomes
+       14 cycles until the next outage.
+     - medium
+     - Every skew write sends the sequencer to OUTAGE and clears the lock
+       flag; the slot counter re-locks to the new reference branch before
+       symbols flow again. Branch 1 is the reference at zero skew.
+     - bench run ``test=phases`` (skew change mid-run, latency 12 after)
