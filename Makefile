@@ -1,0 +1,136 @@
+include tools/tools.mk
+
+DESIGN := wren_dce
+BUILD := build
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+# SOURCES
+# The RTL list follows design.json where it exists, in its order.
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+endif
+FUNC_SDC := constraints/$(DESIGN)_func.sdc
+SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
+
+# KIT
+KIT_DIR := $(PDK_ROOT)/sky130A/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+SRAM := sky130_sram_1kbyte_1rw1r_8x1024_8
+SLOW_LIB := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SRAM_KIT_LEF := $(KIT_DIR)/sky130_sram_macros/lef/$(SRAM).lef
+SRAM_KIT_LIB := $(KIT_DIR)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+
+
+#######################################################################
+# IMPLEMENTATION FLOW
+#######################################################################
+
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+VIEWS_DIR := $(FLOW_DIR)/views
+SRAM_LEF := $(VIEWS_DIR)/$(SRAM).lef
+SRAM_LIB := $(VIEWS_DIR)/$(SRAM).lib
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+# The synthesis script and the layout scripts take their inputs from the environment.
+export SLOW_LIB TECH_LEF CELL_LEF SRAM_LEF SRAM_LIB PLATFORM_DIR NETLIST FUNC_SDC SHIFT_SDC
+export THREADS := $(LAYOUT_THREADS)
+export OUT_DIR := $(FLOW_DIR)
+
+.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-fails signoff-early
+
+synth: $(NETLIST)
+floorplan: $(FLOW_DIR)/floorplan.odb
+place: $(FLOW_DIR)/place.odb
+
+# A stage reruns when the content of its inputs changes, not their dates. Each stamp holds the
+# checksums of the inputs and the command, and is rewritten only when these differ.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# RUN-TIME VIEWS
+# The macro LEF gets an antenna gate area on each input, which the kit's view lacks, so that the
+# router protects the nets into the macros. The macro Liberty loses the 0.04 ns slew limit on its
+# address and mask pins, which stops repair. The constraints hold those pins to their own limit.
+$(SRAM_LEF): $(SRAM_KIT_LEF)
+	@mkdir -p $(@D)
+	awk '{ if ($$1 == "VERSION") { print "VERSION 5.7 ;"; next } \
+	       if ($$1 == "NAMESCASESENSITIVE") next; print; \
+	       if ($$1 == "DIRECTION" && $$2 == "INPUT") print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
+$(SRAM_LIB): $(SRAM_KIT_LIB)
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# SYNTHESIS
+SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SLOW_LIB) $(SRAM_LIB) \
+    $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE | $(SRAM_LEF) $(SRAM_LIB)
+	$(call write_stamp,$(SYNTH_INPUTS),$(SYNTHESIZE))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) $(abspath $(SYNTH_DIR)) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log || true
+
+# FLOORPLAN
+FLOORPLAN_INPUTS := $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/settings.tcl \
+    tools/tools.mk $(SRAM_LEF) $(SRAM_LIB)
+
+$(FLOW_DIR)/floorplan.sha256: FORCE | $(NETLIST)
+	$(call write_stamp,$(FLOORPLAN_INPUTS),$(LAYOUT))
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha256
+	$(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 \
+	    || { tail -30 $(FLOW_DIR)/floorplan.log; exit 1; }
+	@grep -h '^floorplan:' $(FLOW_DIR)/floorplan.log
+
+# PLACEMENT
+PLACE_INPUTS := $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl flow/settings.tcl \
+    $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk
+
+$(FLOW_DIR)/place.sha256: FORCE | $(FLOW_DIR)/floorplan.odb
+	$(call write_stamp,$(PLACE_INPUTS),$(LAYOUT))
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha256
+	$(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 \
+	    || { tail -30 $(FLOW_DIR)/place.log; exit 1; }
+	@grep -h '^place:\|^scan:' $(FLOW_DIR)/place.log
+
+# CI
+# Synthesis through global placement. Placement itself stops on an untimed endpoint, an illegal
+# macro or an unconnected supply, and the logs are searched for constraints that match nothing.
+flow-ci: place check-floorplan
+	$(call check_constraint_log,$(FLOW_DIR)/place.log)
+
+# FLOORPLAN CHECK
+check-floorplan: $(FLOW_DIR)/place.odb
+	$(LAYOUT) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
+	    status=$$?; grep '^check' $(FLOW_DIR)/check_floorplan.log; exit $$status
+
+# The check must fail on a placement with a flipped macro and a misplaced pin.
+check-floorplan-fails: $(FLOW_DIR)/place.odb
+	! CHECK_CASE=tests/cases/floorplan_flipped_macro.tcl \
+	    $(LAYOUT) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_fails.log 2>&1
+	grep -q '^check macro_orientation: FAIL' $(FLOW_DIR)/check_floorplan_fails.log
+	grep -q '^check pin_sides: FAIL' $(FLOW_DIR)/check_floorplan_fails.log
+	@echo "check-floorplan failed on the bad case, as it must"
+
+# EARLY SIGN-OFF
+signoff-early: $(FLOW_DIR)/place.odb
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff-early
+
+
+#######################################################################
+# SIMULATION AND MODEL
+#######################################################################

@@ -1,0 +1,171 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/scan.tcl
+set_thread_count $threads
+
+# DESIGN
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_liberty $slow_lib
+read_liberty $sram_lib
+read_verilog $netlist
+link_design $design
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [$db getLibs] {
+    set site [$lib findSite $site_name]
+    if {$site ne "NULL"} break
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set sram [$db findMaster $sram_master]
+set macro_width [expr {[$sram getWidth] / double($dbu)}]
+set macro_height [expr {[$sram getHeight] / double($dbu)}]
+
+# CORE SIZE
+# The core holds the synthesized cells with their scan twins, grown by what placement adds, plus
+# the taps and the macros, at the target utilization.
+set cell_area 0.0
+set scan_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
+    set twin_name [scan_twin [$master getName]]
+    if {$twin_name ne ""} {
+        set twin [$db findMaster $twin_name]
+        set scan_area [expr {$scan_area + [$twin getWidth] * [$twin getHeight] / double($dbu * $dbu) - $area}]
+    }
+}
+odb::dbDoubleProperty_create $block scan_cell_area [expr {$cell_area + $scan_area}]
+set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
+set tap [$db findMaster $tap_master]
+set tap_share [expr {[$tap getWidth] / double($dbu) / (2.0 * $tap_distance)}]
+set placed_area [expr {($cell_area + $scan_area) * $placement_growth}]
+set core_area [expr {($placed_area + $macro_area * (1.0 - $tap_share)) / ($target_utilization - $tap_share)}]
+set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+set core_width [expr {$core_area / $core_height}]
+puts [format "floorplan: cells %.0f um2, scan %.0f um2, placed %.0f um2, macros %.0f um2, taps %.2f%%" \
+    $cell_area $scan_area $placed_area $macro_area [expr {100.0 * $tap_share}]]
+
+# OUTLINE
+# The core starts on the site grid. Its bottom and the number of rows are chosen so that the top
+# edge of each macro row lies near the routed offset above the macro grid.
+proc grid_error {edge pitch offset} {
+    set phase [expr {fmod($edge, $pitch)}]
+    expr {abs($phase - $offset)}
+}
+set first_row [expr {int(ceil($core_margin / $row_height))}]
+set best {}
+for {set row $first_row} {$row < $first_row + 12} {incr row} {
+    set bottom [expr {$row * $row_height}]
+    set error [grid_error [expr {$bottom + $macro_height}] $macro_edge_grid $macro_edge_offset]
+    if {$best eq "" || $error < [lindex $best 1] - 0.01} { set best [list $bottom $error] }
+}
+set core_bottom [lindex $best 0]
+# The core spans whole strap pitches, so that small changes of the netlist leave the outline and
+# the supply feed points in place.
+set rows_per_pitch [expr {int(round($met5_strap_pitch / $row_height))}]
+set sites_per_pitch [expr {int(round($met4_strap_pitch / $site_width))}]
+set target_rows [expr {int(round($core_height / $row_height / $rows_per_pitch)) * $rows_per_pitch}]
+set best {}
+for {set rows [expr {$target_rows - 8}]} {$rows <= $target_rows + 8} {incr rows} {
+    set top [expr {$core_bottom + $rows * $row_height}]
+    set error [grid_error $top $macro_edge_grid $macro_edge_offset]
+    set cost [expr {$error + 0.001 * abs($rows - $target_rows)}]
+    if {$best eq "" || $cost < [lindex $best 1]} { set best [list $rows $cost] }
+}
+set core_rows [lindex $best 0]
+set core_top [expr {$core_bottom + $core_rows * $row_height}]
+set core_left [expr {ceil($core_margin / $site_width) * $site_width}]
+set core_sites [expr {int(round($core_width / $site_width / $sites_per_pitch)) * $sites_per_pitch}]
+set core_right [expr {$core_left + $core_sites * $site_width}]
+set die_width [expr {$core_right + $core_left}]
+set die_height [expr {$core_top + $core_bottom}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top] -site $site_name
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, %d rows" \
+    $die_width $die_height [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $core_rows]
+
+# TRACKS
+source $platform_dir/make_tracks.tcl
+
+# MACROS
+# Branch 0 buffers stand along the north edge and branch 1 buffers along the south edge, both at the
+# west end. Port 0 pins lie on the bottom edge in R0, so the north row is R0 and the south row MX,
+# and both face the logic band. Their left-edge pins face a channel.
+proc snap {value grid} { expr {round($value / $grid) * $grid} }
+proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
+set rows_of_macros [dict create north {} south {}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
+    if {[string match u_align0* [$inst getName]]} {
+        dict lappend rows_of_macros north $inst
+    } else {
+        dict lappend rows_of_macros south $inst
+    }
+}
+set macro_row_east $core_left
+foreach side {north south} orient {R0 MX} {
+    set y [expr {$side eq "north" ? $core_top - $macro_height : $core_bottom}]
+    set x [expr {$core_left + $macro_channel}]
+    foreach inst [dict get $rows_of_macros $side] {
+        set x [snap_up $x $site_width]
+        place_macro -macro_name [$inst getName] -location [list $x [snap $y $manufacturing_grid]] \
+            -orientation $orient -exact
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + $macro_width + $macro_channel}]
+    }
+    set macro_row_east [expr {max($macro_row_east, $x - $macro_channel)}]
+}
+set band_bottom [expr {$core_bottom + $macro_height}]
+set band_top [expr {$core_top - $macro_height}]
+
+# CHANNELS
+# The placer would fill the channels beside the macros with logic and crowd the routes to the
+# left-edge pins, so they carry soft blockages.
+foreach side {north south} {
+    set x0 $core_left
+    foreach inst [dict get $rows_of_macros $side] {
+        set box [$inst getBBox]
+        create_blockage -region [list $x0 [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] -soft
+        set x0 [expr {[$box xMax] / double($dbu)}]
+    }
+}
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+set band_middle [expr {($band_bottom + $band_top) / 2.0}]
+set_io_pin_constraint -pin_names [get_ports {rx0_*}] -region [format "left:%.2f-%.2f" $band_middle $band_top]
+set_io_pin_constraint -pin_names [get_ports {rx1_*}] -region [format "left:%.2f-%.2f" $band_bottom $band_middle]
+set region_half [expr {$carrier_band_share * ($band_top - $band_bottom) / 2.0}]
+set_io_pin_constraint -pin_names [get_ports {sym_*}] \
+    -region [format "right:%.2f-%.2f" [expr {$band_middle - $region_half}] [expr {$band_middle + $region_half}]]
+set south_pins [get_ports {paddr* psel penable pwrite pwdata* prdata* pready pslverr scan_* test_mode clk rst_n pclk presetn}]
+set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.2f-%.2f" $macro_row_east $core_right]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -corner_avoidance $pin_corner_avoidance -min_distance $pin_spacing_tracks -min_distance_in_tracks
+
+# ROUTING LAYERS
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# POWER GRID
+source $flow_dir/pdn.tcl
+
+# SCAN
+swap_scan_flops $scan_enable
+global_connect
+
+write_db $out_dir/floorplan.odb
+write_def $out_dir/floorplan.def

@@ -1,0 +1,72 @@
+# DESIGN
+set design wren_dce
+set sram_master sky130_sram_1kbyte_1rw1r_8x1024_8
+set netlist $::env(NETLIST)
+set func_sdc $::env(FUNC_SDC)
+set shift_sdc $::env(SHIFT_SDC)
+set out_dir $::env(OUT_DIR)
+set threads $::env(THREADS)
+
+# VIEWS
+set platform_dir $::env(PLATFORM_DIR)
+set tech_lef $::env(TECH_LEF)
+set cell_lef $::env(CELL_LEF)
+set sram_lef $::env(SRAM_LEF)
+set slow_lib $::env(SLOW_LIB)
+set sram_lib $::env(SRAM_LIB)
+
+# FLOORPLAN
+set target_utilization 0.46                     ;# cells, taps and macros over the core
+set aspect_ratio 1.6                            ;# core width over height
+# Placement grew the synthesized cells with their scan twins by 1.062 to 1.083 on the full netlist.
+# The clock tree and timing repair add the rest before sign-off.
+set placement_growth 1.075
+set core_margin 10.0                            ;# die edge to core, for pins and supply feeds
+set site_name unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14.0                           ;# the kit's 15 um rule, with room for the legalizer
+set macro_channel 60.0                          ;# between macros and at the west end of each row
+set macro_halo 2.0                              ;# rows kept clear around each macro
+# Macro rows route cleanly at their pin edge with the top edge 0.8 um above a multiple of 6.9 um,
+# while offsets of 2.5 and 3.6 um overflow there.
+set macro_edge_grid 6.9
+set macro_edge_offset 0.8
+set manufacturing_grid 0.005
+
+# PINS
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set pin_corner_avoidance 20.0
+set pin_spacing_tracks 4
+
+# POWER GRID
+set rail_width 0.48
+set strap_width 1.6
+set met4_strap_pitch 55.2                       ;# 120 sites
+set met5_strap_pitch 54.4                       ;# 20 rows
+
+# ROUTING
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# PLACEMENT
+# A global route of the placement, with 45, 35, 10 and 10 percent of the tracks on met1 to met4
+# held back, overflowed 8,234 gcell edges at 0.6 and 4,919 at 0.5, none beyond the full tracks.
+# Worst slack was about 0.2 ns better at 0.6.
+set place_density 0.50
+# The carrier loop is the only part that the functional ECO may change, so its units share one
+# region, left at a low density so that new cells find free sites beside the ones they join.
+set carrier_units {u_carrier u_error u_monitor u_out}
+set carrier_density 0.40
+set carrier_band_share 0.6                      ;# share of the logic band height given to the region
+# The APB bridge stands along the south edge next to its pins. The register file is left to the
+# placer, which puts it in the band beside the units that its settings feed: held to the south
+# edge, it swapped the two halves of the filter and cost 0.5 ns of worst slack.
+set control_units {u_apb}
+set control_density 0.50
+
+# SCAN
+set scan_enable scan_en
+set core_chains {0 1 2 3 4 5 6}                 ;# clk flops, balanced by length
+set apb_chains {7}                              ;# pclk flops
+set scan_band 10.88                             ;# four rows per pass of the serpentine

@@ -1,0 +1,143 @@
+include = "signoff/wren_dce.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/wren_dce.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/wren_dce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wren_dce_shift.sdc"]
+
+# SCAN PORTS
+# The specification gives scan ports a budget in shift mode only. In functional mode they take the
+# budgets of the samples and symbols of their clock, as the constraints state.
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]"]
+modes = ["func"]
+input_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]"]
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["scan_in[7]"]
+modes = ["func"]
+input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = ["scan_out[7]"]
+modes = ["func"]
+output_ns = [0.0, 12.0]
+
+# MACROS
+# The run-time LEF adds an antenna gate area to every input pin, which the kit's view lacks.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
+[[timing.macro_pin]]
+name = ["u_align*/addr0*", "u_align*/wmask0*"]
+reason = "the SRAM view limits address and mask slew to 0.04 ns, below what any sky130hd cell drives; the constraints hold these pins to the cells' own 1.5 ns"
+
+# POWER
+# The chip's grid feeds the block at both ends of each met5 strap, on the east and west edges.
+[power]
+sources.VDD = [
+    ["met5", 0.80, 70.72], ["met5", 2503.44, 70.72],
+    ["met5", 0.80, 125.12], ["met5", 2503.44, 125.12],
+    ["met5", 0.80, 179.52], ["met5", 2503.44, 179.52],
+    ["met5", 0.80, 233.92], ["met5", 2503.44, 233.92],
+    ["met5", 0.80, 288.32], ["met5", 2503.44, 288.32],
+    ["met5", 0.80, 342.72], ["met5", 2503.44, 342.72],
+    ["met5", 0.80, 397.12], ["met5", 2503.44, 397.12],
+    ["met5", 0.80, 451.52], ["met5", 2503.44, 451.52],
+    ["met5", 0.80, 505.92], ["met5", 2503.44, 505.92],
+    ["met5", 0.80, 560.32], ["met5", 2503.44, 560.32],
+    ["met5", 0.80, 614.72], ["met5", 2503.44, 614.72],
+    ["met5", 0.80, 669.12], ["met5", 2503.44, 669.12],
+    ["met5", 0.80, 723.52], ["met5", 2503.44, 723.52],
+    ["met5", 0.80, 777.92], ["met5", 2503.44, 777.92],
+    ["met5", 0.80, 832.32], ["met5", 2503.44, 832.32],
+    ["met5", 0.80, 886.72], ["met5", 2503.44, 886.72],
+    ["met5", 0.80, 941.12], ["met5", 2503.44, 941.12],
+    ["met5", 0.80, 995.52], ["met5", 2503.44, 995.52],
+    ["met5", 0.80, 1049.92], ["met5", 2503.44, 1049.92],
+    ["met5", 0.80, 1104.32], ["met5", 2503.44, 1104.32],
+    ["met5", 0.80, 1158.72], ["met5", 2503.44, 1158.72],
+    ["met5", 0.80, 1213.12], ["met5", 2503.44, 1213.12],
+    ["met5", 0.80, 1267.52], ["met5", 2503.44, 1267.52],
+    ["met5", 0.80, 1321.92], ["met5", 2503.44, 1321.92],
+    ["met5", 0.80, 1376.32], ["met5", 2503.44, 1376.32],
+    ["met5", 0.80, 1430.72], ["met5", 2503.44, 1430.72],
+    ["met5", 0.80, 1485.12], ["met5", 2503.44, 1485.12],
+    ["met5", 0.80, 1539.52], ["met5", 2503.44, 1539.52],
+]
+sources.VSS = [
+    ["met5", 0.80, 43.52], ["met5", 2503.44, 43.52],
+    ["met5", 0.80, 97.92], ["met5", 2503.44, 97.92],
+    ["met5", 0.80, 152.32], ["met5", 2503.44, 152.32],
+    ["met5", 0.80, 206.72], ["met5", 2503.44, 206.72],
+    ["met5", 0.80, 261.12], ["met5", 2503.44, 261.12],
+    ["met5", 0.80, 315.52], ["met5", 2503.44, 315.52],
+    ["met5", 0.80, 369.92], ["met5", 2503.44, 369.92],
+    ["met5", 0.80, 424.32], ["met5", 2503.44, 424.32],
+    ["met5", 0.80, 478.72], ["met5", 2503.44, 478.72],
+    ["met5", 0.80, 533.12], ["met5", 2503.44, 533.12],
+    ["met5", 0.80, 587.52], ["met5", 2503.44, 587.52],
+    ["met5", 0.80, 641.92], ["met5", 2503.44, 641.92],
+    ["met5", 0.80, 696.32], ["met5", 2503.44, 696.32],
+    ["met5", 0.80, 750.72], ["met5", 2503.44, 750.72],
+    ["met5", 0.80, 805.12], ["met5", 2503.44, 805.12],
+    ["met5", 0.80, 859.52], ["met5", 2503.44, 859.52],
+    ["met5", 0.80, 913.92], ["met5", 2503.44, 913.92],
+    ["met5", 0.80, 968.32], ["met5", 2503.44, 968.32],
+    ["met5", 0.80, 1022.72], ["met5", 2503.44, 1022.72],
+    ["met5", 0.80, 1077.12], ["met5", 2503.44, 1077.12],
+    ["met5", 0.80, 1131.52], ["met5", 2503.44, 1131.52],
+    ["met5", 0.80, 1185.92], ["met5", 2503.44, 1185.92],
+    ["met5", 0.80, 1240.32], ["met5", 2503.44, 1240.32],
+    ["met5", 0.80, 1294.72], ["met5", 2503.44, 1294.72],
+    ["met5", 0.80, 1349.12], ["met5", 2503.44, 1349.12],
+    ["met5", 0.80, 1403.52], ["met5", 2503.44, 1403.52],
+    ["met5", 0.80, 1457.92], ["met5", 2503.44, 1457.92],
+    ["met5", 0.80, 1512.32], ["met5", 2503.44, 1512.32],
+]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a reset synchronizer in every domain that reads it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets of both domains from the ports"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_regs.ack"]
+reason = "the four-phase request and acknowledge of the APB bridge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_addr", "u_apb.req_write", "u_apb.req_wdata", "u_regs.ack_rdata", "u_regs.ack_err"]
+reason = "address, write data and read data are held stable while they cross and are read only behind the synchronized request or acknowledge"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement; the RTL ties scan_out low"
