@@ -126,7 +126,9 @@ offset       name    access   fields
                               sign-extended
 ===========  ======  =======  ==============================================
 
-Tap ``t`` is tap ``t mod 12`` of branch ``t / 12``, for ``t`` from 0 to 23.
+Tap ``t`` is tap ``t mod N`` of branch ``t / N``, for ``t`` from 0 to ``2N - 1``
+(``N = 10`` taps per branch, so 0x100 to 0x19C). Addresses above the last tap
+have no register.
 
 Requests that meet
 ==================

@@ -42,8 +42,12 @@ read back, either at once (the reference branch) or delayed by the skew setting
 (the other branch). Two samples per branch make up one symbol, so the combiner
 sees a symbol every six cycles.
 
-The joint equalizer holds 12 complex taps per branch and filters 12 T/2 samples
-of each branch into one combined output ``y(n)``. The carrier unit derotates
+The joint equalizer holds ``N`` complex taps per branch and filters ``N`` T/2
+samples of each branch into one combined output ``y(n)``. ``N`` is the parameter
+``NTAPS``. The plan named 12, with 10 to 14 accepted after trial synthesis; the
+first synthesis at 12 gave 47,395 cells against the planned 37,000, so ``N`` is
+10, the accepted value nearest the plan (runs/). The rest of this document holds
+for any ``N`` and gives the figures for 10. The carrier unit derotates
 ``y(n)`` by the NCO phase, rounds it to the soft symbol ``z(n)``, slices it to a
 decision ``d(n)`` and updates the phase. The error unit forms the multimodulus
 or the decision-directed error, rotates it back by the symbol's own phase,
@@ -83,7 +87,7 @@ sample ``x``           10+10   port value
 tap register ``w``     20+20   coefficient in bits 19:8, 8 fraction bits
 coefficient ``c``      12+12   ``w[19:8]``; 1024 is unity gain
 product                22      coefficient times sample
-filter output ``y``    28+28   exact sum of 48 real products a component
+filter output ``y``    28+28   exact sum of ``4N`` real products a component
 NCO phase ``theta``    24      unsigned, ``2**24`` is one turn
 NCO frequency          24      signed, added to ``theta`` once a symbol
 cosine, sine           12      ``round(2047 * cos)``
@@ -114,7 +118,7 @@ on the grid. The outer level is ``512 - g``.
 Filter
 ======
 
-Each branch ``b`` has a delay line ``x_b[0..14]`` of complex samples. A shift
+Each branch ``b`` has a delay line ``x_b[0..N+2]`` of complex samples. A shift
 moves ``x_b[i]`` to ``x_b[i + 1]`` and loads ``x_b[0]`` from the branch's capture
 register. The lines shift at the end of every cycle with ``ph = 2`` or
 ``ph = 5`` while the slot counter runs, and at no other time.
@@ -125,7 +129,7 @@ For symbol ``n``, with the delay lines as they stand during cycles ``P`` and
     yr(n) = sum over b, k of ( cr_b[k] * xr_b[k] - ci_b[k] * xi_b[k] )
     yi(n) = sum over b, k of ( cr_b[k] * xi_b[k] + ci_b[k] * xr_b[k] )
 
-with ``k = 0 .. 11`` and ``c = w[19:8]``. The real coefficient halves are read
+with ``k = 0 .. N-1`` and ``c = w[19:8]``. The real coefficient halves are read
 during cycle ``P`` and the imaginary halves during ``P + 1``. The sum is exact;
 28 bits cannot overflow. ``y(n)`` is registered at the end of ``P + 3``.
 
@@ -141,7 +145,7 @@ P + 4    ``er * xr`` (n - 1)     ``ei * xi`` (n - 1)
 P + 5    ``ei * xr`` (n - 1)     ``er * xi`` (n - 1)
 =======  ======================  ======================
 
-Cycles ``P + 2`` and ``P + 3`` leave the multipliers idle. Two 24-input adder
+Cycles ``P + 2`` and ``P + 3`` leave the multipliers idle. Two ``2N``-input adder
 trees, one for ``m0`` and one for ``m1``, each take two cycles; the first half
 runs in ``P + 1`` and ``P + 2``, the second in ``P + 2`` and ``P + 3``, and the
 combiner forms ``yr = T0(first) - T0(second)`` and ``yi = T1(first) +
@@ -169,7 +173,7 @@ Start values. While the state is OUTAGE, every tap register holds zero except
 tap ``INIT.main`` of each branch, whose real part holds ``INIT.coef << 8``. The
 reset values give 896 at tap 5 of each branch, so a branch that arrives at 0.57
 of the grid scale already gives the full soft-symbol scale, and 256-QAM peaks
-stay inside the 10-bit samples. An ``INIT.main`` of 12 or more leaves every tap
+stay inside the 10-bit samples. An ``INIT.main`` of ``N`` or more leaves every tap
 at zero. The tap registers are reset to the start values of the reset ``INIT``.
 
 Carrier loop
@@ -268,16 +272,16 @@ For each symbol whose mode is not OUTAGE, at the end of ``P + 8``::
 with a sign bit and the result cannot leave the range. Both hold 65,535 in
 OUTAGE.
 
-Tap energy. A scan counter ``j`` runs from 0 to 23 and back to 0, one step every
-core cycle from reset in every mode. During the cycle with count ``j`` the
-monitor reads tap ``j mod 12`` of branch ``j / 12`` (the coefficient pair as it
+Tap energy. A scan counter ``j`` runs from 0 to ``2N - 1`` and back to 0, one
+step every core cycle from reset in every mode. During the cycle with count
+``j`` the monitor reads tap ``j mod N`` of branch ``j / N`` (the coefficient pair as it
 stands in that cycle) and forms ``cr**2 + ci**2``. Over one pass of a branch it
 sums the twelve energies (28 bits) and keeps the index of the largest, the lowest
 index on a tie. Both are published to ``energy_b`` and ``main_b`` at the end of
 the cycle two cycles after the branch's last tap was read (the cycle with
-``j = 13`` for branch 0 and ``j = 1`` for branch 1).
+``j = N + 1`` for branch 0 and ``j = 1`` for branch 1).
 
-Fault flags, updated at the end of the cycle with ``j = 14``::
+Fault flags, updated at the end of the cycle with ``j = N + 2``::
 
     collapse_b = (energy_b >> 12) < FAULT.collapse
     apart      = |main_0 - main_1| >= 2
@@ -546,7 +550,7 @@ the ends of its met5 straps on the east and west edges, and the static IR drop i
 analysed from those points with 5 mW for each macro.
 
 Loops and high-fanout nets. The error broadcast (error unit to the four copies
-of the broadcast registers) and the slot-phase operand selects of the 48
+of the broadcast registers) and the slot-phase operand selects of the ``4N``
 multipliers are buffered as shortest-path trees, so that every tap cell sees the
 least delay (Rao, Sadayappan, Hwang and Shor, "The rectilinear Steiner
 arborescence problem", Algorithmica 7, 1992).

@@ -1,6 +1,6 @@
 // Cycle-exact behavioural reference model of the wren_dce equalizer and combiner.
 module dce_model #(
-  parameter int NTAPS = 12
+  parameter int NTAPS = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,5 +1,7 @@
 // Register file and the core side of the APB handshake.
-module dce_regs (
+module dce_regs #(
+  parameter int NTAPS = 10
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -70,7 +72,7 @@ module dce_regs (
   localparam logic [9:0] ADDR_MAINTAP  = 10'h016;
   localparam logic [9:0] ADDR_PHASE    = 10'h017;
   localparam logic [9:0] ADDR_FREQ     = 10'h018;
-  localparam logic [9:0] ADDR_TAP_LAST = 10'h06F;  // TAPI of tap 23
+  localparam logic [9:0] ADDR_TAP_LAST = 10'(64 + 4 * NTAPS - 1);  // TAPI of the last tap
 
   logic        req_sync;
   logic        req_seen_low;

@@ -1,6 +1,6 @@
 // Two-branch space-diversity adaptive equalizer and combiner.
 module wren_dce #(
-  parameter int NTAPS = 12
+  parameter int NTAPS = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -273,7 +273,9 @@ module wren_dce #(
   );
 
   // MONITORS
-  dce_monitor u_monitor (
+  dce_monitor #(
+    .NTAPS (NTAPS)
+  ) u_monitor (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
@@ -362,7 +364,9 @@ module wren_dce #(
     .ack_err    (ack_err)
   );
 
-  dce_regs u_regs (
+  dce_regs #(
+    .NTAPS (NTAPS)
+  ) u_regs (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
