@@ -53,22 +53,22 @@
   "bench": {
     "top": "wren_dce_tb",
     "files": [
-      "model/dce_model.sv",
       "tb/dce_channel_pkg.sv",
-      "tb/wren_dce_tb.sv"
+      "tb/wren_dce_tb.sv",
+      "model/dce_model.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload",
-      "+test=recovery",
-      "+test=resets",
-      "+test=reset_min",
-      "+test=apb",
-      "+test=phases",
-      "+test=outage",
-      "+test=faults"
+      "+test=workload +seed=1",
+      "+test=recovery +seed=2",
+      "+test=resets +seed=3",
+      "+test=reset_min +seed=4",
+      "+test=apb +seed=5",
+      "+test=phases +seed=6",
+      "+test=outage +seed=7",
+      "+test=faults +seed=8"
     ],
     "timescale": "1ns/1ps"
   },

@@ -60,9 +60,12 @@ design specification (Constellations and the soft-symbol scale).
 APB
 ---
 
-The slave follows APB with wait states. The bridge takes the address, direction
-and write data in the setup phase, passes the request to the core domain and
-holds ``pready`` low until the core answers. ``pready`` and ``pslverr`` are
+The slave follows APB with wait states. The bridge takes a transfer in its
+first ``pclk`` cycle with ``psel`` high in which the bridge is out of reset and
+not answering: normally the setup cycle, or the first access cycle after an APB
+reset that ended during the transfer. It takes the address, direction and write
+data, passes the request to the core domain and holds ``pready`` low until the
+core answers. ``pready`` and ``pslverr`` are
 registered on ``pclk``.
 
 * Address bits 1:0 are ignored. An address with no register answers with
@@ -182,4 +185,7 @@ presetn    bridge to idle, request low, ``pready``   4 ``pclk`` and 4 ``clk``
 =========  ========================================  ==========================
 
 After either reset ends, the first transfer may start in the next ``pclk``
-cycle; it waits in the bridge until the handshake is idle on both sides.
+cycle. The bridge's copy of ``rst_n`` releases two ``pclk`` cycles after
+``rst_n`` rises, so a transfer that starts before then ends with ``pslverr``.
+A transfer that finds the acknowledge of an earlier one still high waits in the
+bridge until the handshake is idle on both sides.

@@ -305,8 +305,11 @@ module dce_model #(
       pslverr <= 1'b0;
       prdata  <= '0;
 
+      // A transfer is taken in its first cycle with psel while the bridge is
+      // out of reset and not answering: normally the setup cycle, or the
+      // first access cycle after an APB reset that began in its setup phase.
       if (!bridge_busy) begin
-        if (psel && !penable) begin
+        if (psel && !pready) begin
           hold_addr  <= paddr;
           hold_write <= pwrite;
           hold_wdata <= pwdata;
