@@ -20,6 +20,7 @@ KIT_DIR := $(PDK_ROOT)/sky130A/libs.ref
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 SRAM := sky130_sram_1kbyte_1rw1r_8x1024_8
 SLOW_LIB := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 SRAM_KIT_LEF := $(KIT_DIR)/sky130_sram_macros/lef/$(SRAM).lef
@@ -38,15 +39,20 @@ SRAM_LIB := $(VIEWS_DIR)/$(SRAM).lib
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 # The synthesis script and the layout scripts take their inputs from the environment.
-export SLOW_LIB TECH_LEF CELL_LEF SRAM_LEF SRAM_LIB PLATFORM_DIR NETLIST FUNC_SDC SHIFT_SDC
+export SLOW_LIB FAST_LIB TECH_LEF CELL_LEF SRAM_LEF SRAM_LIB PLATFORM_DIR NETLIST FUNC_SDC SHIFT_SDC
 export THREADS := $(LAYOUT_THREADS)
 export OUT_DIR := $(FLOW_DIR)
 
 .PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-fails signoff-early
+.PHONY: cts grt route gds views check-routed check-clocks check-clocks-fails check-power-sources signoff
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
+grt: $(FLOW_DIR)/grt.odb
+route: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 
 # A stage reruns when the content of its inputs changes, not their dates. Each stamp holds the
 # checksums of the inputs and the command, and is rewritten only when these differ.
@@ -106,6 +112,88 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha256
 	$(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 \
 	    || { tail -30 $(FLOW_DIR)/place.log; exit 1; }
 	@grep -h '^place:\|^scan:' $(FLOW_DIR)/place.log
+
+# CLOCK TREE
+TIMING_INPUTS := flow/settings.tcl flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk
+
+$(FLOW_DIR)/cts.sha256: FORCE | $(FLOW_DIR)/place.odb
+	$(call write_stamp,$(FLOW_DIR)/place.odb flow/cts.tcl $(TIMING_INPUTS),$(LAYOUT))
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sha256
+	$(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -30 $(FLOW_DIR)/cts.log; exit 1; }
+	@grep -h '^cts:' $(FLOW_DIR)/cts.log
+
+# GLOBAL ROUTE
+# The stage stops on overflow and leaves grt_overflow.odb for a look.
+$(FLOW_DIR)/grt.sha256: FORCE | $(FLOW_DIR)/cts.odb
+	$(call write_stamp,$(FLOW_DIR)/cts.odb flow/global_route.tcl $(TIMING_INPUTS),$(LAYOUT))
+
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.sha256
+	$(LAYOUT) flow/global_route.tcl > $(FLOW_DIR)/grt.log 2>&1 || { tail -30 $(FLOW_DIR)/grt.log; exit 1; }
+	@grep -h '^grt' $(FLOW_DIR)/grt.log
+
+# DETAILED ROUTE, FILL
+$(FLOW_DIR)/route.sha256: FORCE | $(FLOW_DIR)/grt.odb
+	$(call write_stamp,$(FLOW_DIR)/grt.odb flow/route.tcl $(TIMING_INPUTS),$(LAYOUT))
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.sha256
+	$(LAYOUT) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -30 $(FLOW_DIR)/route.log; exit 1; }
+	@grep -h '^route' $(FLOW_DIR)/route.log
+
+# GDS
+# The cells and macros are merged from the kit's GDS by the kit's layer map.
+GDS_FILES := $(KIT_DIR)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(KIT_DIR)/sky130_sram_macros/gds/$(SRAM).gds
+LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
+	python3 flow/gds.py --def $(FLOW_DIR)/final.def --map $(LAYER_MAP) --out $@ \
+	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) $(addprefix --gds ,$(GDS_FILES))
+
+# HAND-OFF VIEWS
+# Liberty, parasitics and the timing report come from one session for each corner.
+VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
+HANDOFF_DIR := $(BUILD)/views
+VIEW_SDC := $(HANDOFF_DIR)/$(DESIGN)_func_views.sdc
+
+views: $(FLOW_DIR)/final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEW_SDC)
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(HANDOFF_DIR) VIEW_SDC=$(VIEW_SDC) \
+	        $(LAYOUT) flow/views.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
+	        || { tail -30 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	done
+
+# ROUTED CHECKS
+check-routed: $(FLOW_DIR)/final.odb
+	CHECK_DEF=$(FLOW_DIR)/final.def $(LAYOUT) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_routed.log 2>&1; \
+	    status=$$?; grep '^check' $(FLOW_DIR)/check_routed.log; exit $$status
+
+check-clocks: $(FLOW_DIR)/final.odb
+	$(LAYOUT) scripts/report_clocks.tcl > $(FLOW_DIR)/report_clocks.log 2>&1; \
+	    status=$$?; grep '^clocks' $(FLOW_DIR)/report_clocks.log; exit $$status
+
+# The check must fail on a tree with one leaf behind four delay cells.
+check-clocks-fails: $(FLOW_DIR)/final.odb
+	! CHECK_CASE=tests/cases/clock_leaf_delayed.tcl \
+	    $(LAYOUT) scripts/report_clocks.tcl > $(FLOW_DIR)/report_clocks_fails.log 2>&1
+	grep -q '^clocks clk ss_100C_1v60: .* FAIL' $(FLOW_DIR)/report_clocks_fails.log
+	@echo "check-clocks failed on the bad case, as it must"
+
+check-power-sources: $(FLOW_DIR)/final.odb
+	SIGNOFF_CONFIG=signoff/$(DESIGN).toml $(LAYOUT) scripts/power_sources.tcl > $(FLOW_DIR)/power_sources.log 2>&1; \
+	    status=$$?; grep '^check' $(FLOW_DIR)/power_sources.log; exit $$status
+
+# SIGN-OFF
+# Every stage from the RTL to the GDS, then the sign-off command and the project's own checks.
+# The checks run even where the command fails, and the target fails if any of them did.
+signoff: $(FLOW_DIR)/final.gds
+	status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) check-floorplan check-routed check-clocks check-power-sources || status=1; \
+	exit $$status
 
 # CI
 # Synthesis through global placement. Placement itself stops on an untimed endpoint, an illegal

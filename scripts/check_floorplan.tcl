@@ -7,7 +7,12 @@ read_lef $cell_lef
 read_lef $sram_lef
 read_liberty $slow_lib
 read_liberty $sram_lib
-read_def $out_dir/place.def
+# The placed design by default; CHECK_DEF names the routed one.
+if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
+    read_def $::env(CHECK_DEF)
+} else {
+    read_def $out_dir/place.def
+}
 read_sdc $func_sdc
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
     source $::env(CHECK_CASE)
@@ -26,10 +31,12 @@ proc report {name ok figure} {
 proc um {value} { expr {$value / $::dbu} }
 
 # UTILIZATION
+# Fill and decap cells do not count.
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [string match *__decap_* [$master getName]]} continue
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} { lappend macros $inst }
     set cell_area [expr {$cell_area + $area}]

@@ -50,66 +50,68 @@ reason = "the SRAM view limits address and mask slew to 0.04 ns, below what any 
 
 # POWER
 # The chip's grid feeds the block at both ends of each met5 strap, on the east and west edges.
+# The points are written by scripts/power_sources.tcl from the routed database, and make signoff
+# fails where they disagree with it.
 [power]
 sources.VDD = [
-    ["met5", 0.80, 70.72], ["met5", 2503.44, 70.72],
-    ["met5", 0.80, 125.12], ["met5", 2503.44, 125.12],
-    ["met5", 0.80, 179.52], ["met5", 2503.44, 179.52],
-    ["met5", 0.80, 233.92], ["met5", 2503.44, 233.92],
-    ["met5", 0.80, 288.32], ["met5", 2503.44, 288.32],
-    ["met5", 0.80, 342.72], ["met5", 2503.44, 342.72],
-    ["met5", 0.80, 397.12], ["met5", 2503.44, 397.12],
-    ["met5", 0.80, 451.52], ["met5", 2503.44, 451.52],
-    ["met5", 0.80, 505.92], ["met5", 2503.44, 505.92],
-    ["met5", 0.80, 560.32], ["met5", 2503.44, 560.32],
-    ["met5", 0.80, 614.72], ["met5", 2503.44, 614.72],
-    ["met5", 0.80, 669.12], ["met5", 2503.44, 669.12],
-    ["met5", 0.80, 723.52], ["met5", 2503.44, 723.52],
-    ["met5", 0.80, 777.92], ["met5", 2503.44, 777.92],
-    ["met5", 0.80, 832.32], ["met5", 2503.44, 832.32],
-    ["met5", 0.80, 886.72], ["met5", 2503.44, 886.72],
-    ["met5", 0.80, 941.12], ["met5", 2503.44, 941.12],
-    ["met5", 0.80, 995.52], ["met5", 2503.44, 995.52],
-    ["met5", 0.80, 1049.92], ["met5", 2503.44, 1049.92],
-    ["met5", 0.80, 1104.32], ["met5", 2503.44, 1104.32],
-    ["met5", 0.80, 1158.72], ["met5", 2503.44, 1158.72],
-    ["met5", 0.80, 1213.12], ["met5", 2503.44, 1213.12],
-    ["met5", 0.80, 1267.52], ["met5", 2503.44, 1267.52],
-    ["met5", 0.80, 1321.92], ["met5", 2503.44, 1321.92],
-    ["met5", 0.80, 1376.32], ["met5", 2503.44, 1376.32],
-    ["met5", 0.80, 1430.72], ["met5", 2503.44, 1430.72],
-    ["met5", 0.80, 1485.12], ["met5", 2503.44, 1485.12],
-    ["met5", 0.80, 1539.52], ["met5", 2503.44, 1539.52],
+    ["met5", 0.80, 70.72], ["met5", 2448.24, 70.72],
+    ["met5", 0.80, 125.12], ["met5", 2448.24, 125.12],
+    ["met5", 0.80, 179.52], ["met5", 2448.24, 179.52],
+    ["met5", 0.80, 233.92], ["met5", 2448.24, 233.92],
+    ["met5", 0.80, 288.32], ["met5", 2448.24, 288.32],
+    ["met5", 0.80, 342.72], ["met5", 2448.24, 342.72],
+    ["met5", 0.80, 397.12], ["met5", 2448.24, 397.12],
+    ["met5", 0.80, 451.52], ["met5", 2448.24, 451.52],
+    ["met5", 0.80, 505.92], ["met5", 2448.24, 505.92],
+    ["met5", 0.80, 560.32], ["met5", 2448.24, 560.32],
+    ["met5", 0.80, 614.72], ["met5", 2448.24, 614.72],
+    ["met5", 0.80, 669.12], ["met5", 2448.24, 669.12],
+    ["met5", 0.80, 723.52], ["met5", 2448.24, 723.52],
+    ["met5", 0.80, 777.92], ["met5", 2448.24, 777.92],
+    ["met5", 0.80, 832.32], ["met5", 2448.24, 832.32],
+    ["met5", 0.80, 886.72], ["met5", 2448.24, 886.72],
+    ["met5", 0.80, 941.12], ["met5", 2448.24, 941.12],
+    ["met5", 0.80, 995.52], ["met5", 2448.24, 995.52],
+    ["met5", 0.80, 1049.92], ["met5", 2448.24, 1049.92],
+    ["met5", 0.80, 1104.32], ["met5", 2448.24, 1104.32],
+    ["met5", 0.80, 1158.72], ["met5", 2448.24, 1158.72],
+    ["met5", 0.80, 1213.12], ["met5", 2448.24, 1213.12],
+    ["met5", 0.80, 1267.52], ["met5", 2448.24, 1267.52],
+    ["met5", 0.80, 1321.92], ["met5", 2448.24, 1321.92],
+    ["met5", 0.80, 1376.32], ["met5", 2448.24, 1376.32],
+    ["met5", 0.80, 1430.72], ["met5", 2448.24, 1430.72],
+    ["met5", 0.80, 1485.12], ["met5", 2448.24, 1485.12],
+    ["met5", 0.80, 1539.52], ["met5", 2448.24, 1539.52],
 ]
 sources.VSS = [
-    ["met5", 0.80, 43.52], ["met5", 2503.44, 43.52],
-    ["met5", 0.80, 97.92], ["met5", 2503.44, 97.92],
-    ["met5", 0.80, 152.32], ["met5", 2503.44, 152.32],
-    ["met5", 0.80, 206.72], ["met5", 2503.44, 206.72],
-    ["met5", 0.80, 261.12], ["met5", 2503.44, 261.12],
-    ["met5", 0.80, 315.52], ["met5", 2503.44, 315.52],
-    ["met5", 0.80, 369.92], ["met5", 2503.44, 369.92],
-    ["met5", 0.80, 424.32], ["met5", 2503.44, 424.32],
-    ["met5", 0.80, 478.72], ["met5", 2503.44, 478.72],
-    ["met5", 0.80, 533.12], ["met5", 2503.44, 533.12],
-    ["met5", 0.80, 587.52], ["met5", 2503.44, 587.52],
-    ["met5", 0.80, 641.92], ["met5", 2503.44, 641.92],
-    ["met5", 0.80, 696.32], ["met5", 2503.44, 696.32],
-    ["met5", 0.80, 750.72], ["met5", 2503.44, 750.72],
-    ["met5", 0.80, 805.12], ["met5", 2503.44, 805.12],
-    ["met5", 0.80, 859.52], ["met5", 2503.44, 859.52],
-    ["met5", 0.80, 913.92], ["met5", 2503.44, 913.92],
-    ["met5", 0.80, 968.32], ["met5", 2503.44, 968.32],
-    ["met5", 0.80, 1022.72], ["met5", 2503.44, 1022.72],
-    ["met5", 0.80, 1077.12], ["met5", 2503.44, 1077.12],
-    ["met5", 0.80, 1131.52], ["met5", 2503.44, 1131.52],
-    ["met5", 0.80, 1185.92], ["met5", 2503.44, 1185.92],
-    ["met5", 0.80, 1240.32], ["met5", 2503.44, 1240.32],
-    ["met5", 0.80, 1294.72], ["met5", 2503.44, 1294.72],
-    ["met5", 0.80, 1349.12], ["met5", 2503.44, 1349.12],
-    ["met5", 0.80, 1403.52], ["met5", 2503.44, 1403.52],
-    ["met5", 0.80, 1457.92], ["met5", 2503.44, 1457.92],
-    ["met5", 0.80, 1512.32], ["met5", 2503.44, 1512.32],
+    ["met5", 0.80, 43.52], ["met5", 2448.24, 43.52],
+    ["met5", 0.80, 97.92], ["met5", 2448.24, 97.92],
+    ["met5", 0.80, 152.32], ["met5", 2448.24, 152.32],
+    ["met5", 0.80, 206.72], ["met5", 2448.24, 206.72],
+    ["met5", 0.80, 261.12], ["met5", 2448.24, 261.12],
+    ["met5", 0.80, 315.52], ["met5", 2448.24, 315.52],
+    ["met5", 0.80, 369.92], ["met5", 2448.24, 369.92],
+    ["met5", 0.80, 424.32], ["met5", 2448.24, 424.32],
+    ["met5", 0.80, 478.72], ["met5", 2448.24, 478.72],
+    ["met5", 0.80, 533.12], ["met5", 2448.24, 533.12],
+    ["met5", 0.80, 587.52], ["met5", 2448.24, 587.52],
+    ["met5", 0.80, 641.92], ["met5", 2448.24, 641.92],
+    ["met5", 0.80, 696.32], ["met5", 2448.24, 696.32],
+    ["met5", 0.80, 750.72], ["met5", 2448.24, 750.72],
+    ["met5", 0.80, 805.12], ["met5", 2448.24, 805.12],
+    ["met5", 0.80, 859.52], ["met5", 2448.24, 859.52],
+    ["met5", 0.80, 913.92], ["met5", 2448.24, 913.92],
+    ["met5", 0.80, 968.32], ["met5", 2448.24, 968.32],
+    ["met5", 0.80, 1022.72], ["met5", 2448.24, 1022.72],
+    ["met5", 0.80, 1077.12], ["met5", 2448.24, 1077.12],
+    ["met5", 0.80, 1131.52], ["met5", 2448.24, 1131.52],
+    ["met5", 0.80, 1185.92], ["met5", 2448.24, 1185.92],
+    ["met5", 0.80, 1240.32], ["met5", 2448.24, 1240.32],
+    ["met5", 0.80, 1294.72], ["met5", 2448.24, 1294.72],
+    ["met5", 0.80, 1349.12], ["met5", 2448.24, 1349.12],
+    ["met5", 0.80, 1403.52], ["met5", 2448.24, 1403.52],
+    ["met5", 0.80, 1457.92], ["met5", 2448.24, 1457.92],
+    ["met5", 0.80, 1512.32], ["met5", 2448.24, 1512.32],
 ]
 
 # CROSSINGS
