@@ -14,3 +14,19 @@ define check_constraint_log
 	@if grep -E '$(UNMATCHED_CONSTRAINT_CODES)' $(1); then \
 	    echo "FAIL: a constraint in $(1) matches nothing"; exit 1; fi
 endef
+
+# SIMULATION
+# The kit's cell models are read as libraries; FUNCTIONAL drops their timing.
+SIMULATE = poppy sim --seed 1
+SIM_LIBRARIES = -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_DIR)/sky130_fd_sc_hd/verilog/primitives.v \
+    -v $(KIT_DIR)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SIM_TOP = --top
+
+# EQUIVALENCE
+# The reference is the RTL as word-level cells, without the scan outputs, which the RTL ties low.
+define write_reference
+	gatesyn ref --top $(DESIGN) --remove-port scan_out --lib $(SLOW_LIB) --lib $(SRAM_LIB) --findings $(2) \
+	    -o $(1) $(RTL_FILES)
+endef
+EQUIVALENCE_JOB = python3 tools/equivalence_job.py
+PROVE = eqcheck --config
