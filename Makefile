@@ -222,3 +222,69 @@ signoff-early: $(FLOW_DIR)/place.odb
 #######################################################################
 # SIMULATION AND MODEL
 #######################################################################
+
+SIM_DIR := $(BUILD)/sim
+SRAM_MODEL := $(KIT_DIR)/sky130_sram_macros/verilog/$(SRAM).v
+BENCH_FILES := tb/dce_channel_pkg.sv tb/wren_dce_tb.sv model/dce_model.sv
+
+.PHONY: xcheck xcheck-fails regcheck regcheck-fails checks-fail
+
+# A run passes only on a closing line with some checks passed and none failed.
+define expect_pass
+	@grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(1) || { tail -5 $(1); echo "FAIL: $(1)"; exit 1; }
+	@grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1)
+endef
+
+# FOUR-STATE CHECK
+# No output is unknown from four cycles into reset on, with the kit's SRAM model.
+xcheck:
+	@mkdir -p $(SIM_DIR)
+	$(SIMULATE) $(SIM_LIBRARIES) -v $(SRAM_MODEL) $(RTL_FILES) tests/xcheck_tb.sv $(SIM_TOP) xcheck_tb \
+	    > $(SIM_DIR)/xcheck.log 2>&1 || true
+	$(call expect_pass,$(SIM_DIR)/xcheck.log)
+
+# REGISTER COMPARISON
+# Every tap, phase and loop-filter register against the model in every cycle of a recovery run.
+regcheck:
+	@mkdir -p $(SIM_DIR)
+	$(SIMULATE) $(SIM_LIBRARIES) -v $(SRAM_MODEL) $(RTL_FILES) $(BENCH_FILES) tb/regcheck_tb.sv \
+	    $(SIM_TOP) regcheck_tb +test=recovery +seed=2 +period_ns=13.333 > $(SIM_DIR)/regcheck.log 2>&1 || true
+	$(call expect_pass,$(SIM_DIR)/regcheck.log)
+
+# BAD INPUTS
+# Each check runs once on a copy of the RTL with a deliberate bug from tests/cases and must fail.
+define run_on_bad_copy
+	rm -rf $(SIM_DIR)/$(1) && mkdir -p $(SIM_DIR)/$(1) && cp -r rtl $(SIM_DIR)/$(1)/
+	cd $(SIM_DIR)/$(1) && patch -s -p1 < $(CURDIR)/$(2)
+	$(MAKE) --no-print-directory $(3) RTL_FILES="$(addprefix $(SIM_DIR)/$(1)/,$(RTL_FILES))" SIM_DIR=$(SIM_DIR)/$(1) \
+	    > $(SIM_DIR)/$(1).log 2>&1; test $$? -ne 0
+	@echo "$(3) failed on $(2), as it must"
+endef
+
+xcheck-fails:
+	$(call run_on_bad_copy,xcheck_bad,tests/cases/xcheck_unreset_output.patch,xcheck)
+
+regcheck-fails:
+	$(call run_on_bad_copy,regcheck_bad,tests/cases/regcheck_tap_truncation.patch,regcheck)
+
+checks-fail: xcheck-fails regcheck-fails check-floorplan-fails
+
+# EQUIVALENCE
+# The placed netlist against the RTL, in functional mode: scan_en and test_mode held low and the
+# scan outputs off both sides. The prover refuses inputs in its own folder and paths through links,
+# so it runs in the real build folder with its inputs one folder below.
+EQ_DIR := $(realpath $(BUILD))/equivalence
+.PHONY: equivalence
+equivalence: $(FLOW_DIR)/place.odb
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	STAGE_DB=$(FLOW_DIR)/place.odb NETLIST_OUT=$(EQ_DIR)/in/placed_scan.v $(LAYOUT) flow/write_netlist.tcl \
+	    > $(EQ_DIR)/netlist.log 2>&1
+	python3 scripts/drop_scan_outputs.py $(EQ_DIR)/in/placed_scan.v $(EQ_DIR)/in/placed.v
+	$(call write_reference,$(EQ_DIR)/in/reference.v,$(EQ_DIR)/in/reference.findings) > $(EQ_DIR)/reference.log 2>&1
+	$(EQUIVALENCE_JOB) $(EQ_DIR) $(DESIGN) $(realpath $(SLOW_LIB)) $(realpath $(SRAM_LIB)) $(realpath $(SYNTH_DIR))/stages > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(PROVE) job.yaml > prove.log 2>&1; status=$$?; tail -3 prove.log; exit $$status
+
+# LANDING CHECKS
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -131,6 +131,8 @@ module xcheck_tb;
     repeat (400) @(posedge clk);
     checking = 1'b0;
     $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $error("outputs unknown after reset");
     $finish;
   end
 

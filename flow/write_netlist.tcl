@@ -1,0 +1,5 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(SRAM_LEF)
+read_db $::env(STAGE_DB)
+write_verilog $::env(NETLIST_OUT)

@@ -1,0 +1,74 @@
+====
+Runs
+====
+
+One row per run that decided something. Setup and hold slack are at
+ss_100C_1v60 and ff_n40C_1v95 in the functional mode unless the record says
+otherwise; a dash is a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells / area
+   * - `r01 <r01_first_synthesis.rst>`_
+     - d337a9c
+     - placement
+     - +0.05
+     - 0.00
+     - -
+     - -
+     - -
+     - 47,395 cells, 1.635 mm2 with macros
+   * - `r02 <r02_ten_taps.rst>`_
+     - e454408
+     - placement
+     - +0.58
+     - 0.00
+     - -
+     - -
+     - -
+     - 40,873 cells, 45% utilization
+   * - `r03 <r03_bench_two_state.rst>`_
+     - f0b6b9b
+     - RTL bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8 of 8 runs pass
+   * - `r04 <r04_global_route_overflow.rst>`_
+     - a0f78cf
+     - global route
+     - -0.14
+     - -
+     - +0.055
+     - 113 edges
+     - -
+     - 45% utilization
+   * - `r05 <r04_global_route_overflow.rst>`_ (trial)
+     - a0f78cf
+     - detailed route
+     - +0.41
+     - 0.00
+     - +0.050
+     - 0
+     - 0
+     - 46.1% utilization
+   * - `r06 <r06_mutants_coverage.rst>`_
+     - f0b6b9b
+     - RTL mutants, coverage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 25 of 30 mutants caught; 59% lines

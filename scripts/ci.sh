@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# Runs the landing checks in order and ends with one closing line of passes and failures.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $name ($((SECONDS - started)) s), last lines of build/ci/$name.log:"
+        tail -15 "build/ci/$name.log" | sed 's/^/        /'
+    fi
+}
+
+# FUNCTION
+step function signoff run signoff/wren_dce.toml --only lock,design,bench,mutants --out build/ci/signoff-function
+
+# FLOW THROUGH PLACEMENT
+step flow make flow-ci
+step equivalence make equivalence
+step early signoff run signoff/wren_dce.toml --early build/flow/place.def --out build/ci/signoff-early
+
+# OWN CHECKS
+step xcheck make xcheck
+step regcheck make regcheck
+step checks-fail make checks-fail
+
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
