@@ -554,3 +554,38 @@ of the broadcast registers) and the slot-phase operand selects of the ``4N``
 multipliers are buffered as shortest-path trees, so that every tap cell sees the
 least delay (Rao, Sadayappan, Hwang and Shor, "The rectilinear Steiner
 arborescence problem", Algorithmica 7, 1992).
+
+Timing exceptions
+=================
+
+Every exception in the constraints is listed here with its reason. None relaxes
+a path inside one clock.
+
+=====================================  =============================================
+exception                              reason
+=====================================  =============================================
+``set_max_delay 13.3`` between ``clk``  Every path between the clocks ends in a
+and ``pclk``, with ``set_false_path     two-flop synchronizer or in hold registers
+-hold``                                 that the synchronized handshake qualifies
+                                        (Clocks and resets). The bound of one core
+                                        period keeps the data settled before the
+                                        qualifying request or acknowledge is seen.
+``set_max_delay 13.3`` from ``rst_n``   Assertion is asynchronous and release passes
+and ``presetn``, with ``set_false_path  a reset synchronizer in each domain.
+-hold``
+``set_data_check`` from each capture    The macro drives read data after the falling
+register's clock pin to its macro's     edge and drops it shortly after the next
+``clk0``, with ``set_multicycle_path    rising edge, so the half-cycle hold that the
+-hold -1`` to ``clk0``                  falling-edge launch shows is not real. The
+                                        check holds each capture clock no later than
+                                        its macro's clock. The multicycle moves the
+                                        check's reference from the previous rising
+                                        edge of ``clk0`` to the same one; it adds a
+                                        requirement that default timing lacks and
+                                        removes none, so it needs no proof of a
+                                        relaxed path.
+``set_case_analysis`` on ``scan_en``,   Mode selection: functional mode holds both
+``test_mode`` (and ``rst_n`` in         low; shift mode holds both high and
+shift)                                  ``rst_n`` released, since the bypassed
+                                        reset would clear every chain.
+=====================================  =============================================

@@ -1,0 +1,74 @@
+==========================
+wren_dce integration notes
+==========================
+
+wren_dce is delivered as a hard block for the modem's top level: GDS, LEF,
+Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the routed netlist,
+SPEF per corner and the SDC of each mode (``make views``, into
+``build/views``). This note gives what the top level must provide and respect.
+The ports and registers are in the interface notes (doc/interface.rst).
+
+Placement and pins
+==================
+
+* The sample ports ``rx0_*`` and ``rx1_*`` are on the west edge, branch 0 above
+  branch 1. The front ends should sit west of the block.
+* The soft-symbol ports ``sym_*`` are on the east edge, towards the demapper.
+* APB, scan, test, clock and reset pins are on the south edge, east of the
+  southern SRAM row.
+* Signals use met1 to met4 inside the block. met5 carries only the horizontal
+  supply straps, so the top level may route met5 over the block only between
+  them, and nothing on met4 or below.
+
+Power
+=====
+
+* Supplies ``VPWR``/``VGND`` of the cells and ``vccd1``/``vssd1`` of the six
+  SRAM macros are joined inside the block on the met4/met5 grid.
+* The block is fed at the ends of its met5 straps on the east and west edges.
+  The static IR-drop figure of the block is computed from those points with
+  5 mW per macro; the top level must keep its own drop to the straps' ends
+  within what is left of the 3% per rail.
+
+Clocks and resets
+=================
+
+* ``clk`` (75 MHz) and ``pclk`` (40 MHz) are independent; the block needs no
+  phase relation between them.
+* ``rst_n`` and ``presetn`` may assert at any time. Each must stay low for the
+  minimum length of the interface notes (Resets).
+* The clock trees of the block start at the clock pins; the Liberty views carry
+  their insertion delay, so the top level balances its own registers against
+  the block's port timing as those views give it.
+
+Timing at the ports
+===================
+
+========================  =======================================
+interface                 budget (func mode)
+========================  =======================================
+branch samples            input delay 5.3 ns after ``clk``
+soft symbols              output delay 6.0 ns before ``clk``
+APB                       input and output delay 12 ns on ``pclk``
+shift mode                12 ns on every port, 25 MHz clocks
+========================  =======================================
+
+The delays count from the mean clock arrival at the block's port registers.
+
+Test
+====
+
+* Eight scan chains: ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on
+  ``clk``, chain 7 on ``pclk``. Shift with ``scan_en`` high, ``test_mode``
+  high and ``rst_n`` high, at 25 MHz on both clocks.
+* ``scan_en`` opens every clock gate and holds the SRAM ports idle, so shift
+  does not disturb the buffers' contents.
+* Chain lengths and order are in ``build/flow/scan_chains.txt`` after
+  placement.
+
+Latency
+=======
+
+A soft symbol leaves 12 cycles after the strobe of its last sample on the
+reference branch, for every symbol, skew setting and strobe phase. The modem's
+frame timing may rely on that figure.
