@@ -267,7 +267,7 @@ xcheck-fails:
 regcheck-fails:
 	$(call run_on_bad_copy,regcheck_bad,tests/cases/regcheck_tap_truncation.patch,regcheck)
 
-checks-fail: xcheck-fails regcheck-fails check-floorplan-fails
+checks-fail: xcheck-fails regcheck-fails check-floorplan-fails scan-sim-fails
 
 # EQUIVALENCE
 # The placed netlist against the RTL, in functional mode: scan_en and test_mode held low and the
@@ -288,3 +288,28 @@ equivalence: $(FLOW_DIR)/place.odb
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# SCAN SHIFT
+# A random stream through all eight chains of a stage's netlist, in shift mode, each chain checked
+# at the length that stitching recorded.
+SCAN_STAGE ?= place
+SCAN_NETLIST := $(SIM_DIR)/$(SCAN_STAGE)_scan.v
+SCAN_LENGTHS = $(shell awk '{ printf "+length%d=%d ", $$1, $$3 + $(1) * ($$1 == 0) }' $(FLOW_DIR)/scan_chains.txt)
+.PHONY: scan-sim scan-sim-fails
+
+$(SCAN_NETLIST): $(FLOW_DIR)/$(SCAN_STAGE).odb
+	@mkdir -p $(@D)
+	STAGE_DB=$< NETLIST_OUT=$@ $(LAYOUT) flow/write_netlist.tcl > $(SIM_DIR)/$(SCAN_STAGE)_netlist.log 2>&1
+
+scan-sim: $(SCAN_NETLIST)
+	$(SIMULATE) $(SIM_LIBRARIES) -v $(SRAM_MODEL) $(SCAN_NETLIST) tests/scan_tb.sv $(SIM_TOP) scan_tb \
+	    $(call SCAN_LENGTHS,0) > $(SIM_DIR)/scan.log 2>&1 || true
+	@grep '^chain' $(SIM_DIR)/scan.log
+	$(call expect_pass,$(SIM_DIR)/scan.log)
+
+# The same run told that chain 0 is one flop shorter than stitched must fail.
+scan-sim-fails: $(SCAN_NETLIST)
+	$(SIMULATE) $(SIM_LIBRARIES) -v $(SRAM_MODEL) $(SCAN_NETLIST) tests/scan_tb.sv $(SIM_TOP) scan_tb \
+	    $(call SCAN_LENGTHS,-1) > $(SIM_DIR)/scan_bad.log 2>&1 || true
+	! grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SIM_DIR)/scan_bad.log
+	@echo "scan-sim failed on a wrong chain length, as it must"

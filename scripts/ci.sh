@@ -31,6 +31,7 @@ step early signoff run signoff/wren_dce.toml --early build/flow/place.def --out 
 # OWN CHECKS
 step xcheck make xcheck
 step regcheck make regcheck
+step scan make scan-sim
 step checks-fail make checks-fail
 
 echo "$passed passed, $failed failed"
