@@ -68,7 +68,8 @@
       "+test=apb +seed=5",
       "+test=phases +seed=6",
       "+test=outage +seed=7",
-      "+test=faults +seed=8"
+      "+test=faults +seed=8",
+      "+test=carrier +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

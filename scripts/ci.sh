@@ -21,7 +21,7 @@ step() {
 }
 
 # FUNCTION
-step function signoff run signoff/wren_dce.toml --only lock,design,bench,mutants --out build/ci/signoff-function
+step function signoff run signoff/wren_dce.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
 
 # FLOW THROUGH PLACEMENT
 step flow make flow-ci

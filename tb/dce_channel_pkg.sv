@@ -7,6 +7,9 @@ package dce_channel_pkg;
     real rms = 120.0;                    // sample rms per axis before noise
     real noise_rms = 2.0;                // per axis, in sample LSB
     real cfo = 0.0;                      // radians per T/2 sample
+    real drift = 0.0;                    // change of cfo per T/2 sample
+    longint drift_from = 0;              // sample index where the drift starts
+    longint drift_to = 0;                // and where it stops
     real echo_re [2];
     real echo_im [2];
     int  echo_lag [2];                   // in T/2 samples
@@ -105,6 +108,25 @@ package dce_channel_pkg;
       end
     endfunction
 
+    // Carrier phase at a time index. Between drift_from and drift_to the
+    // offset changes linearly, and afterwards it keeps its last value.
+    function real carrier_phase(longint index);
+      real span;
+      real beyond;
+      if (index <= drift_from)
+        return cfo * real'(index);
+      span = real'(((index < drift_to) ? index : drift_to) - drift_from);
+      beyond = (index > drift_to) ? real'(index - drift_to) : 0.0;
+      return cfo * real'(index) + drift * span * (0.5 * span + beyond);
+    endfunction
+
+    // offset per T/2 sample at a time index
+    function real offset_at(longint index);
+      if (index <= drift_from)
+        return cfo;
+      return cfo + drift * real'(((index < drift_to) ? index : drift_to) - drift_from);
+    endfunction
+
     // SAMPLES
     // The sample of branch b at time index m, after the two-path channel,
     // the common frequency offset and the noise, rounded to 10 bits.
@@ -125,7 +147,7 @@ package dce_channel_pkg;
       re = main_re + echo_re[b] * echo_r - echo_im[b] * echo_i;
       im = main_im + echo_re[b] * echo_i + echo_im[b] * echo_r;
 
-      angle = cfo * real'(index);
+      angle = carrier_phase(index);
       scale = rms / (symbol_rms() * 0.95);
       gain = scale / $sqrt(1.0 + echo_re[b] * echo_re[b] + echo_im[b] * echo_im[b]);
       value_i = int'(gain * (re * $cos(angle) - im * $sin(angle)) + noise_rms * gauss());

@@ -56,6 +56,7 @@ module wren_dce_tb;
   logic    pclk = 1'b0;
   logic    rst_n = 1'b1;
   logic    presetn = 1'b1;
+  logic    test_mode = 1'b0;
 
   // STIMULUS
   logic        rx0_valid = 1'b0;
@@ -119,7 +120,7 @@ module wren_dce_tb;
     .pready    (dut_pready),
     .pslverr   (dut_pslverr),
     .scan_en   (1'b0),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_in   (8'h00),
     .scan_out  (dut_scan_out)
   );
@@ -925,6 +926,7 @@ module wren_dce_tb;
 
   task automatic run_recovery();
     longint blind_at;
+    bit     stable;
     recovery_channel();
     both_reset(200.0);
     wait_cycles(20);
@@ -947,6 +949,7 @@ module wren_dce_tb;
              first_mode_symbol[DD1], first_mode_symbol[DD2]);
     wait_symbols(200);
     expect_state(DD2, "after recovery");
+    check_faults("after recovery", stable);
     $display("FIGURE recovery_symbols %0d", first_mode_symbol[DD2] - blind_at);
   endtask
 
@@ -1011,6 +1014,37 @@ module wren_dce_tb;
     join
     hold_blind();
     start_with_probe(2, 2);
+    wait_symbols(60);
+
+    // test_mode high: the reset ports drive the resets, so the running block
+    // carries on and both resets assert from the ports. test_mode falls
+    // before the release, which goes through the synchronizers as usual.
+    test_mode = 1'b1;
+    wait_symbols(30);
+    disturb_begin();
+    settle();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    clear_from = cyc;
+    reset_shadow();
+    #(150.0);
+    test_mode = 1'b0;
+    #(150.0);
+    settle();
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    clear_to = cyc + 3;
+    disturb_finish(30);
+    fork
+      check_rw_registers("after resets in test mode");
+      begin
+        @(negedge clk);
+        branch_on[0] = 1'b0;
+        branch_on[1] = 1'b0;
+      end
+    join
+    hold_blind();
+    start_with_probe(0, 2);
     wait_symbols(60);
   endtask
 
@@ -1300,6 +1334,30 @@ module wren_dce_tb;
     probe_lock(600);
     wait_symbols(30);
     reg_expect(REG_CADENCE, 32'(expected), "cadence count");
+
+    // The delayed branch stays away. Its gap count rests at 7, so after one
+    // error the slot counter re-locks on the reference branch alone and
+    // symbols flow until the branch returns out of cadence.
+    disturb_begin();
+    @(negedge clk);
+    branch_on[1 - ref_branch] = 1'b0;
+    wait_cycles(40);
+    disturb_finish(40);
+    expected++;
+    wait_symbols(100);
+    expect_state(BLIND, "delayed branch away");
+    reg_expect(REG_CADENCE, 32'(expected), "cadence count with the delayed branch away");
+    // symbols already in flight when the branch returns are still sent
+    disturb_begin();
+    @(negedge clk);
+    branch_on[1 - ref_branch] = 1'b1;
+    wait_cycles(10);
+    disturb_finish(40);
+    expected++;
+    probe_lock(600);
+    wait_symbols(30);
+    reg_expect(REG_CADENCE, 32'(expected), "cadence count after the delayed branch returned");
+
     reg_write(REG_CADENCE, 32'h1);
     reg_expect(REG_CADENCE, 32'h0, "CADENCE clear");
   endtask
@@ -1403,8 +1461,169 @@ module wren_dce_tb;
     channel.silent[0] = 1'b0;
     reg_write(REG_FAULT, 32'd8);
 
+    // Start values at the limits of the tap register. The input is kept
+    // small, so the multimodulus update grows the taps, and with a blind step
+    // of 0 the first update of each main tap passes the limit.
+    reg_write(REG_STEP, 32'h0000_0B00);
+    channel.rms = 20.0;
+    for (int side = 0; side < 2; side++) begin
+      logic [31:0] limit = (side == 0) ? 32'h0007_FFFF : 32'hFFF8_0000;
+      reg_write(REG_INIT, {4'h0, (side == 0) ? 12'h7FF : 12'h800, 12'h000, 4'd5});
+      restart();
+      wait_symbols(20);
+      reg_expect(REG_TAP + 12'(8 * 5), limit, "main tap of branch 0 at the limit");
+      reg_expect(REG_TAP + 12'(8 * (NTAPS + 5)), limit, "main tap of branch 1 at the limit");
+      check_faults("taps at the limit", stable);
+    end
+    channel.rms = 120.0;
+    reg_write(REG_INIT, RW_RESET[4]);
+
     if (stable_checks < 2)
       fail($sformatf("only %0d fault checks found the monitor registers still", stable_checks));
+  endtask
+
+  // CARRIER SWEEPS
+  localparam longint FREQ_LIMIT = 64'd8388607;
+
+  function automatic longint sample_index(int b);
+    return (cyc - phase[b]) / 3 + channel.lead[b] + channel.base;
+  endfunction
+
+  // Clean channel of one constellation. The start coefficient puts the sum
+  // of the two main taps on the grid, so the decisions hold from the first
+  // symbol and the sequencer hands over after one symbol. The smallest steps
+  // keep the taps almost still while the carrier moves, and both stages get
+  // the widest loop.
+  task automatic carrier_setup(int qam, bit narrow);
+    real grid = real'(256 >> qam);
+    channel.qam = qam;
+    channel.rms = 120.0;
+    channel.noise_rms = 1.0;
+    channel.cfo = 0.0;
+    channel.drift = 0.0;
+    for (int b = 0; b < 2; b++) begin
+      channel.echo_re[b] = 0.0;
+      channel.echo_im[b] = 0.0;
+    end
+    recovery_coef = int'(grid * 1024.5 * channel.symbol_rms() * 0.95 / (2.0 * channel.rms));
+    recovery_step = {20'b0, 4'd15, 4'b0, 4'd15};
+    recovery_loop = 32'h0;
+    recovery_handover = {16'd1, 16'hFFFF};
+    recovery_lock = {16'hFFFF, narrow ? 16'hFFFF : 16'h0000};
+  endtask
+
+  // Moves the channel offset linearly from zero to the given value (radians
+  // per T/2 sample) over the given number of symbols, then holds it.
+  task automatic carrier_ramp(real offset, int ramp_symbols);
+    longint from = sample_index(ref_branch) + 4;
+    channel.cfo = 0.0;
+    channel.drift_from = from;
+    channel.drift_to = from + 2 * ramp_symbols;
+    channel.drift = offset / real'(2 * ramp_symbols);
+  endtask
+
+  // offset per T/2 sample that a FREQ value follows
+  function automatic real offset_for(longint freq_value);
+    return real'(freq_value) * 3.141592653589793 / 16777216.0;
+  endfunction
+
+  task automatic carrier_status(output logic [31:0] status, output longint theta, output longint freq);
+    logic [31:0] data;
+    reg_read(REG_STATUS, status);
+    reg_read(REG_PHASE, data);
+    theta = longint'(data[23:0]);
+    reg_read(REG_FREQ, data);
+    freq = longint'($signed(data[23:0]));
+    $display("symbol %0d: state %0d PHASE %06h FREQ %0d, channel %0d, slicer error %0.1f", symbols, status[1:0],
+             theta, freq, longint'(channel.offset_at(sample_index(ref_branch)) / offset_for(1)),
+             decision_error / real'(decision_count > 0 ? decision_count : 1));
+    decision_error = 0.0;
+    decision_count = 0;
+  endtask
+
+  // Ramps the offset to just beyond the limit of the frequency register, so
+  // the integrator presses against the limit while the proportional path
+  // holds the lock. The phase detector gains a factor of 4 with each step of
+  // the constellation, and the margin beyond the limit follows it.
+  task automatic carrier_limit(int qam, bit narrow, int sign, int ramp_symbols);
+    logic [31:0] status;
+    longint      theta;
+    longint      freq;
+    longint      limit = (sign > 0) ? FREQ_LIMIT : -FREQ_LIMIT - 1;
+    int          at_limit = 0;
+    longint      margin = 3000 >> (2 * (3 - qam));
+
+    carrier_setup(qam, narrow);
+    recovery_start();
+    wait_symbols(60);
+    expect_state(narrow ? DD2 : DD1, "carrier loop start");
+    carrier_ramp(offset_for(limit + sign * margin), ramp_symbols);
+    for (int i = 0; i < ramp_symbols / 500 + 1; i++) begin
+      wait_symbols(500);
+      carrier_status(status, theta, freq);
+    end
+    for (int i = 0; i < 8; i++) begin
+      wait_symbols(20);
+      carrier_status(status, theta, freq);
+      if (freq == limit)
+        at_limit++;
+      if (int'(status[1:0]) != (narrow ? DD2 : DD1))
+        fail($sformatf("carrier loop left its mode at the frequency limit (state %0d)", status[1:0]));
+    end
+    if (at_limit == 0)
+      fail($sformatf("FREQ never read %0d with the offset beyond the limit", limit));
+    channel.drift = 0.0;
+    channel.cfo = 0.0;
+  endtask
+
+  // An offset of one table step a symbol turns theta once in about 1,000
+  // symbols.
+  task automatic carrier_turn(int qam, int sign);
+    logic [31:0] status;
+    longint      theta;
+    longint      freq;
+    longint      target = sign * 16384;
+    bit          quadrants [4] = '{0, 0, 0, 0};
+
+    carrier_setup(qam, 1'b1);
+    recovery_start();
+    wait_symbols(60);
+    expect_state(DD2, "carrier loop start");
+    carrier_ramp(offset_for(target), 200);
+    for (int i = 0; i < 16; i++) begin
+      wait_symbols(100);
+      carrier_status(status, theta, freq);
+      quadrants[theta[23:22]] = 1'b1;
+    end
+    if (!(quadrants[0] && quadrants[1] && quadrants[2] && quadrants[3]))
+      fail($sformatf("PHASE missed a quadrant in a full turn (%b%b%b%b)", quadrants[3], quadrants[2],
+                     quadrants[1], quadrants[0]));
+    if (freq < target - 4096 || freq > target + 4096)
+      fail($sformatf("FREQ %0d does not follow the offset %0d", freq, target));
+  endtask
+
+  task automatic run_carrier();
+    both_reset(200.0);
+    wait_cycles(20);
+    start_with_probe(0, 1);
+    wait_symbols(20);
+
+    carrier_turn(0, 1);
+    carrier_turn(1, -1);
+
+    // restart with theta turned: OUTAGE clears theta, freq and the cosine
+    // and sine registers, so BLIND derotates with theta 0
+    hold_blind();
+    restart();
+    wait_symbols(30);
+    reg_expect(REG_PHASE, 32'h0, "PHASE after a restart");
+    reg_expect(REG_FREQ, 32'h0, "FREQ after a restart");
+    wait_symbols(30);
+
+    // both frequency limits, one in each carrier stage
+    carrier_limit(3, 1'b1, 1, 5000);
+    carrier_limit(2, 1'b0, -1, 9000);
+    wait_symbols(20);
   endtask
 
   // WATCHDOG
@@ -1437,6 +1656,7 @@ module wren_dce_tb;
       "phases":    run_phases();
       "outage":    run_outage();
       "faults":    run_faults();
+      "carrier":   run_carrier();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 
