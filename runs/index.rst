@@ -72,3 +72,12 @@ otherwise; a dash is a figure that the stage does not give.
      - -
      - -
      - 25 of 30 mutants caught; 59% lines
+   * - `r07 <r06_mutants_coverage.rst>`_
+     - f1aefa8
+     - RTL mutants, coverage, gate simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 30 of 30 and 20 of 20 mutants; 100% lines, 99.9% branches

@@ -26,5 +26,31 @@ no.    mutant                                          what the bench lacks
 =====  ==============================================  =================================
 
 Half of the uncovered branches are the generated quarter-wave table, which only
-a wide phase sweep reaches. The bench was extended next (record to follow with
-its figures).
+a wide phase sweep reaches.
+
+Fix. A ninth run (``test=carrier``) turns the phase through all four quadrants
+in QPSK and 16-QAM with a clean channel, ramps the carrier offset until the
+frequency register saturates at both limits, and restarts with the loop
+running. The recovery and fault runs read the tap energy, main taps and
+saturated taps, and the outage run drops the delayed branch for about 100
+symbols. The design was not changed.
+
+=====================  ===============  ================
+figure                 before (f0b6b9b)  after (f1aefa8)
+=====================  ===============  ================
+mutants, all draws     25 of 30         30 of 30
+mutants, control       19 of 20         20 of 20
+lines                  59.3%            100% (1185 of 1185)
+branches               40.9%            99.9% (810 of 811)
+RTL simulation time    1.2 s            2.3 s
+runs                   8                9
+=====================  ===============  ================
+
+The one uncovered branch is the register file's clock-gated load under
+``scan_en``, which no functional run raises. The gate-level runs of the bench
+(``--only gatesim``) passed 18 of 18 on the synthesized and a routed netlist of
+that time.
+
+Weak points that stay: the QPSK and 16-QAM decision-directed checks use a clean
+channel rather than a blind recovery with echoes, and the reset release with
+``test_mode`` high is not compared with the model, which has no ``test_mode``.
