@@ -44,7 +44,7 @@ export THREADS := $(LAYOUT_THREADS)
 export OUT_DIR := $(FLOW_DIR)
 
 .PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-fails signoff-early
-.PHONY: cts grt route gds views check-routed check-clocks check-clocks-fails check-power-sources signoff
+.PHONY: cts grt route gds views picture check-routed check-clocks check-clocks-fails check-power-sources signoff
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -149,6 +149,11 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 	python3 flow/gds.py --def $(FLOW_DIR)/final.def --map $(LAYER_MAP) --out $@ \
 	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) $(addprefix --gds ,$(GDS_FILES))
 
+# PICTURE
+picture: $(FLOW_DIR)/layout.png
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.odb flow/picture.py
+	python3 flow/picture.py --def $(FLOW_DIR)/final.def --out $@ $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEF))
+
 # HAND-OFF VIEWS
 # Liberty, parasitics and the timing report come from one session for each corner.
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
@@ -189,10 +194,12 @@ check-power-sources: $(FLOW_DIR)/final.odb
 # SIGN-OFF
 # Every stage from the RTL to the GDS, then the sign-off command and the project's own checks.
 # The checks run even where the command fails, and the target fails if any of them did.
-signoff: $(FLOW_DIR)/final.gds
+signoff: $(FLOW_DIR)/final.gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) check-floorplan check-routed check-clocks check-power-sources || status=1; \
+	$(MAKE) xcheck regcheck || status=1; \
+	$(MAKE) scan-sim SCAN_STAGE=final || status=1; \
 	exit $$status
 
 # CI

@@ -15,6 +15,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks pclk]
 set_case_analysis 1 [get_ports scan_en]
 # Shift mode: the reset synchronizers are bypassed, so the resets come straight from the ports.
 set_case_analysis 1 [get_ports test_mode]
+# Shift mode: rst_n is held high. Through the bypass it clears every core flop at once, so a chain
+# shifts only while it is released. The functional mode times its paths, the crossing into the APB
+# bridge included, and presetn stays free here because its paths remain within pclk.
+set_case_analysis 1 [get_ports rst_n]
 
 # OCV
 set_timing_derate -early 0.95 -cell_delay

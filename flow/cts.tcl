@@ -32,31 +32,61 @@ clock_tree_synthesis -max_skew $cts_max_skew -apply_ndr none
 report_cts -out_file $out_dir/cts_tree.txt
 
 # SRAM CLOCK TAPS
-# Each macro takes its clock from a buffer on the leaf that clocks most of its capture registers.
-# The buffer sits at the clock pin, so the macro's edge comes after the capture edge and the read
-# data hold check has the buffer's delay as margin.
-set sram_clock_buffer sky130_fd_sc_hd__clkdlybuf4s25_2
+# Each macro takes its clock from the leaf of its latest capture register at the fast corner. A
+# buffer next to the leaf's driver keeps the leaf short and drives the wire to the macro, and a
+# delay cell at the clock pin sets the macro's edge after every capture edge, so that the read data
+# hold check has the cell's delay as margin.
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
+set sram_delay_cell sky130_fd_sc_hd__clkdlybuf4s25_2
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+proc late_clock_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no clock arrival at [get_full_name $pin] in $scene"
+    }
+    return $late
+}
 foreach {name clock_net} $macro_clock_pins {
     set inst [$block findInst $name]
-    set leaves {}
+    set latest {}
+    set captures 0
     foreach dout [$inst getITerms] {
         if {![string match dout0* [[$dout getMTerm] getName]] || [$dout getNet] eq "NULL"} continue
         foreach capture [get_fanout -from [sta::db_to_sta_pin $dout] -endpoints_only -only_cells] {
             set clock_pin [[sta::sta_to_db_inst $capture] findITerm CLK]
             if {$clock_pin eq "NULL"} continue
-            dict incr leaves [[$clock_pin getNet] getName]
+            incr captures
+            set arrival [late_clock_arrival [sta::db_to_sta_pin $clock_pin] func_ff_n40C_1v95]
+            if {$latest eq "" || $arrival > [lindex $latest 1]} {
+                set latest [list [[$clock_pin getNet] getName] $arrival]
+            }
         }
     }
-    if {![dict size $leaves]} { error "$name: no capture register found on its read data" }
-    set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+    if {!$captures} { error "$name: no capture register found on its read data" }
+    lassign $latest leaf arrival
+    set leaf_net [$block findNet $leaf]
+    set driver ""
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { error "$name: leaf $leaf has no driver" }
     set pin [$inst findITerm clk0]
-    $pin connect [$block findNet $leaf]
+    $pin connect $leaf_net
     set box [$pin getBBox]
-    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list "$name/clk0"] \
+    insert_buffer -buffer_cell $sram_delay_cell -load_pins [list "$name/clk0"] \
         -location [list [expr {[$box xMin] / double($dbu) - 3.0}] [expr {[$box yMin] / double($dbu)}]] \
-        -buffer_name ${name}_clock -net_name ${name}_clock
-    puts "cts: $name clocked from $leaf ([dict get $leaves $leaf] of [tcl::mathop::+ {*}[dict values $leaves]] capture registers)"
+        -buffer_name ${name}_clock_delay -net_name ${name}_clock
+    set delay_input ""
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set delay_input "[[$iterm getInst] getName]/A" }
+    }
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $delay_input] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name ${name}_clock_drive -net_name ${name}_clock_wire
+    puts [format "cts: %s clocked from %s, the latest of %d capture registers at %.3f ns (ff)" \
+        $name $leaf $captures $arrival]
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -67,8 +97,37 @@ set ::clock_tree_built 1
 read_timing_constraints
 
 # SCAN ENABLE
+# scan_en is held by case analysis in both modes, which leaves the slews of its tree unseen. The
+# tree is repaired with the enable free, and with a margin for the routed wires.
+set scan_enable_slew_margin 20
+foreach mode [dict keys $modes] {
+    set_mode $mode
+    unset_case_analysis [get_ports $scan_enable]
+}
+set_mode func
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -slew_margin $scan_enable_slew_margin
+read_timing_constraints
+
+# Later repairs see no timing on a held net: they would shrink the tree again and hang weak buffers
+# on its nets. Its buffers, inverters and nets are kept as they are.
+set enable_tree {}
+set nets [list [[$block findBTerm $scan_enable] getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {__(clk)?(buf|inv|bufbuf)_} [[$inst getMaster] getName]]} continue
+        if {[$inst isDoNotTouch]} continue
+        $inst setDoNotTouch 1
+        lappend enable_tree [$inst getName]
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+    }
+}
+puts "cts: [llength $enable_tree] buffers and inverters in the scan enable tree kept"
 
 # TIMING REPAIR
 set cts_setup_margin 0.2

@@ -19,6 +19,7 @@ set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
 
 # GLOBAL ROUTE
+file delete $out_dir/grt_congestion.rpt
 global_route -congestion_report_file $out_dir/grt_congestion.rpt -allow_congestion -keep_to_tracks -verbose
 estimate_parasitics -global_routing
 report_stage grt_first
@@ -39,7 +40,9 @@ global_connect
 
 # FINAL GLOBAL ROUTE
 # The repairs moved cells and added buffers, so the whole design is routed again rather than
-# patched, which would keep the overflow of the first route.
+# patched, which would keep the overflow of the first route. The router writes its congestion
+# report only where some edge is over capacity, so the first route's report is removed beforehand.
+file delete $out_dir/grt_congestion.rpt
 global_route -congestion_report_file $out_dir/grt_congestion.rpt -allow_congestion -keep_to_tracks -verbose
 estimate_parasitics -global_routing
 report_stage grt
@@ -48,10 +51,14 @@ puts "grt: $antennas antenna violations left for the router"
 
 # OVERFLOW
 # Detailed routing starts only from a global route that fits the tracks it was given.
-set report [open $out_dir/grt_congestion.rpt]
-set overflow [regexp -all {violation type} [read $report]]
-close $report
+set overflow 0
+if {[file exists $out_dir/grt_congestion.rpt]} {
+    set report [open $out_dir/grt_congestion.rpt]
+    set overflow [regexp -all {violation type} [read $report]]
+    close $report
+}
 puts "grt: $overflow gcell edges over capacity"
+file delete $out_dir/grt_overflow.odb
 if {$overflow} {
     write_db $out_dir/grt_overflow.odb
     error "global route overflows on $overflow gcell edges (grt_congestion.rpt, grt_overflow.odb)"

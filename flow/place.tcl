@@ -124,6 +124,31 @@ set control_rows [expr {int(ceil($control_area * $dbu * $dbu / $control_density 
 make_region control INCLUSIVE $control_cells [list $control_left [$core yMin] [$core xMax] \
     [expr {[$core yMin] + $control_rows * $row_height}]]
 
+# MACRO EDGES
+# A strip of one gcell around every macro, and the corners of the core east of the macro rows, are
+# held to half the placement density. The gcells on a macro's edge keep about half their tracks,
+# and the filter, spilling out of the band into those corners, overflowed them where its wires
+# turned round the row ends. The filter then fills the band between the rows instead. These limits
+# guide global placement only and are removed before legalization, because the placement check
+# refuses the taps beneath them.
+set edge_density [expr {int(50 * $place_density)}]
+set edge_areas {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {max([$core xMin], [$box xMin] - $macro_keepout * $dbu) / double($dbu)}]
+    set y0 [expr {max([$core yMin], [$box yMin] - $macro_keepout * $dbu) / double($dbu)}]
+    set x1 [expr {min([$core xMax], [$box xMax] + $macro_keepout * $dbu) / double($dbu)}]
+    set y1 [expr {min([$core yMax], [$box yMax] + $macro_keepout * $dbu) / double($dbu)}]
+    lappend edge_areas [create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $edge_density]
+}
+set corner_left [expr {$south_row_east / double($dbu) + $macro_keepout}]
+set control_top [expr {([$core yMin] + $control_rows * $row_height) / double($dbu)}]
+lappend edge_areas [create_blockage -max_density $corner_density -region [list $corner_left \
+    [expr {$band_top / double($dbu)}] [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]]
+lappend edge_areas [create_blockage -max_density $corner_density -region [list $corner_left \
+    $control_top [expr {[$core xMax] / double($dbu)}] [expr {$band_bottom / double($dbu)}]]]
+
 # FIRST PLACEMENT
 global_placement -density $place_density
 
@@ -131,7 +156,12 @@ global_placement -density $place_density
 stitch_scan_chains clk $core_chains pclk $apb_chains $scan_band $out_dir/scan_chains.txt
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -density $place_density -skip_initial_place
+# The placer swells cells where its trial routes crowd. It aims below full tracks, because global
+# routing holds back tracks that the trial routes do not see.
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $routability_target \
+    -density $place_density -skip_initial_place
+
+foreach area $edge_areas { odb::dbBlockage_destroy $area }
 
 # REPAIR
 # scan_en sits under case analysis in functional mode, yet it loads every flop, so its net is

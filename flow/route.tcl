@@ -9,6 +9,14 @@ set ::clock_tree_built 1
 read_timing_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# NPC SPACING
+# An and2_0 breaks the kit's npc.2 rule against an abutting decap or o21ai cell. and2_1 has the same
+# outline and pins and keeps the spacing, so it takes the place of every and2_0 before routing.
+set and2_spaced [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__and2_0"} { $inst swapMaster $and2_spaced }
+}
+
 # DECAP AND FILL
 # Every free site gets a decap cell, or a fill cell where none fits, before detailed routing, so
 # that the router sees their metal.

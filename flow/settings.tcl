@@ -52,8 +52,16 @@ set clock_layers met3-met4
 # PLACEMENT
 # A global route of the placement, with 45, 35, 10 and 10 percent of the tracks on met1 to met4
 # held back, overflowed 8,234 gcell edges at 0.6 and 4,919 at 0.5, none beyond the full tracks.
-# Worst slack was about 0.2 ns better at 0.6.
-set place_density 0.50
+# Worst slack was about 0.2 ns better at 0.6. Once the filter was held in the band, 0.47 still left
+# one gcell edge one track over in three of six routes, each time at another place, so the
+# density is lowered by the 6 % that those edges were over.
+set place_density 0.44
+set macro_keepout 6.9                           ;# one gcell around each macro, at half density
+set corner_density 10                           ;# percent, core corners east of the macro rows
+# Global routing holds back tracks (flow/global_route.tcl) that the placer's trial routes do not
+# see. At a target of 0.85 the tightest edges beside the register file stood at 107 % of the tracks
+# that the router is given, and at 0.8 one edge was still one track over, so the target is 0.75.
+set routability_target 0.75
 # The carrier loop is the only part that the functional ECO may change, so its units share one
 # region, left at a low density so that new cells find free sites beside the ones they join.
 set carrier_units {u_carrier u_error u_monitor u_out}

@@ -123,9 +123,9 @@ reason = "each reset is asserted asynchronously and released through a reset syn
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "presetn"]
+from = ["presetn"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets of both domains from the ports"
+reason = "test_mode bypasses the reset synchronizers, so the tester drives presetn from the port; rst_n is held high by case analysis in shift mode"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -136,6 +136,12 @@ reason = "the four-phase request and acknowledge of the APB bridge, each through
 scheme = "qualified"
 from = ["u_apb.req_addr", "u_apb.req_write", "u_apb.req_wdata", "u_regs.ack_rdata", "u_regs.ack_err"]
 reason = "address, write data and read data are held stable while they cross and are read only behind the synchronized request or acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "penable"]
+reason = "registers are 32-bit words, so the byte address bits are ignored; the bridge tells the setup from the access phase by psel and its own pending state, so penable carries nothing it needs"
 
 # SCAN
 [[inserted]]
