@@ -149,6 +149,13 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 	python3 flow/gds.py --def $(FLOW_DIR)/final.def --map $(LAYER_MAP) --out $@ \
 	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) $(addprefix --gds ,$(GDS_FILES))
 
+# LOOP NETS
+# Fan-out and worst slack of the slot-phase selects and the error broadcast copies.
+.PHONY: report-loop-nets
+report-loop-nets: $(FLOW_DIR)/final.odb
+	$(LAYOUT) flow/report_loop_nets.tcl > $(FLOW_DIR)/loop_nets.log 2>&1 || { tail -20 $(FLOW_DIR)/loop_nets.log; exit 1; }
+	cat $(FLOW_DIR)/loop_nets.txt
+
 # PICTURE
 picture: $(FLOW_DIR)/layout.png
 $(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.odb flow/picture.py
