@@ -24,7 +24,8 @@ cases came later; its rows start at D1.
      - A 20-bit capture register per branch beside its macro row, and a fixed
        write/read/capture schedule from the branch's own strobe that holds the
        sample at the shift for all three phase offsets.
-     - bench run ``test=phases`` on RTL and netlists with the kit's macro model
+     - bench run ``test=phases`` on RTL and, in the gate-level runs of sign-off, on the
+       synthesized and routed netlists with the kit's macro model: pass (r03, r08)
    * - R2
      - Skew of 1,023 samples just after reset: the delayed branch reads 1,023
        words never written, so unknown values reach every tap, the phase and
@@ -32,23 +33,23 @@ cases came later; its rows start at D1.
      - high
      - A fill counter per branch, cleared by reset and every skew write; reads
        deliver zero until the programmed delay has been written.
-     - bench runs ``test=phases`` (skew +1,023, -1,023, change mid-run);
-       gate-level runs from random memory contents
+     - bench runs ``test=phases`` (skew +1,023, -1,023, change mid-run) and the
+       gate-level runs from random memory contents: pass (r08)
    * - R3
      - Latency was stated as 11 to 13 cycles, and two independent delay
        registers gave up to 16 cycles.
      - high
      - One signed skew register delays only the earlier branch; the slot locks
        to the reference branch, so the latency is exactly 12 cycles.
-     - every bench run prints ``latency_cycles``; the limits require the same
-       figure in every run
+     - every bench run prints ``latency_cycles``: 12 in all nine runs, spread 0
+       (r08)
    * - R4
      - The reference branch stops and restarts two cycles early; a re-lock
        gives a four-cycle slot in which the multipliers serve two symbols.
      - high
      - The slot counter re-locks only in OUTAGE, finishes its current slot
        first, and starts the new slot at phase 0.
-     - bench run ``test=outage``
+     - bench run ``test=outage``: pass (r07)
    * - R5
      - A one-cycle ``rst_n`` pulse after the core performed a write: the bridge
        sees it for one ``pclk`` at most, and the core performs the old request
@@ -57,54 +58,59 @@ cases came later; its rows start at D1.
      - The core accepts a request only after it has seen it low since reset;
        the bridge follows ``rst_n`` through its own synchronizer; minimum reset
        lengths cover the round trip.
-     - bench run ``test=reset_min``
+     - bench run ``test=reset_min``: pass (r03)
    * - R6
      - ``presetn`` asserts just after the bridge raised a write; the core has
        caught it and writes the data of cleared hold registers to register 0.
      - medium
      - The hold registers have no reset; such a write lands once at its own
        address.
-     - bench run ``test=reset_min``
+     - bench run ``test=reset_min``: pass (r03)
    * - R7
      - The first update cycle held the 1.2 mm error broadcast, the operand
        select, the multiply and the sum: about 13.6 ns at the slow corner.
      - high
      - Four copies of the broadcast registers inside the array; the sums move
        into the two accumulation cycles.
-     - placed timing at ss_100C_1v60 (runs/)
+     - sign-off setup at ss_100C_1v60: +0.61 ns over all paths (r08)
    * - R8
      - The error rotation, rounding and 6-bit saturation in one cycle: about
        15 ns at the slow corner.
      - medium
      - Rotation in P+8, rounding and saturation in P+9 on the way to the
        broadcast registers.
-     - placed timing at ss_100C_1v60 (runs/)
+     - sign-off setup at ss_100C_1v60: +0.61 ns over all paths (r08)
    * - R9
      - 46% utilization was computed from the synthesized cells alone; taps,
        scan, the clock tree and repair raise it to about 49%.
      - medium
      - The core is sized from the synthesized area with scan, taps and the
        growth measured on a trial placement.
-     - the floorplan check on the placed design
+     - the floorplan check and sign-off placement: 46.5% routed (r08)
    * - R10
      - The westmost macro of the north row had its left-edge pins against the
        die edge.
      - low
      - A 60 um channel at the west end of each macro row as well.
-     - the floorplan check; first global route without overflow there
+     - the floorplan check; global route with no overflow (r09)
    * - R11
      - Tap energy needs 12 x 12 squares; the shared multipliers have a 10-bit
        sample port.
      - low
      - The monitor has its own squarer and visits the taps in turn.
-     - bench run ``test=faults``; register comparison test
+     - bench runs ``test=faults`` and ``test=recovery`` read energy and main
+       taps: pass (r07)
    * - R12
      - The plan named the NCO outputs as the high-fanout loop nets; they reach
        only the derotator and the rotation back.
      - low
      - The error broadcast and the slot-phase operand selects are the nets
        buffered as shortest-path trees.
-     - fanout and delay report of those nets after placement (runs/)
+     - ``make report-loop-nets`` on the routed design: ``slot_ph[0]`` reaches
+       2,375 registers at +0.69 ns worst setup slack, ``slot_ph[2]`` 1,566 at
+       +0.65 ns, each error copy 188 to 241 at +1.28 ns or more (r09). Still
+       open: the trees are the layout tool's repair buffering, not explicit
+       shortest-path trees.
    * - D1
      - The macro drops read data shortly after the rising edge that clocks the
        capture register. STA launches the data from the falling edge and shows
@@ -114,8 +120,8 @@ cases came later; its rows start at D1.
      - The capture registers' clock arrival is held against their macro's
        ``clk0`` by a constraint in the functional SDC, checked after routing at
        every corner.
-     - sign-off timing (hold) and the project's skew check at the capture
-       registers
+     - sign-off hold at every corner passes; the capture check holds +0.20 ns
+       at ff after routing (r09)
    * - D2
      - The bridge's copy of ``rst_n`` asserted asynchronously, so ``pready`` and
        ``pslverr`` changed at an arbitrary time against ``pclk`` and the
@@ -124,7 +130,7 @@ cases came later; its rows start at D1.
      - The copy passes a two-stage synchronizer on ``pclk`` for both edges, so
        the bridge's outputs change only on ``pclk``; the minimum reset length
        covers the delay; the core's read-data hold register has no reset.
-     - bench run ``test=reset_min``; crossing check in sign-off
+     - bench run ``test=reset_min`` and the sign-off crossing check: pass (r08)
    * - D3
      - A skew write of the opposite sign makes the other branch the reference,
        but the slot counter stays locked to the old one, so the latency becomes
@@ -133,4 +139,5 @@ cases came later; its rows start at D1.
      - Every skew write sends the sequencer to OUTAGE and clears the lock
        flag; the slot counter re-locks to the new reference branch before
        symbols flow again. Branch 1 is the reference at zero skew.
-     - bench run ``test=phases`` (skew change mid-run, latency 12 after)
+     - bench run ``test=phases`` (skew change mid-run, latency 12 after): pass
+       (r03)

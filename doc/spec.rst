@@ -589,3 +589,29 @@ register's clock pin to its macro's     edge and drops it shortly after the next
 shift)                                  ``rst_n`` released, since the bypassed
                                         reset would clear every chain.
 =====================================  =============================================
+
+RTL freeze
+==========
+
+The RTL is frozen at commit e454408 (10 taps per branch). From then on an RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit.
+
+The first full pass on that RTL (runs r08 and r09) measured the outline that
+46% utilization gives:
+
+====================  ====================================
+figure                value
+====================  ====================================
+core                  2428.8 x 1523.2 um (3.70 mm2), 1.59:1
+die                   2449.04 x 1555.84 um (3.81 mm2)
+macros                1.22 mm2 (six 455.3 x 446.46 um)
+standard cells        0.461 mm2 routed, fill and decap aside
+utilization           46.5% routed (cells, taps, macros)
+====================  ====================================
+
+The core is derived in ``flow/floorplan.tcl`` from the synthesized area with
+scan twins, grown by 1.07 for the tree and repair measured on placement, plus
+the taps (1.64% of the rows) and the macros, at 46%, and snapped to whole
+strap pitches so that a small netlist change leaves the supply feed points in
+place.

@@ -81,3 +81,21 @@ otherwise; a dash is a figure that the stage does not give.
      - -
      - -
      - 30 of 30 and 20 of 20 mutants; 100% lines, 99.9% branches
+   * - `r08 <r08_first_full_signoff.rst>`_
+     - draft of 3032405
+     - whole sign-off, FAIL
+     - +0.612
+     - 0.00
+     - +0.104
+     - 0
+     - 13
+     - 40,867 cells, 46.5% utilization
+   * - `r09 <r09_signoff_pass.rst>`_
+     - 3032405
+     - whole sign-off, PASS
+     - +0.593
+     - 0.00
+     - +0.102
+     - 0
+     - 0
+     - 40,867 cells, 46.5% utilization
