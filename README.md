@@ -30,7 +30,7 @@ another run.
 | core clock | 75 MHz (13.333 ns), setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | setup slack +0.593 ns |
 | APB clock | 40 MHz, asynchronous, 0.75 ns uncertainty | met (in the 48 slack items) |
 | hold | ss and ff, 50 ps uncertainty | worst +0.102 ns (ff) |
-| scan shift | 25 MHz on both clocks | setup +2.15 ns at ss; 8 chains shift clean |
+| scan shift | 25 MHz on both clocks | setup +2.25 ns at ss; all 8 chains shift at their stitched length |
 | sample to soft symbol | at most 15 cycles, constant | 12 cycles in all nine bench runs, spread 0 |
 | throughput | one symbol per 6 cycles | 6.000 cycles per symbol |
 | outage recovery | at most 8,000 symbols to carrier stage 2 | 2,436 symbols |
