@@ -99,3 +99,12 @@ otherwise; a dash is a figure that the stage does not give.
      - 0
      - 0
      - 40,867 cells, 46.5% utilization
+   * - `r10 <r10_clean_make_signoff.rst>`_
+     - 92ea176
+     - clean make signoff, PASS
+     - +0.593
+     - 0.00
+     - +0.102
+     - 0
+     - 0
+     - 40,867 cells, 46.5% utilization

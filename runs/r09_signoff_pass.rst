@@ -57,5 +57,4 @@ Notes that stay open, as the run printed them:
   assertion of the bench.
 * Density rules were not checked; the macros are black boxes in DRC and LVS.
 
-Not yet done: ``make signoff`` from a clean checkout was started on this commit
-and its result is recorded in the next row of the table when it ends.
+``make signoff`` from a clean checkout repeated the result (r10).

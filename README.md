@@ -15,10 +15,11 @@ north edge and of branch 1 along the south edge, the filter array in the band
 between them, the carrier region to the east; red and green lines are the met4
 and met5 supply straps.*
 
-**Status.** The base revision's routed database gives `SIGNOFF PASS` in a whole
-sign-off run (run r09, 29 checks passed), and the project's own checks pass.
-`make signoff` from a clean checkout is recorded in `runs/index.rst`. The RTL is
-frozen at commit e454408. The functional ECO revision is not started.
+**Status.** The base revision is signed off: `make signoff` from a clean
+checkout of commit 92ea176 rebuilt every stage and gave `SIGNOFF PASS` (30
+checks, the record check included), and the project's own checks passed (run
+r10). The RTL is frozen at commit e454408. The functional ECO revision is not
+started.
 
 ## Targets and results
 
