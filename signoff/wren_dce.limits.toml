@@ -91,3 +91,14 @@ max = 8000
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline. The first full pass at 46% utilization (cells, taps and macros over the core) gave a
+# die of 2449.04 x 1555.84 um; the bound leaves one percent for the snap to whole strap pitches.
+[[goal]]
+figure = "die_area_um2"
+max = 3850000
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.5
+max = 1.7
