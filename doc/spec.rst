@@ -197,8 +197,28 @@ Phase detector (``P + 7``)::
 
     pe = rnd(zi * dr - zr * di, 2 * (k - 5))
 
-In the ECO revision, in mode DD1 only, ``pe`` is forced to 0 unless both
-``|dr|`` and ``|di|`` equal the outer level.
+In the ECO revision, for a symbol whose mode is DD1, ``pe`` is written as 0
+unless both ``|dr|`` and ``|di|`` equal the outer level, that is, unless the
+decision is one of the four corner points. The rule is settled as follows:
+
+* The outer level is that of the constellation that ``CTRL.qam`` selects in
+  ``P + 7``, the same value that sets the detector's rounding, so a write of
+  ``CTRL.qam`` reaches the gate and the rounding together.
+* The mode is the symbol's own (``mode_c`` during ``P + 7``), not the
+  sequencer state, so the two or three symbols in flight across a change
+  between DD1 and DD2 keep the rule of the mode they started in.
+* A soft value beyond the outer level is decided to the outer level, so it
+  counts as a corner on that axis. In QPSK every decision is a corner, and DD1
+  behaves as in the base revision.
+* ``pe`` is written only in ``P + 7`` of a running slot, as in the base
+  revision. While the slot counter stops, ``pe`` holds. A DD1 symbol that the
+  OUTAGE override cancels still writes ``pe`` by this rule, and the override
+  then clears ``freq``, ``prop`` and ``theta`` whatever that value is.
+* DD2, BLIND and OUTAGE are unchanged. In BLIND and OUTAGE ``pe`` is written
+  but not used.
+
+The base revision ships without this gate. The ECO revision's RTL is the base
+RTL with ``eco/rtl.patch`` applied to a copy (ECO revision below).
 
 Loop filter (end of ``P + 8``) and NCO (end of ``P + 9``), for a symbol in DD1
 (gains ``kp1``, ``ki1``) or DD2 (``kp2``, ``ki2``)::
