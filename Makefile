@@ -327,3 +327,26 @@ scan-sim-fails: $(SCAN_NETLIST)
 	    $(call SCAN_LENGTHS,-1) > $(SIM_DIR)/scan_bad.log 2>&1 || true
 	! grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SIM_DIR)/scan_bad.log
 	@echo "scan-sim failed on a wrong chain length, as it must"
+
+
+#######################################################################
+# ECO REVISION
+#######################################################################
+
+# The ECO revision is the base RTL and model with the patches in eco/ applied to a copy. The
+# frozen base files are never touched, so the base revision rebuilds as signed off.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+.PHONY: eco-sources
+
+$(ECO_SRC)/inputs.sha256: FORCE
+	$(call write_stamp,$(RTL_FILES) model/dce_model.sv $(ECO_PATCHES),patch -p1)
+
+eco-sources: $(ECO_SRC)/stamp
+$(ECO_SRC)/stamp: $(ECO_SRC)/inputs.sha256
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model
+	mkdir -p $(ECO_SRC) && cp -r rtl model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
