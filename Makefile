@@ -20,6 +20,7 @@ KIT_DIR := $(PDK_ROOT)/sky130A/libs.ref
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 SRAM := sky130_sram_1kbyte_1rw1r_8x1024_8
 SLOW_LIB := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TYPICAL_LIB := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 FAST_LIB := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
@@ -39,7 +40,7 @@ SRAM_LIB := $(VIEWS_DIR)/$(SRAM).lib
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 # The synthesis script and the layout scripts take their inputs from the environment.
-export SLOW_LIB FAST_LIB TECH_LEF CELL_LEF SRAM_LEF SRAM_LIB PLATFORM_DIR NETLIST FUNC_SDC SHIFT_SDC
+export SLOW_LIB TYPICAL_LIB FAST_LIB TECH_LEF CELL_LEF SRAM_LEF SRAM_LIB PLATFORM_DIR NETLIST FUNC_SDC SHIFT_SDC
 export THREADS := $(LAYOUT_THREADS)
 export OUT_DIR := $(FLOW_DIR)
 
@@ -162,21 +163,31 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.odb flow/picture.py
 	python3 flow/picture.py --def $(FLOW_DIR)/final.def --out $@ $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEF))
 
 # HAND-OFF VIEWS
-# Liberty, parasitics and the timing report come from one session for each corner.
-VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
+# Each revision gets its own folder. Liberty, parasitics and the timing report come from one
+# session for each corner.
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_DIR := $(BUILD)/views
-VIEW_SDC := $(HANDOFF_DIR)/$(DESIGN)_func_views.sdc
+.PHONY: views-base views-eco
 
-views: $(FLOW_DIR)/final.gds
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEW_SDC)
+define write_views
+	@mkdir -p $(2)
+	cp $(1)/final.gds $(2)/$(DESIGN).gds
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(2)/
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(2)/$(DESIGN)_func_views.sdc
 	for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner VIEWS_DIR=$(HANDOFF_DIR) VIEW_SDC=$(VIEW_SDC) \
-	        $(LAYOUT) flow/views.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
-	        || { tail -30 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	    OUT_DIR=$(1) VIEW_CORNER=$$corner VIEWS_DIR=$(2) VIEW_SDC=$(2)/$(DESIGN)_func_views.sdc \
+	        $(LAYOUT) flow/views.tcl > $(2)/views_$$corner.log 2>&1 \
+	        || { tail -30 $(2)/views_$$corner.log; exit 1; }; \
 	done
+endef
+
+views: views-base views-eco
+
+views-base: $(FLOW_DIR)/final.gds flow/views.tcl
+	$(call write_views,$(FLOW_DIR),$(HANDOFF_DIR)/base)
+
+views-eco: $(ECO_DIR)/flow/final.gds flow/views.tcl
+	$(call write_views,$(ECO_DIR)/flow,$(HANDOFF_DIR)/eco)
 
 # ROUTED CHECKS
 check-routed: $(FLOW_DIR)/final.odb

@@ -6,8 +6,9 @@ source $flow_dir/settings.tcl
 # take the slow clock-to-output and hide hold misses at the level above.
 set corner $::env(VIEW_CORNER)
 set views_dir $::env(VIEWS_DIR)
-set corner_library [dict get [dict create ss_100C_1v60 $slow_lib ff_n40C_1v95 $::env(FAST_LIB)] $corner]
-set corner_rules [dict get [dict create ss_100C_1v60 max ff_n40C_1v95 min] $corner]
+set corner_library [dict get [dict create ss_100C_1v60 $slow_lib tt_025C_1v80 $::env(TYPICAL_LIB) \
+    ff_n40C_1v95 $::env(FAST_LIB)] $corner]
+set corner_rules [dict get [dict create ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min] $corner]
 
 # DESIGN
 set_thread_count $threads
