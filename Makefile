@@ -102,7 +102,7 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 	@grep -h '^floorplan:' $(FLOW_DIR)/floorplan.log
 
 # PLACEMENT
-PLACE_INPUTS := $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl flow/settings.tcl \
+PLACE_INPUTS := $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/loop_trees.tcl flow/scan.tcl flow/settings.tcl \
     $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk
 
 $(FLOW_DIR)/place.sha256: FORCE | $(FLOW_DIR)/floorplan.odb

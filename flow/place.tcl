@@ -163,6 +163,9 @@ global_placement -timing_driven -routability_driven -routability_target_rc_metri
 
 foreach area $edge_areas { odb::dbBlockage_destroy $area }
 
+# LOOP TREES
+if {$loop_trees} { source $flow_dir/loop_trees.tcl }
+
 # REPAIR
 # scan_en sits under case analysis in functional mode, yet it loads every flop, so its net is
 # buffered too.

@@ -73,6 +73,27 @@ set carrier_band_share 0.6                      ;# share of the logic band heigh
 set control_units {u_apb}
 set control_density 0.50
 
+# LOOP TREES
+# The slot-phase selects, the error broadcast copies and the NCO's cosine and sine registers get
+# shortest-path buffer trees (flow/loop_trees.tcl) before repair_design, which then keeps them.
+set loop_trees 1
+set loop_tree_roots {u_sched.slot_ph* u_error.g_copy* u_carrier.u_nco.cs* u_carrier.u_nco.sn*}
+# Each cell with the load in pF at which its output slew reaches 0.3 ns at ss_100C_1v60 from a
+# 0.3 ns input, read from the slow Liberty. 0.3 ns is a fifth of the slew limit and keeps the
+# sink gates near their fastest.
+set loop_tree_buffers {sky130_fd_sc_hd__buf_4 0.066 sky130_fd_sc_hd__buf_6 0.093 sky130_fd_sc_hd__buf_8 0.116 \
+    sky130_fd_sc_hd__buf_12 0.163 sky130_fd_sc_hd__buf_16 0.183}
+set loop_tree_leaf_buffers {sky130_fd_sc_hd__buf_2 0.037 sky130_fd_sc_hd__buf_4 0.066}
+set loop_tree_leaf_inverters {sky130_fd_sc_hd__inv_2 0.039 sky130_fd_sc_hd__inv_4 0.066}
+set loop_tree_registers {sky130_fd_sc_hd__sdfrtp_1 0.021 sky130_fd_sc_hd__sdfrtp_2 0.037 sky130_fd_sc_hd__sdfrtp_4 0.058 \
+    sky130_fd_sc_hd__sdfstp_1 0.020 sky130_fd_sc_hd__sdfstp_2 0.037 sky130_fd_sc_hd__sdfstp_4 0.065}
+set loop_tree_wire_cap 0.00018                  ;# pF/um, met1 to met3 of the platform's RC values
+set loop_tree_cluster_span 150.0                ;# um, half perimeter of one cluster
+set loop_tree_direct_load 0.010                 ;# pF, about four sink pins, driven without a leaf buffer
+# One tree over all sinks of slot_ph[0] reached its farthest cluster 3.3 ns after the clock edge at
+# ss (run r12), so sinks whose paths need the select within 3.0 ns get a smaller tree of their own.
+set loop_tree_critical_required 3.0
+
 # SCAN
 set scan_enable scan_en
 set core_chains {0 1 2 3 4 5 6}                 ;# clk flops, balanced by length
