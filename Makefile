@@ -156,6 +156,22 @@ report-loop-nets: $(FLOW_DIR)/final.odb
 	$(LAYOUT) flow/report_loop_nets.tcl > $(FLOW_DIR)/loop_nets.log 2>&1 || { tail -20 $(FLOW_DIR)/loop_nets.log; exit 1; }
 	cat $(FLOW_DIR)/loop_nets.txt
 
+# LOOP TREES
+# Sinks, buffers, delay, slack, wire and power of the loop nets on the placed and clock-tree
+# databases, and on the placement routed globally.
+.PHONY: report-loop-trees
+report-loop-trees: $(FLOW_DIR)/cts.odb
+	for stage in place cts; do \
+	    STAGE=$$stage STAGE_DB=$(FLOW_DIR)/$$stage.odb TREE_REPORT=$(FLOW_DIR)/$${stage}_loop_trees.txt \
+	        $(LAYOUT) flow/report_loop_trees.tcl > $(FLOW_DIR)/$${stage}_loop_trees.log 2>&1 \
+	        || { tail -20 $(FLOW_DIR)/$${stage}_loop_trees.log; exit 1; }; \
+	done
+	STAGE=place GLOBAL_ROUTE=1 STAGE_DB=$(FLOW_DIR)/place.odb TREE_REPORT=$(FLOW_DIR)/place_routed_loop_trees.txt \
+	    $(LAYOUT) flow/report_loop_trees.tcl > $(FLOW_DIR)/place_routed_loop_trees.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/place_routed_loop_trees.log; exit 1; }
+	grep -h '^loop trees:' $(FLOW_DIR)/place_loop_trees.log $(FLOW_DIR)/cts_loop_trees.log \
+	    $(FLOW_DIR)/place_routed_loop_trees.log
+
 # PICTURE
 picture: $(FLOW_DIR)/layout.png
 $(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.odb flow/picture.py
