@@ -74,9 +74,13 @@ set control_units {u_apb}
 set control_density 0.50
 
 # LOOP TREES
-# The slot-phase selects, the error broadcast copies and the NCO's cosine and sine registers get
-# shortest-path buffer trees (flow/loop_trees.tcl) before repair_design, which then keeps them.
-set loop_trees 1
+# With loop_trees set, the slot-phase selects, the error broadcast copies and the NCO's cosine and
+# sine registers get shortest-path buffer trees (flow/loop_trees.tcl) before repair_design, which
+# then keeps them. It is off, and repair_design buffers these nets. The trees cut the worst delay to
+# the sinks by 1.0 to 2.0 ns and gained slack after the clock tree, but at placement the
+# slot-phase paths lost 0.66 ns, the trees took 71 % more buffers, and the global routes of the
+# placement and of the clock-tree database overflowed where repair's build fits (run r12).
+set loop_trees 0
 set loop_tree_roots {u_sched.slot_ph* u_error.g_copy* u_carrier.u_nco.cs* u_carrier.u_nco.sn*}
 # Each cell with the load in pF at which its output slew reaches 0.3 ns at ss_100C_1v60 from a
 # 0.3 ns input, read from the slow Liberty. 0.3 ns is a fifth of the slew limit and keeps the
