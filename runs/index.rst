@@ -108,3 +108,21 @@ otherwise; a dash is a figure that the stage does not give.
      - 0
      - 0
      - 40,867 cells, 46.5% utilization
+   * - `r12 <r12_loop_trees.rst>`_ (repair's buffering, built)
+     - 3018c1b
+     - global route
+     - +0.554
+     - 0.00
+     - +0.132
+     - 0
+     - -
+     - 444,961 um2 of cells after the tree, 46.1% utilization
+   * - `r12 <r12_loop_trees.rst>`_ (loop trees)
+     - afbe0bc
+     - global route, FAIL (overflow)
+     - +0.439
+     - 0.00
+     - +0.142
+     - 1 edge
+     - -
+     - 471,754 um2 of cells after the tree, 46.8% utilization
