@@ -104,13 +104,19 @@ cases came later; its rows start at D1.
      - The plan named the NCO outputs as the high-fanout loop nets; they reach
        only the derotator and the rotation back.
      - low
-     - The error broadcast and the slot-phase operand selects are the nets
-       buffered as shortest-path trees.
+     - The slot-phase selects, the error broadcast copies and the NCO's
+       cosine and sine registers were built as shortest-path trees and
+       compared with repair_design's buffering. The trees cut the worst delay
+       to a sink by 1.0 to 2.0 ns after the clock tree, but left the design
+       0.54 ns worse before timing repair, took 6% more cell area once
+       repaired and overflowed global routing, so repair's buffering is kept
+       and the tree stage is off. A copy of the slot-phase selects in each tap
+       cell is left to the next RTL revision.
      - ``make report-loop-nets`` on the routed design: ``slot_ph[0]`` reaches
        2,375 registers at +0.69 ns worst setup slack, ``slot_ph[2]`` 1,566 at
-       +0.65 ns, each error copy 188 to 241 at +1.28 ns or more (r09). Still
-       open: the trees are the layout tool's repair buffering, not explicit
-       shortest-path trees.
+       +0.65 ns, each error copy 188 to 241 at +1.28 ns or more (r09).
+       ``make report-loop-trees`` on both builds at placement and after the
+       clock tree (r12).
    * - D1
      - The macro drops read data shortly after the rising edge that clocks the
        capture register. STA launches the data from the falling edge and shows

@@ -569,11 +569,37 @@ Power. met1 rails, met4 vertical straps, met5 horizontal straps. Each macro's
 the ends of its met5 straps on the east and west edges, and the static IR drop is
 analysed from those points with 5 mW for each macro.
 
-Loops and high-fanout nets. The error broadcast (error unit to the four copies
-of the broadcast registers) and the slot-phase operand selects of the ``4N``
-multipliers are buffered as shortest-path trees, so that every tap cell sees the
-least delay (Rao, Sadayappan, Hwang and Shor, "The rectilinear Steiner
-arborescence problem", Algorithmica 7, 1992).
+Loops and high-fanout nets. The slot-phase operand selects of the ``4N``
+multipliers, the error broadcast (the four copies of the broadcast registers
+into the tap cells) and the NCO's cosine and sine registers are buffered by the
+placer's repair (repair_design) and by timing repair after the clock tree. That
+buffering is uneven, but it reaches the multiplier operand selects, whose paths
+are the longest, through few stages.
+
+The flow can instead build these nets as shortest-path trees (rectilinear
+Steiner arborescences, by the heuristic of Rao, Sadayappan, Hwang and Shor, "The
+rectilinear Steiner arborescence problem", Known algorithms), with the
+``loop_trees`` setting of the flow. It is off, because in run r12 the trees left
+the design worse before timing repair and larger after it (delay and slack at
+ss):
+
+=============================================  ===============  ===============
+figure                                         repair (built)   trees
+=============================================  ===============  ===============
+worst delay to a sink after the tree, slot     4.08 ns          2.64 ns
+worst delay to a sink after the tree, error    3.79 ns          1.77 ns
+worst delay to a sink after the tree, NCO      2.63 ns          1.67 ns
+setup at placement, slot-phase paths           -2.512 ns        -3.173 ns
+setup after the tree, before timing repair     -2.781 ns        -3.324 ns
+setup after the tree and timing repair         +0.502 ns        +0.594 ns
+cell area after the tree                       444,961 um2      471,754 um2
+buffers and inverters on the nets              868              1,149
+global route overflow after the tree           0                1 gcell edge
+=============================================  ===============  ===============
+
+``slot_ph[0]`` alone reaches 1,523 sink pins in all 20 tap cells, so any tree
+over it takes about four buffer stages. A copy of the slot-phase selects in
+each tap cell is left to the next RTL revision.
 
 Timing exceptions
 =================
