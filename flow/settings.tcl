@@ -94,8 +94,9 @@ set loop_tree_registers {sky130_fd_sc_hd__sdfrtp_1 0.021 sky130_fd_sc_hd__sdfrtp
 set loop_tree_wire_cap 0.00018                  ;# pF/um, met1 to met3 of the platform's RC values
 set loop_tree_cluster_span 150.0                ;# um, half perimeter of one cluster
 set loop_tree_direct_load 0.010                 ;# pF, about four sink pins, driven without a leaf buffer
-# One tree over all sinks of slot_ph[0] reached its farthest cluster 3.3 ns after the clock edge at
-# ss (run r12), so sinks whose paths need the select within 3.0 ns get a smaller tree of their own.
+# A single tree over all sinks of slot_ph[0] reached its farthest cluster 4.0 ns after the clock
+# edge at ss (run r12). Sinks whose paths need the select within 3.0 ns of the edge get a smaller
+# tree of their own.
 set loop_tree_critical_required 3.0
 
 # SCAN

@@ -151,7 +151,10 @@ not enough, because a group lies along the delay line and spans about 1.2 mm.
 Trials and checks
 -----------------
 
-Earlier forms of the stage, run the same way but not committed:
+Earlier forms of the stage, run the same way but not committed. The first,
+with one tree for all sinks, reached the farthest sink of ``slot_ph[0]`` 3.35 ns
+after the register's output (4.0 ns after the clock edge), which set the 3.0 ns
+bound for the early sinks of the later forms.
 
 =========================================  ===========  ===========  ========
 form                                       place WNS    cts WNS      grt
