@@ -313,20 +313,20 @@ Sequencer
 
 The sequencer state is a register that changes at the end of a cycle.
 
-==========  =================================================  ===========
-from        condition                                          to
-==========  =================================================  ===========
-any         core reset                                         OUTAGE
-any         ``CTRL.restart`` written as 1, any write of        OUTAGE
+==========  ====================================================  ===========
+from        condition                                             to
+==========  ====================================================  ===========
+any         core reset                                            OUTAGE
+any         ``CTRL.restart`` written as 1, any write of           OUTAGE
             ``SKEW``, or a cadence error
-OUTAGE      end of a cycle with ``ph = 5``, a fresh lock and    BLIND
+OUTAGE      end of a cycle with ``ph = 5``, a fresh lock and      BLIND
             both buffers filled (Slot counter)
-BLIND       ``disp < HANDOVER.disp_thr`` for ``HANDOVER.dwell``  DD1
+BLIND       ``disp < HANDOVER.disp_thr`` for ``HANDOVER.dwell``   DD1
             symbols in a row (at least one)
-DD1         ``mse < LOCK.mse_lock`` for ``HANDOVER.dwell``       DD2
+DD1         ``mse < LOCK.mse_lock`` for ``HANDOVER.dwell``        DD2
             symbols in a row (at least one)
-DD1, DD2    ``mse > LOCK.mse_loss``                            BLIND
-==========  =================================================  ===========
+DD1, DD2    ``mse > LOCK.mse_loss``                               BLIND
+==========  ====================================================  ===========
 
 The averages are compared at ``P + 9`` of each symbol whose mode is not OUTAGE,
 just after they were updated, and the state moves at the end of ``P + 9``. A
