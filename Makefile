@@ -350,3 +350,26 @@ $(ECO_SRC)/stamp: $(ECO_SRC)/inputs.sha256
 	mkdir -p $(ECO_SRC) && cp -r rtl model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
+
+# ECO SYNTHESIS
+# The patched copy goes through the base synthesis script unchanged. Its netlist is the reference
+# for the cones that the ECO stage copies, and the synthesized netlist of the ECO sign-off.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
+ECO_SYNTH_INPUTS = $(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SLOW_LIB) $(SRAM_LIB) \
+    $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+.PHONY: eco-synth
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_SYNTH_DIR)/inputs.sha256: FORCE | $(ECO_SRC)/stamp $(SRAM_LEF) $(SRAM_LIB)
+	$(call write_stamp,$(ECO_SYNTH_INPUTS),$(SYNTHESIZE))
+
+# The synthesis command writes its run record into SYNTH_DIR, which must be the ECO folder here.
+$(ECO_NETLIST): SYNTH_DIR := $(ECO_SYNTH_DIR)
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) $(abspath $(ECO_SYNTH_DIR)) $(FUNC_SDC) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(ECO_SYNTH_DIR)/synth.log || true
+
