@@ -373,3 +373,23 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 	    || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(ECO_SYNTH_DIR)/synth.log || true
 
+# ECO STAGE
+# The changed cones are patched into the routed base database, with every other cell held in
+# place. No flop is added, so the scan chains stay as stitched.
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+.PHONY: eco
+
+eco: $(ECO_FLOW_DIR)/final.gds
+
+$(ECO_FLOW_DIR)/eco.sha256: FORCE | $(ECO_NETLIST) $(FLOW_DIR)/final.odb
+	$(call write_stamp,$(FLOW_DIR)/final.odb $(ECO_NETLIST) flow/eco.tcl scripts/eco_cones.py $(TIMING_INPUTS),$(LAYOUT))
+
+$(ECO_FLOW_DIR)/final.odb: $(ECO_FLOW_DIR)/eco.sha256
+	BASE_DB=$(FLOW_DIR)/final.odb NETLIST=$(ECO_NETLIST) OUT_DIR=$(ECO_FLOW_DIR) \
+	    $(LAYOUT) flow/eco.tcl > $(ECO_FLOW_DIR)/eco.log 2>&1 || { tail -30 $(ECO_FLOW_DIR)/eco.log; exit 1; }
+	cp $(FLOW_DIR)/scan_chains.txt $(ECO_FLOW_DIR)/scan_chains.txt
+	@grep -h '^eco' $(ECO_FLOW_DIR)/eco.log
+
+$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb flow/gds.py
+	python3 flow/gds.py --def $(ECO_FLOW_DIR)/final.def --map $(LAYER_MAP) --out $@ \
+	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) $(addprefix --gds ,$(GDS_FILES))
