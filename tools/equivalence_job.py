@@ -2,6 +2,7 @@
 import sys
 
 folder, top, slow_lib, sram_lib, hints = sys.argv[1:6]
+threads = sys.argv[6] if len(sys.argv) > 6 else "8"
 lines = [
     "input_paths:",
     "  - ['in/reference.v', 'in/reference.v.boxes']",
@@ -17,7 +18,7 @@ lines = [
     "control_rule: off",
     "constants: {scan_en: 0, test_mode: 0}",
     f"hints: ['{hints}']",
-    "threads: 8",
+    f"threads: {threads}",
     "budget_wall_s: 2400",
     "report_json: 'report.json'",
     "log_file: 'proof.log'",

@@ -24,9 +24,10 @@ SIM_TOP = --top
 
 # EQUIVALENCE
 # The reference is the RTL as word-level cells, without the scan outputs, which the RTL ties low.
+# A third argument names other RTL files, such as the ECO revision's.
 define write_reference
 	gatesyn ref --top $(DESIGN) --remove-port scan_out --lib $(SLOW_LIB) --lib $(SRAM_LIB) --findings $(2) \
-	    -o $(1) $(RTL_FILES)
+	    -o $(1) $(or $(3),$(RTL_FILES))
 endef
 EQUIVALENCE_JOB = python3 tools/equivalence_job.py
 PROVE = eqcheck --config
