@@ -393,3 +393,49 @@ $(ECO_FLOW_DIR)/final.odb: $(ECO_FLOW_DIR)/eco.sha256
 $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb flow/gds.py
 	python3 flow/gds.py --def $(ECO_FLOW_DIR)/final.def --map $(LAYER_MAP) --out $@ \
 	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) $(addprefix --gds ,$(GDS_FILES))
+
+# ECO SCAN SHIFT
+# The routed ECO netlist shifts a random stream through all eight chains, at the stitched lengths.
+ECO_SIM_DIR := $(ECO_DIR)/sim
+ECO_SCAN_LENGTHS = $(shell awk '{ printf "+length%d=%d ", $$1, $$3 + $(1) * ($$1 == 0) }' $(ECO_FLOW_DIR)/scan_chains.txt)
+.PHONY: eco-scan-sim eco-scan-sim-fails
+
+eco-scan-sim: $(ECO_FLOW_DIR)/final.odb
+	@mkdir -p $(ECO_SIM_DIR)
+	$(SIMULATE) $(SIM_LIBRARIES) -v $(SRAM_MODEL) $(ECO_FLOW_DIR)/final.v tests/scan_tb.sv $(SIM_TOP) scan_tb \
+	    $(call ECO_SCAN_LENGTHS,0) > $(ECO_SIM_DIR)/scan.log 2>&1 || true
+	@grep '^chain' $(ECO_SIM_DIR)/scan.log
+	$(call expect_pass,$(ECO_SIM_DIR)/scan.log)
+
+eco-scan-sim-fails: $(ECO_FLOW_DIR)/final.odb
+	@mkdir -p $(ECO_SIM_DIR)
+	$(SIMULATE) $(SIM_LIBRARIES) -v $(SRAM_MODEL) $(ECO_FLOW_DIR)/final.v tests/scan_tb.sv $(SIM_TOP) scan_tb \
+	    $(call ECO_SCAN_LENGTHS,-1) > $(ECO_SIM_DIR)/scan_bad.log 2>&1 || true
+	! grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(ECO_SIM_DIR)/scan_bad.log
+	@echo "eco-scan-sim failed on a wrong chain length, as it must"
+
+# ECO EQUIVALENCE
+# The routed ECO netlist against the patched RTL, in functional mode, with the ECO synthesis
+# stages as hints. The same proof of the base routed netlist must find a difference (exit 1).
+ECO_EQ_DIR := $(realpath $(BUILD))/eco/equivalence
+ECO_EQ_BAD_DIR := $(realpath $(BUILD))/eco/equivalence_bad
+.PHONY: eco-equivalence eco-equivalence-fails
+
+define prove_eco
+	rm -rf $(2) && mkdir -p $(2)/in
+	python3 scripts/drop_scan_outputs.py $(1) $(2)/in/placed.v
+	$(call write_reference,$(2)/in/reference.v,$(2)/in/reference.findings,$(ECO_RTL_FILES)) > $(2)/reference.log 2>&1
+	$(EQUIVALENCE_JOB) $(2) $(DESIGN) $(realpath $(SLOW_LIB)) $(realpath $(SRAM_LIB)) \
+	    $(realpath $(ECO_SYNTH_DIR))/stages $(LAYOUT_THREADS) > $(2)/job.yaml
+	cd $(2) && $(PROVE) job.yaml > prove.log 2>&1; echo $$? > status; tail -3 prove.log
+endef
+
+eco-equivalence: $(ECO_FLOW_DIR)/final.odb | $(ECO_NETLIST)
+	$(call prove_eco,$(ECO_FLOW_DIR)/final.v,$(ECO_EQ_DIR))
+	test "$$(cat $(ECO_EQ_DIR)/status)" -eq 0
+
+eco-equivalence-fails: $(FLOW_DIR)/final.odb | $(ECO_NETLIST)
+	$(call prove_eco,$(FLOW_DIR)/final.v,$(ECO_EQ_BAD_DIR))
+	test "$$(cat $(ECO_EQ_BAD_DIR)/status)" -eq 1
+	@echo "eco-equivalence found the base netlist unequal to the ECO RTL, as it must"
+
