@@ -439,3 +439,15 @@ eco-equivalence-fails: $(FLOW_DIR)/final.odb | $(ECO_NETLIST)
 	test "$$(cat $(ECO_EQ_BAD_DIR)/status)" -eq 1
 	@echo "eco-equivalence found the base netlist unequal to the ECO RTL, as it must"
 
+# ECO PICTURES
+# The carrier loop around the new cells, before and after the ECO, new cells in orange.
+ECO_PICTURES := doc/eco_carrier_before.png doc/eco_carrier_after.png
+.PHONY: eco-pictures
+
+eco-pictures: $(ECO_FLOW_DIR)/final.odb flow/picture.py
+	for stage in before after; do \
+	    def=$$([ $$stage = before ] && echo $(FLOW_DIR)/final.def || echo $(ECO_FLOW_DIR)/final.def); \
+	    python3 flow/picture.py --def $$def --out doc/eco_carrier_$$stage.png --width 900 \
+	        --focus-def $(ECO_FLOW_DIR)/final.def --focus 'eco_' --margin 40 --highlight 'eco_' \
+	        $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEF)) 2>/dev/null || exit 1; \
+	done

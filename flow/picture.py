@@ -1,6 +1,7 @@
 import argparse
 import os
 import re
+import sys
 
 import klayout.db as db
 import klayout.lay as lay
@@ -10,6 +11,10 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=800)
+parser.add_argument("--focus", help="clip to the cells whose names match this expression")
+parser.add_argument("--focus-def", help="DEF in which the focus cells are found, by default the drawn one")
+parser.add_argument("--margin", type=float, default=20.0, help="around the focus, in um")
+parser.add_argument("--highlight", help="draw the cells whose names match this expression in orange")
 args = parser.parse_args()
 
 # POWER STRAPS
@@ -50,8 +55,10 @@ units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
 components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 logic = layout.layer(200, 0)
 macros = layout.layer(210, 0)
-placed = r"-\s+\S+\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)"
-for master, x, y, orient in re.findall(placed, components):
+marked = layout.layer(220, 0)
+focus = db.DBox()
+placed = r"-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)"
+for name, master, x, y, orient in re.findall(placed, components):
     if re.search(r"__(decap|fill|tapvpwrvgnd)_", master) or master not in sizes:
         continue
     width, height = sizes[master]
@@ -59,7 +66,22 @@ for master, x, y, orient in re.findall(placed, components):
         width, height = height, width
     left, bottom = int(x) / units, int(y) / units
     box = db.DBox(left, bottom, left + width, bottom + height)
-    top.shapes(logic if sizes[master][1] < 20 else macros).insert(box)
+    if args.focus and not args.focus_def and re.search(args.focus, name):
+        focus += box
+    if args.highlight and re.search(args.highlight, name):
+        top.shapes(marked).insert(box)
+    else:
+        top.shapes(logic if sizes[master][1] < 20 else macros).insert(box)
+
+if args.focus and args.focus_def:
+    other = open(args.focus_def).read()
+    other_units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", other)[1])
+    other_components = other[other.index("\nCOMPONENTS"):other.index("END COMPONENTS")]
+    for name, master, x, y, orient in re.findall(placed, other_components):
+        if master in sizes and re.search(args.focus, name):
+            width, height = sizes[master]
+            left, bottom = int(x) / other_units, int(y) / other_units
+            focus += db.DBox(left, bottom, left + width, bottom + height)
 
 # PICTURE
 # The view reads the layout from a file of its own.
@@ -70,7 +92,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.load_layout(temp, True)
 view.clear_layers()
-colors = [(logic, 0x5b8fd0), (macros, 0xb8b8b8), (straps[0], 0xc03030), (straps[1], 0x208040)]
+colors = [(logic, 0x5b8fd0), (macros, 0xb8b8b8), (marked, 0xf08000), (straps[0], 0xc03030), (straps[1], 0x208040)]
 for index, color in colors:
     info = layout.get_info(index)
     props = lay.LayerProperties()
@@ -80,8 +102,15 @@ for index, color in colors:
     props.dither_pattern = 0
     view.insert_layer(view.end_layers(), props)
 view.max_hier()
-view.zoom_fit()
 box = top.dbbox()
+if args.focus:
+    if focus.empty():
+        sys.exit(f"picture: no cell matches {args.focus}")
+    box = focus.enlarged(args.margin, args.margin)
+    view.zoom_box(box)
+else:
+    view.zoom_fit()
 view.save_image(args.out, args.width, int(args.width * box.height() / box.width()))
 os.remove(temp)
-print(f"picture: {args.out}, cells blue, macros grey, met4 straps red, met5 straps green")
+print(f"picture: {args.out}, cells blue, macros grey, met4 straps red, met5 straps green"
+      + (", highlighted cells orange" if args.highlight else ""))
