@@ -451,3 +451,23 @@ eco-pictures: $(ECO_FLOW_DIR)/final.odb flow/picture.py
 	        --focus-def $(ECO_FLOW_DIR)/final.def --focus 'eco_' --margin 40 --highlight 'eco_' \
 	        $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEF)) 2>/dev/null || exit 1; \
 	done
+
+# ECO CHECKS AND SIGN-OFF
+# The routed checks of the base, on the ECO database and its own sign-off configuration.
+.PHONY: eco-checks eco-signoff
+
+eco-checks: $(ECO_FLOW_DIR)/final.odb
+	status=0; \
+	OUT_DIR=$(ECO_FLOW_DIR) CHECK_DEF=$(ECO_FLOW_DIR)/final.def $(LAYOUT) scripts/check_floorplan.tcl \
+	    > $(ECO_FLOW_DIR)/check_routed.log 2>&1 || status=1; grep '^check' $(ECO_FLOW_DIR)/check_routed.log; \
+	OUT_DIR=$(ECO_FLOW_DIR) $(LAYOUT) scripts/report_clocks.tcl > $(ECO_FLOW_DIR)/report_clocks.log 2>&1 || status=1; \
+	grep '^clocks' $(ECO_FLOW_DIR)/report_clocks.log; \
+	OUT_DIR=$(ECO_FLOW_DIR) SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml $(LAYOUT) scripts/power_sources.tcl \
+	    > $(ECO_FLOW_DIR)/power_sources.log 2>&1 || status=1; grep '^check' $(ECO_FLOW_DIR)/power_sources.log; \
+	exit $$status
+
+eco-signoff: $(ECO_FLOW_DIR)/final.gds
+	status=0; \
+	signoff run signoff/$(DESIGN)_eco.toml || status=1; \
+	$(MAKE) eco-checks eco-scan-sim eco-equivalence || status=1; \
+	exit $$status

@@ -241,10 +241,9 @@ set cleared [clear_wires [dict keys $touched_nets]]
 global_route -end_incremental -allow_congestion -verbose
 puts "eco: wires removed from $cleared changed nets"
 
-# TIMING REPAIR
-# The gate in front of each changed register lengthens paths that had little slack. Where one
-# misses at the slow corner on global routes, cells on those paths get larger sizes or swapped pins,
-# and no buffer, clock tree change or cell move. The resized cells are then legalized alone.
+# REPAIR
+# Only the new cells and, where the changed paths miss, the cells on those paths may change. All
+# others are held, so that nothing outside the patch is sized, buffered or moved.
 set changed_pins [lmap inst $changed_cells {
     get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input && name == D"
 }]
@@ -252,58 +251,90 @@ proc changed_slack {pins scene} {
     set path [lindex [find_timing_paths -to $pins -path_delay max -scenes $scene] 0]
     expr {$path eq "" ? 1e30 : [get_property $path slack]}
 }
-# Global routes read these paths about 0.25 ns better than the extracted wires.
-set repair_margin 0.4
 estimate_parasitics -global_routing
 set slack [changed_slack $changed_pins func_ss_100C_1v60]
 puts [format "eco: setup slack to the changed registers on global routes %.3f" $slack]
+set held {}
+set open_nets [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $new_names [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} { dict set open_nets [[$iterm getNet] getName] 1 }
+        }
+        continue
+    }
+    if {[$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
+}
+foreach net [$block getNets] {
+    if {[dict exists $open_nets [$net getName]] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+}
+global_route -start_incremental
+
+# The copied gates come in the ECO netlist's sizes, some of them too weak for the wires that their
+# new places give them.
+set slew_margin 20
+set cap_margin 20
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# The gate in front of each changed register lengthens paths that had little slack. Where one
+# misses at the slow corner, cells of the carrier loop on those paths get larger sizes or swapped
+# pins, and no buffer or clock tree change. Global routes read these paths about 0.25 ns better
+# than the extracted wires, hence the margin.
+set repair_margin 0.4
+set repair_cells [dict create]
 if {$slack < $repair_margin} {
-    set repair_cells [dict create]
     foreach path [find_timing_paths -to $changed_pins -path_delay max -scenes func_ss_100C_1v60 \
                       -group_path_count 200 -endpoint_path_count 10 -slack_max $repair_margin] {
         foreach pin [[$path path] pins] {
             if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL"} continue
             if {[$inst getGroup] eq $group && ![[$inst getMaster] isSequential]} {
                 dict set repair_cells [$inst getName] $inst
+                $inst setDoNotTouch 0
+                $inst setPlacementStatus PLACED
             }
         }
     }
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $repair_cells [$inst getName]] || [$inst isDoNotTouch]} continue
-        $inst setDoNotTouch 1
-        lappend held $inst
-    }
-    dict for {name inst} $repair_cells { $inst setPlacementStatus PLACED }
-    global_route -start_incremental
     repair_timing -setup -setup_margin $repair_margin -sequence {size swap} -few_cells -skip_last_gasp -skip_buffering
-    foreach inst $held { $inst setDoNotTouch 0 }
+}
+foreach inst $held { $inst setDoNotTouch 0 }
 
-    set resized {}
-    set resized_nets {}
-    dict for {name inst} $repair_cells {
-        if {![dict exists $start_cells $name]} continue
+# Changed cells are legalized alone, and their nets routed again.
+set changed_nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[is_fill $inst]} continue
+    if {[dict exists $start_cells $name]} {
         if {[[$inst getMaster] getName] eq [lindex [dict get $start_cells $name] 0]} {
-            $inst setPlacementStatus LOCKED
+            if {[dict exists $repair_cells $name]} { $inst setPlacementStatus LOCKED }
             continue
         }
-        lappend resized $inst
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend resized_nets [$net getName] }
-        }
+        $inst setPlacementStatus PLACED
+    } elseif {[$inst getGroup] eq "NULL"} {
+        $group addInst $inst
     }
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    detailed_placement
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-    foreach inst $resized { $inst setPlacementStatus LOCKED }
-    foreach net_name $resized_nets { dict set touched_nets $net_name 1 }
-    clear_wires $resized_nets
-    global_route -end_incremental -allow_congestion -verbose
-    estimate_parasitics -global_routing
-    puts [format "eco: %d of %d cells on the late paths resized, setup slack to the changed registers on global routes %.3f" \
-        [llength $resized] [dict size $repair_cells] [changed_slack $changed_pins func_ss_100C_1v60]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend changed_nets [$net getName] }
+    }
 }
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+foreach net_name $changed_nets { dict set touched_nets $net_name 1 }
+clear_wires $changed_nets
+global_route -end_incremental -allow_congestion -verbose
+estimate_parasitics -global_routing
+puts [format "eco: setup slack to the changed registers after repair on global routes %.3f" \
+    [changed_slack $changed_pins func_ss_100C_1v60]]
 
 # DETAILED ROUTE
 set route_time_limit 5400
