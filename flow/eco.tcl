@@ -281,17 +281,19 @@ set cap_margin 20
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # The gate in front of each changed register lengthens paths that had little slack. Where one
-# misses at the slow corner, cells of the carrier loop on those paths get larger sizes or swapped
-# pins, and no buffer or clock tree change. Global routes read these paths about 0.25 ns better
+# misses at the slow corner, the cells of the changed unit on those paths get larger sizes or
+# swapped pins, and no buffer or clock tree change. Global routes read these paths about 0.25 ns better
 # than the extracted wires, hence the margin.
 set repair_margin 0.4
 set repair_cells [dict create]
+set first_register [[lindex $changed_cells 0] getName]
+set changed_unit [string range $first_register 0 [string last . $first_register]]
 if {$slack < $repair_margin} {
     foreach path [find_timing_paths -to $changed_pins -path_delay max -scenes func_ss_100C_1v60 \
                       -group_path_count 200 -endpoint_path_count 10 -slack_max $repair_margin] {
         foreach pin [[$path path] pins] {
             if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL"} continue
-            if {[$inst getGroup] eq $group && ![[$inst getMaster] isSequential]} {
+            if {[string match "${changed_unit}*" [$inst getName]] && ![[$inst getMaster] isSequential]} {
                 dict set repair_cells [$inst getName] $inst
                 $inst setDoNotTouch 0
                 $inst setPlacementStatus PLACED
