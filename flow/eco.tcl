@@ -109,7 +109,7 @@ foreach line $lines {
         }
     }
 }
-puts "eco: [llength $new_cells] cells added from the ECO netlist, [llength $changed_cells] registers reconnected"
+puts "eco: [llength $new_cells] cells added by the patch, [llength $changed_cells] registers reconnected"
 if {![llength $changed_cells]} { error "no changed register has a new input" }
 
 # SWEEP
@@ -137,7 +137,11 @@ while {[llength $queue]} {
     if {[llength $drivers] != 1} continue
     set driver [lindex $drivers 0]
     set master [$driver getMaster]
-    if {[$master isBlock] || [$master isSequential] || [llength [$driver getITerms]] <= 5} continue
+    set inputs 0
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} { incr inputs }
+    }
+    if {[$master isBlock] || [$master isSequential] || !$inputs} continue
     set outputs 0
     foreach iterm [$driver getITerms] {
         if {[$iterm isOutputSignal] && [live_loads [$iterm getNet]]} { incr outputs }
