@@ -394,6 +394,16 @@ $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb flow/gds.py
 	python3 flow/gds.py --def $(ECO_FLOW_DIR)/final.def --map $(LAYER_MAP) --out $@ \
 	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) $(addprefix --gds ,$(GDS_FILES))
 
+# The cone comparison matched on 16 patterns alone takes false cuts, and its own check of the
+# patched cones against the ECO netlist must stop it.
+.PHONY: eco-cones-fails
+eco-cones-fails: $(ECO_FLOW_DIR)/final.odb
+	! python3 scripts/eco_cones.py --eco $(ECO_NETLIST) --base $(ECO_FLOW_DIR)/eco_base.txt --liberty $(SLOW_LIB) \
+	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) --registers 'u_carrier.u_phase_detector.pe[*]*' \
+	    --prefix eco_ --out $(ECO_FLOW_DIR)/eco_patch_bad.txt --match-patterns 16 > $(ECO_FLOW_DIR)/eco_cones_bad.log 2>&1
+	grep -q 'differs from the ECO netlist in simulation' $(ECO_FLOW_DIR)/eco_cones_bad.log
+	@echo "eco_cones.py stopped on false cuts, as it must"
+
 # ECO SCAN SHIFT
 # The routed ECO netlist shifts a random stream through all eight chains, at the stitched lengths.
 ECO_SIM_DIR := $(ECO_DIR)/sim

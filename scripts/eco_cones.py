@@ -15,6 +15,7 @@ parser.add_argument("--pin", default="D")
 parser.add_argument("--prefix", required=True, help="prefix of the new cell and net names")
 parser.add_argument("--inverter", default="sky130_fd_sc_hd__inv_1")
 parser.add_argument("--seed", type=int, default=1)
+parser.add_argument("--match-patterns", type=int, default=0, help="match on this many patterns only")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -52,11 +53,10 @@ for index, (start, cell) in enumerate(starts):
         if not re.search(r'\bdirection\s*:\s*"?output', block):
             continue
         function = re.search(r'(?<![\w])function\s*:\s*"([^"]*)"', block)
-        if function:
-            outputs[match.group(1)] = function.group(1)
-        elif re.search(r"\bthree_state\b", block) is None:
+        if function is None or re.search(r"\bthree_state\b", block):
             outputs = None
             break
+        outputs[match.group(1)] = function.group(1)
     if outputs:
         functions[cell] = outputs
 
@@ -362,12 +362,20 @@ leaf_values = {key: random_word(generator) for key in set(base_leaf_nets)}
 eco_values = simulate_eco(leaf_values)
 base_values = simulate_base(leaf_values)
 
+# A shorter match, for the test that the check below catches false cuts, uses the first patterns.
+MATCH_WIDTH = args.match_patterns or WIDTH
+MATCH_MASK = (1 << MATCH_WIDTH) - 1
+if MATCH_WIDTH < WIDTH:
+    eco_values = {net: value & MATCH_MASK for net, value in eco_values.items()}
+    base_values = {net: value & MATCH_MASK for net, value in base_values.items()}
+
 # CUTS
 # A net that is nearly constant over the patterns says little, so it is matched only to a net of
 # the database that is a constant itself, and is otherwise copied.
 def informative(value):
     ones = bin(value).count("1")
-    return 64 <= ones <= WIDTH - 64
+    least = max(1, 64 * MATCH_WIDTH // WIDTH)
+    return least <= ones <= MATCH_WIDTH - least
 
 
 register_cells = [base_by_plain[plain(name)] for name in registers if plain(name) in base_by_plain]
@@ -410,7 +418,7 @@ for net in order:
         continue
     if informative(value):
         cuts[net] = min(by_value[value], key=rank)
-    elif value in (0, MASK) and is_tie(eco_drivers, eco_cells, net):
+    elif value in (0, MATCH_MASK) and is_tie(eco_drivers, eco_cells, net):
         ties = [other for other in by_value[value] if is_tie(base_drivers, base_cells, other)]
         if ties:
             cuts[net] = min(ties, key=rank)
@@ -430,7 +438,7 @@ for net in order:
     for pin, input_net in pins.items():
         if pin_direction(master, pin) != "output":
             gates |= needed.get(input_net, frozenset())
-    complement = MASK ^ eco_values[net]
+    complement = MATCH_MASK ^ eco_values[net]
     if len(gates) > 1 and complement in by_value and informative(complement):
         inverted[net] = min(by_value[complement], key=rank)
         gates = {("inverter", net)}
@@ -462,7 +470,7 @@ if gated and len(old_inputs) == len(registers):
         form = "or"
         for new, old in pairs:
             must_one |= new & ~old
-            must_zero |= MASK & ~new
+            must_zero |= MATCH_MASK & ~new
 
 literals = {}
 for net in list(leaves) + order:
@@ -480,7 +488,7 @@ for value, nets in by_value.items():
 def best_condition():
     """The cheapest literal, or OR or AND of two literals, that meets the condition's care set."""
     choices = []
-    signed = [(value if positive else MASK ^ value, positive, source, cost)
+    signed = [(value if positive else MATCH_MASK ^ value, positive, source, cost)
               for value, (source, cost) in literals.items() for positive in (True, False)]
     for value, positive, source, cost in signed:
         if value & must_zero == 0 and must_one & ~value == 0:
