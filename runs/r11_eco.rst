@@ -127,6 +127,8 @@ check                                  result
                                        none open
 ``make eco-equivalence-fails``         base routed netlist against the ECO RTL:
                                        NOT-EQUIVALENT (exit 1), 17 points differ
+``make eco-cones-fails``               matching on 16 patterns takes false cuts,
+                                       and the re-simulation stops the script
 ``make eco-scan-sim``                  2497 passed, 0 failed, all eight chains
 ``make eco-scan-sim-fails``            fails on a wrong chain length, as it must
 ``make eco-checks``                    floorplan, scan chain, clock and power
