@@ -50,8 +50,8 @@ reason = "the SRAM view limits address and mask slew to 0.04 ns, below what any 
 
 # POWER
 # The chip's grid feeds the block at both ends of each met5 strap, on the east and west edges.
-# The points are written by scripts/power_sources.tcl from the routed database, and make signoff
-# fails where they disagree with it.
+# The ECO keeps the base grid, so the base points hold. scripts/power_sources.tcl writes them from
+# the routed database, and make eco-checks fails where they disagree with it.
 [power]
 sources.VDD = [
     ["met5", 0.80, 70.72], ["met5", 2448.24, 70.72],
