@@ -375,7 +375,8 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 
 # ECO STAGE
 # The changed cones are patched into the routed base database, with every other cell held in
-# place. No flop is added, so the scan chains stay as stitched.
+# place. The stage adds no flop, since a register that the database lacks stops the cone
+# comparison, so the chain file is the base one.
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 .PHONY: eco
 
