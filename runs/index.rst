@@ -110,10 +110,10 @@ otherwise; a dash is a figure that the stage does not give.
      - 40,867 cells, 46.5% utilization
    * - `r11 <r11_eco.rst>`_
      - a21f250
-     - ECO routed; sign-off logic, timing, layout
+     - ECO routed; sign-off logic, timing, layout, decks
      - +0.565
      - 0.00
      - +0.102
      - 0
-     - 0 (router)
+     - 0
      - 30 cells added, 8 moved, 18 resized

@@ -123,6 +123,8 @@ check                                  result
 ``signoff ... --only frozen,goals``    frozen PASS, eco_disturbance = 38; the
                                        other goals need the bench and layout
                                        figures, which that run did not measure
+``signoff ... --only decks``           drc (3 of 3) and lvs (10 of 10): PASS;
+                                       SRAMs are black boxes, density unchecked
 ``make eco-equivalence``               EQUIVALENT (exit 0), 396 compare points,
                                        none open
 ``make eco-equivalence-fails``         base routed netlist against the ECO RTL:
@@ -145,7 +147,7 @@ What failed or was not run
   simulator (cycle 7147, four-state start), so the netlist is not the cause.
   The ECO revision needs the matching change of the model before the bench,
   gate simulation, power and IR drop can pass.
-* The function checks (bench, coverage, mutants, gatesim), the decks (DRC,
-  LVS) and a whole run were not run for the ECO revision.
+* The function checks (bench, coverage, mutants, gatesim) and a whole run
+  were not run for the ECO revision.
 * The sweep of gates that lose every load ran only in the first trial (59
   cells); the final patch leaves no such gate.
