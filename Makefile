@@ -377,3 +377,135 @@ $(ECO_SRC)/stamp: $(ECO_SRC)/inputs.sha256
 	mkdir -p $(ECO_SRC) && cp -r rtl model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
+
+# ECO SYNTHESIS
+# The patched copy goes through the base synthesis script unchanged. Its netlist is the reference
+# for the cones that the ECO stage copies, and the synthesized netlist of the ECO sign-off.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
+ECO_SYNTH_INPUTS = $(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SLOW_LIB) $(SRAM_LIB) \
+    $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+.PHONY: eco-synth
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_SYNTH_DIR)/inputs.sha256: FORCE | $(ECO_SRC)/stamp $(SRAM_LEF) $(SRAM_LIB)
+	$(call write_stamp,$(ECO_SYNTH_INPUTS),$(SYNTHESIZE))
+
+# The synthesis command writes its run record into SYNTH_DIR, which must be the ECO folder here.
+$(ECO_NETLIST): SYNTH_DIR := $(ECO_SYNTH_DIR)
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) $(abspath $(ECO_SYNTH_DIR)) $(FUNC_SDC) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(ECO_SYNTH_DIR)/synth.log || true
+
+# ECO STAGE
+# The changed cones are patched into the routed base database, with every other cell held in
+# place. The stage adds no flop, since a register that the database lacks stops the cone
+# comparison, so the chain file is the base one.
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+.PHONY: eco
+
+eco: $(ECO_FLOW_DIR)/final.gds
+
+$(ECO_FLOW_DIR)/eco.sha256: FORCE | $(ECO_NETLIST) $(FLOW_DIR)/final.odb
+	$(call write_stamp,$(FLOW_DIR)/final.odb $(ECO_NETLIST) flow/eco.tcl scripts/eco_cones.py $(TIMING_INPUTS),$(LAYOUT))
+
+$(ECO_FLOW_DIR)/final.odb: $(ECO_FLOW_DIR)/eco.sha256
+	BASE_DB=$(FLOW_DIR)/final.odb NETLIST=$(ECO_NETLIST) OUT_DIR=$(ECO_FLOW_DIR) \
+	    $(LAYOUT) flow/eco.tcl > $(ECO_FLOW_DIR)/eco.log 2>&1 || { tail -30 $(ECO_FLOW_DIR)/eco.log; exit 1; }
+	cp $(FLOW_DIR)/scan_chains.txt $(ECO_FLOW_DIR)/scan_chains.txt
+	@grep -h '^eco' $(ECO_FLOW_DIR)/eco.log
+
+$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb flow/gds.py
+	python3 flow/gds.py --def $(ECO_FLOW_DIR)/final.def --map $(LAYER_MAP) --out $@ \
+	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) $(addprefix --gds ,$(GDS_FILES))
+
+# The cone comparison matched on 16 patterns alone takes false cuts, and its own check of the
+# patched cones against the ECO netlist must stop it.
+.PHONY: eco-cones-fails
+eco-cones-fails: $(ECO_FLOW_DIR)/final.odb
+	! python3 scripts/eco_cones.py --eco $(ECO_NETLIST) --base $(ECO_FLOW_DIR)/eco_base.txt --liberty $(SLOW_LIB) \
+	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) --registers 'u_carrier.u_phase_detector.pe[*]*' \
+	    --prefix eco_ --out $(ECO_FLOW_DIR)/eco_patch_bad.txt --match-patterns 16 > $(ECO_FLOW_DIR)/eco_cones_bad.log 2>&1
+	grep -q 'differs from the ECO netlist in simulation' $(ECO_FLOW_DIR)/eco_cones_bad.log
+	@echo "eco_cones.py stopped on false cuts, as it must"
+
+# ECO SCAN SHIFT
+# The routed ECO netlist shifts a random stream through all eight chains, at the stitched lengths.
+ECO_SIM_DIR := $(ECO_DIR)/sim
+ECO_SCAN_LENGTHS = $(shell awk '{ printf "+length%d=%d ", $$1, $$3 + $(1) * ($$1 == 0) }' $(ECO_FLOW_DIR)/scan_chains.txt)
+.PHONY: eco-scan-sim eco-scan-sim-fails
+
+eco-scan-sim: $(ECO_FLOW_DIR)/final.odb
+	@mkdir -p $(ECO_SIM_DIR)
+	$(SIMULATE) $(SIM_LIBRARIES) -v $(SRAM_MODEL) $(ECO_FLOW_DIR)/final.v tests/scan_tb.sv $(SIM_TOP) scan_tb \
+	    $(call ECO_SCAN_LENGTHS,0) > $(ECO_SIM_DIR)/scan.log 2>&1 || true
+	@grep '^chain' $(ECO_SIM_DIR)/scan.log
+	$(call expect_pass,$(ECO_SIM_DIR)/scan.log)
+
+eco-scan-sim-fails: $(ECO_FLOW_DIR)/final.odb
+	@mkdir -p $(ECO_SIM_DIR)
+	$(SIMULATE) $(SIM_LIBRARIES) -v $(SRAM_MODEL) $(ECO_FLOW_DIR)/final.v tests/scan_tb.sv $(SIM_TOP) scan_tb \
+	    $(call ECO_SCAN_LENGTHS,-1) > $(ECO_SIM_DIR)/scan_bad.log 2>&1 || true
+	! grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(ECO_SIM_DIR)/scan_bad.log
+	@echo "eco-scan-sim failed on a wrong chain length, as it must"
+
+# ECO EQUIVALENCE
+# The routed ECO netlist against the patched RTL, in functional mode, with the ECO synthesis
+# stages as hints. The same proof of the base routed netlist must find a difference (exit 1).
+ECO_EQ_DIR := $(realpath $(BUILD))/eco/equivalence
+ECO_EQ_BAD_DIR := $(realpath $(BUILD))/eco/equivalence_bad
+.PHONY: eco-equivalence eco-equivalence-fails
+
+define prove_eco
+	rm -rf $(2) && mkdir -p $(2)/in
+	python3 scripts/drop_scan_outputs.py $(1) $(2)/in/placed.v
+	$(call write_reference,$(2)/in/reference.v,$(2)/in/reference.findings,$(ECO_RTL_FILES)) > $(2)/reference.log 2>&1
+	$(EQUIVALENCE_JOB) $(2) $(DESIGN) $(realpath $(SLOW_LIB)) $(realpath $(SRAM_LIB)) \
+	    $(realpath $(ECO_SYNTH_DIR))/stages $(LAYOUT_THREADS) > $(2)/job.yaml
+	cd $(2) && $(PROVE) job.yaml > prove.log 2>&1; echo $$? > status; tail -3 prove.log
+endef
+
+eco-equivalence: $(ECO_FLOW_DIR)/final.odb | $(ECO_NETLIST)
+	$(call prove_eco,$(ECO_FLOW_DIR)/final.v,$(ECO_EQ_DIR))
+	test "$$(cat $(ECO_EQ_DIR)/status)" -eq 0
+
+eco-equivalence-fails: $(FLOW_DIR)/final.odb | $(ECO_NETLIST)
+	$(call prove_eco,$(FLOW_DIR)/final.v,$(ECO_EQ_BAD_DIR))
+	test "$$(cat $(ECO_EQ_BAD_DIR)/status)" -eq 1
+	@echo "eco-equivalence found the base netlist unequal to the ECO RTL, as it must"
+
+# ECO PICTURES
+# The carrier loop around the new cells, before and after the ECO, new cells in orange.
+ECO_PICTURES := doc/eco_carrier_before.png doc/eco_carrier_after.png
+.PHONY: eco-pictures
+
+eco-pictures: $(ECO_FLOW_DIR)/final.odb flow/picture.py
+	for stage in before after; do \
+	    def=$$([ $$stage = before ] && echo $(FLOW_DIR)/final.def || echo $(ECO_FLOW_DIR)/final.def); \
+	    python3 flow/picture.py --def $$def --out doc/eco_carrier_$$stage.png --width 900 \
+	        --focus-def $(ECO_FLOW_DIR)/final.def --focus 'eco_' --margin 40 --highlight 'eco_' \
+	        $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEF)) 2>/dev/null || exit 1; \
+	done
+
+# ECO CHECKS AND SIGN-OFF
+# The routed checks of the base, on the ECO database and its own sign-off configuration.
+.PHONY: eco-checks eco-signoff
+
+eco-checks: $(ECO_FLOW_DIR)/final.odb
+	status=0; \
+	OUT_DIR=$(ECO_FLOW_DIR) CHECK_DEF=$(ECO_FLOW_DIR)/final.def $(LAYOUT) scripts/check_floorplan.tcl \
+	    > $(ECO_FLOW_DIR)/check_routed.log 2>&1 || status=1; grep '^check' $(ECO_FLOW_DIR)/check_routed.log; \
+	OUT_DIR=$(ECO_FLOW_DIR) $(LAYOUT) scripts/report_clocks.tcl > $(ECO_FLOW_DIR)/report_clocks.log 2>&1 || status=1; \
+	grep '^clocks' $(ECO_FLOW_DIR)/report_clocks.log; \
+	OUT_DIR=$(ECO_FLOW_DIR) SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml $(LAYOUT) scripts/power_sources.tcl \
+	    > $(ECO_FLOW_DIR)/power_sources.log 2>&1 || status=1; grep '^check' $(ECO_FLOW_DIR)/power_sources.log; \
+	exit $$status
+
+eco-signoff: $(ECO_FLOW_DIR)/final.gds
+	status=0; \
+	signoff run signoff/$(DESIGN)_eco.toml || status=1; \
+	$(MAKE) eco-checks eco-scan-sim eco-equivalence || status=1; \
+	exit $$status
