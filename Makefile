@@ -226,14 +226,16 @@ check-power-sources: $(FLOW_DIR)/final.odb
 	    status=$$?; grep '^check' $(FLOW_DIR)/power_sources.log; exit $$status
 
 # SIGN-OFF
-# Every stage from the RTL to the GDS, then the sign-off command and the project's own checks.
-# The checks run even where the command fails, and the target fails if any of them did.
-signoff: $(FLOW_DIR)/final.gds views
+# Both revisions, each from the RTL to the GDS, then the sign-off command and the project's own
+# checks, one revision after the other. The checks run even where the command fails, and the
+# target fails if any of them did.
+signoff: $(FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/final.gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) check-floorplan check-routed check-clocks check-power-sources || status=1; \
 	$(MAKE) xcheck regcheck || status=1; \
 	$(MAKE) scan-sim SCAN_STAGE=final || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # CI
