@@ -202,8 +202,8 @@ views: views-base views-eco
 views-base: $(FLOW_DIR)/final.gds flow/views.tcl
 	$(call write_views,$(FLOW_DIR),$(HANDOFF_DIR)/base)
 
-views-eco: $(ECO_DIR)/flow/final.gds flow/views.tcl
-	$(call write_views,$(ECO_DIR)/flow,$(HANDOFF_DIR)/eco)
+views-eco: $(BUILD)/eco/flow/final.gds flow/views.tcl
+	$(call write_views,$(BUILD)/eco/flow,$(HANDOFF_DIR)/eco)
 
 # ROUTED CHECKS
 check-routed: $(FLOW_DIR)/final.odb
@@ -229,7 +229,7 @@ check-power-sources: $(FLOW_DIR)/final.odb
 # Both revisions, each from the RTL to the GDS, then the sign-off command and the project's own
 # checks, one revision after the other. The checks run even where the command fails, and the
 # target fails if any of them did.
-signoff: $(FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/final.gds views
+signoff: $(FLOW_DIR)/final.gds $(BUILD)/eco/flow/final.gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) check-floorplan check-routed check-clocks check-power-sources || status=1; \
