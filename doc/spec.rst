@@ -661,3 +661,37 @@ scan twins, grown by 1.07 for the tree and repair measured on placement, plus
 the taps (1.64% of the rows) and the macros, at 46%, and snapped to whole
 strap pitches so that a small netlist change leaves the supply feed points in
 place.
+
+ECO revision
+============
+
+The block ships in two revisions. The base revision is the frozen RTL above.
+The ECO revision adds the DD1 corner-point gate of the phase detector (Carrier
+loop) and nothing else. Its RTL is the base RTL with ``eco/rtl.patch``
+applied to a copy, and its reference model is the base model with
+``eco/model.patch``; ``make eco-sources`` writes both into ``build/eco/src``
+and ``eco/design.json`` lists the ECO revision's files. The frozen files are
+never edited, so the base revision rebuilds exactly as signed off.
+
+The ECO revision is not laid out again. ``make eco`` starts from the routed
+base database and changes only the input cones of the registers
+``u_carrier.u_phase_detector.pe[19:0]``:
+
+* The patched RTL is synthesized with the base script (``make eco-synth``).
+  This netlist is the reference of the ECO revision's equivalence proof.
+* The new cones are compared with the database by simulation from common
+  leaves. Each changed register's new input is the old input ANDed with one
+  shared condition ("not the detect phase of a DD1 symbol off a corner"),
+  which takes 12 gates copied from the ECO netlist, one or2 and one and2 in
+  front of each of 17 registers. ``pe[2:0]`` keep their inputs, since these
+  bits are zero in every constellation but QPSK, where every decision is a
+  corner.
+* Every other cell is locked while the new cells are placed in free sites of
+  the carrier region. Only nets whose pins changed are routed again. Cells of
+  the detector on the late paths may be resized. Macros, the clock tree, the
+  scan chains and the placement outside the detector are unchanged, and no
+  flop is added.
+
+``signoff/wren_dce_eco.toml`` signs the ECO revision off at the base targets,
+with a ``[frozen]`` table from the base routed database and a bound of 250 on
+cells added plus moved. The figures of the stage are in run r11.
