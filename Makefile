@@ -194,6 +194,39 @@ check-clocks-fails: $(FLOW_DIR)/final.odb
 	grep -q '^clocks clk ss_100C_1v60: .* FAIL' $(FLOW_DIR)/report_clocks_fails.log
 	@echo "check-clocks failed on the bad case, as it must"
 
+# SRAM READ CAPTURE
+# The hold data check from each capture register's clock to its macro's clk0, register by register,
+# in one session for each corner. A corner passes only with all six macros in its report.
+CAPTURE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CAPTURE_REPORT ?= $(FLOW_DIR)/sram_capture.txt
+CAPTURE_FAILS_REPORT ?= $(FLOW_DIR)/sram_capture_fails.txt
+CAPTURE_CASE := tests/cases/sram_capture_leaf_delayed.tcl
+.PHONY: report-sram-capture report-sram-capture-fails
+
+define capture_report
+	{ echo "Written by make $@ (scripts/report_sram_capture.tcl) from $(FLOW_DIR)/final.odb$(if $(2), with $(2))."; \
+	  echo "Database sha256 $$(sha256sum $(FLOW_DIR)/final.odb | cut -c1-16)."; } > $(1); \
+	status=0; \
+	for corner in $(CAPTURE_CORNERS); do \
+	    log=$(FLOW_DIR)/sram_capture_$$corner$(if $(2),_case).log; \
+	    CAPTURE_CORNER=$$corner CHECK_CASE=$(2) $(LAYOUT) scripts/report_sram_capture.tcl > $$log 2>&1 || status=1; \
+	    grep '^case:\|^capture' $$log >> $(1); \
+	    macros=$$(grep -Ec "^capture $$corner [^ ]+: [0-9]+ registers, .*: PASS$$" $$log); \
+	    if [ "$$macros" != 6 ] || ! grep -Eq "^capture $$corner: 6 macros, .*: PASS$$" $$log; then \
+	        echo "capture $$corner: $$macros of 6 macros pass" >> $(1); status=1; fi; \
+	done; \
+	cat $(1); test $$status -eq 0
+endef
+
+report-sram-capture: $(FLOW_DIR)/final.odb
+	@$(call capture_report,$(CAPTURE_REPORT),)
+
+# The check must fail where one capture register's leaf runs through four delay cells.
+report-sram-capture-fails: $(FLOW_DIR)/final.odb
+	@! { $(call capture_report,$(CAPTURE_FAILS_REPORT),$(CAPTURE_CASE)); }
+	grep -q '^capture ff_n40C_1v95 u_align1.u_ram0.u_macro: .* FAIL$$' $(CAPTURE_FAILS_REPORT)
+	@echo "report-sram-capture failed on the bad case, as it must"
+
 check-power-sources: $(FLOW_DIR)/final.odb
 	SIGNOFF_CONFIG=signoff/$(DESIGN).toml $(LAYOUT) scripts/power_sources.tcl > $(FLOW_DIR)/power_sources.log 2>&1; \
 	    status=$$?; grep '^check' $(FLOW_DIR)/power_sources.log; exit $$status
@@ -204,7 +237,7 @@ check-power-sources: $(FLOW_DIR)/final.odb
 signoff: $(FLOW_DIR)/final.gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
-	$(MAKE) check-floorplan check-routed check-clocks check-power-sources || status=1; \
+	$(MAKE) check-floorplan check-routed check-clocks check-power-sources report-sram-capture || status=1; \
 	$(MAKE) xcheck regcheck || status=1; \
 	$(MAKE) scan-sim SCAN_STAGE=final || status=1; \
 	exit $$status
@@ -281,7 +314,7 @@ xcheck-fails:
 regcheck-fails:
 	$(call run_on_bad_copy,regcheck_bad,tests/cases/regcheck_tap_truncation.patch,regcheck)
 
-checks-fail: xcheck-fails regcheck-fails check-floorplan-fails scan-sim-fails
+checks-fail: xcheck-fails regcheck-fails check-floorplan-fails scan-sim-fails report-sram-capture-fails
 
 # EQUIVALENCE
 # The placed netlist against the RTL, in functional mode: scan_en and test_mode held low and the
