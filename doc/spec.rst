@@ -581,34 +581,72 @@ Timing exceptions
 Every exception in the constraints is listed here with its reason. None relaxes
 a path inside one clock.
 
-=====================================  =============================================
-exception                              reason
-=====================================  =============================================
+======================================  ============================================
+exception                               reason
+======================================  ============================================
 ``set_max_delay 13.3`` between ``clk``  Every path between the clocks ends in a
-and ``pclk``, with ``set_false_path     two-flop synchronizer or in hold registers
--hold``                                 that the synchronized handshake qualifies
+and ``pclk``, with                      two-flop synchronizer or in hold registers
+``set_false_path -hold``                that the synchronized handshake qualifies
                                         (Clocks and resets). The bound of one core
                                         period keeps the data settled before the
                                         qualifying request or acknowledge is seen.
 ``set_max_delay 13.3`` from ``rst_n``   Assertion is asynchronous and release passes
-and ``presetn``, with ``set_false_path  a reset synchronizer in each domain.
--hold``
+and ``presetn``, with                   a reset synchronizer in each domain.
+``set_false_path -hold``
 ``set_data_check`` from each capture    The macro drives read data after the falling
 register's clock pin to its macro's     edge and drops it shortly after the next
-``clk0``, with ``set_multicycle_path    rising edge, so the half-cycle hold that the
--hold -1`` to ``clk0``                  falling-edge launch shows is not real. The
-                                        check holds each capture clock no later than
+``clk0``, with                          rising edge, so the half-cycle hold that the
+``set_multicycle_path -hold -1``        falling-edge launch shows is not real. The
+to ``clk0``                             check holds each capture clock no later than
                                         its macro's clock. The multicycle moves the
                                         check's reference from the previous rising
                                         edge of ``clk0`` to the same one; it adds a
                                         requirement that default timing lacks and
                                         removes none, so it needs no proof of a
-                                        relaxed path.
+                                        relaxed path (SRAM read capture).
 ``set_case_analysis`` on ``scan_en``,   Mode selection: functional mode holds both
 ``test_mode`` (and ``rst_n`` in         low; shift mode holds both high and
 shift)                                  ``rst_n`` released, since the bypassed
                                         reset would clear every chain.
-=====================================  =============================================
+======================================  ============================================
+
+SRAM read capture
+-----------------
+
+The kit's Liberty view of the macro (typical corner only) times ``dout0`` by
+one arc from the falling edge of ``clk0``, 0.363 to 0.508 ns with the load. It
+gives no arc, hold or minimum delay after the rising edge. The kit's Verilog
+model of the macro makes ``dout0`` unknown one time unit after the rising edge,
+a value that the model itself calls arbitrary. We therefore count on no
+retention after the rising edge. A capture register takes its word safely only
+while the rising edge reaches its clock pin no later than the same edge reaches
+its macro's ``clk0``. Were the Liberty view taken at its word, the data would
+stay until the next falling edge plus 0.327 ns (0.363 ns under the 0.90 early
+derate), 6.99 ns after the capture edge. That is the margin that default
+timing shows, and the design does not rely on it.
+
+The data check states the real rule, with the 50 ps hold uncertainty and the
+derates. A data check is referred by default to the previous rising edge of
+its reference, which would leave a whole period of margin for any skew. With
+the hold multicycle of -1 both ends are the same edge. Run r13 measured every
+capture register at each corner, in one session a corner with fresh
+parasitics. Without the multicycle every check read exactly 13.333 ns more, so
+the multicycle adds one period of requirement and relaxes nothing.
+
+=============  ===============  ===============  ===========  =================
+corner         ``clk0`` early   capture clock    pessimism    worst slack
+                                late             removed
+=============  ===============  ===============  ===========  =================
+ss_100C_1v60   4.115-4.545 ns   3.676-3.779 ns   0.24-0.36    +0.670 ns
+tt_025C_1v80   2.241-2.470 ns   2.014-2.075 ns   0.13-0.20    +0.330 ns
+ff_n40C_1v95   1.467-1.603 ns   1.316-1.356 ns   0.09-0.13    +0.199 ns
+=============  ===============  ===============  ===========  =================
+
+The worst macro is ``u_align1.u_ram0`` at every corner. Its margin is the delay
+cell that the clock tree stage puts at each ``clk0``, behind a tap on the leaf
+of the macro's latest capture register. With that leaf's registers moved
+behind four delay cells and the macro's tap left in place, the check failed
+by 1.331 ns at ff and 3.157 ns at ss (run r13).
 
 RTL freeze
 ==========
