@@ -48,6 +48,10 @@ lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 name = ["u_align*/addr0*", "u_align*/wmask0*"]
 reason = "the SRAM view limits address and mask slew to 0.04 ns, below what any sky130hd cell drives; the constraints hold these pins to the cells' own 1.5 ns"
 
+# RULE DECKS
+[decks]
+density = true
+
 # POWER
 # The chip's grid feeds the block at both ends of each met5 strap, on the east and west edges.
 # The points are written by scripts/power_sources.tcl from the routed database, and make signoff
