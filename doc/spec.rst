@@ -633,14 +633,14 @@ capture register at each corner, in one session a corner with fresh
 parasitics. Without the multicycle every check read exactly 13.333 ns more, so
 the multicycle adds one period of requirement and relaxes nothing.
 
-=============  ===============  ===============  ===========  =================
-corner         ``clk0`` early   capture clock    pessimism    worst slack
+=============  ===============  ===============  ==============  ===========
+corner         ``clk0`` early   capture clock    pessimism       worst slack
                                 late             removed
-=============  ===============  ===============  ===========  =================
-ss_100C_1v60   4.115-4.545 ns   3.676-3.779 ns   0.24-0.36    +0.670 ns
-tt_025C_1v80   2.241-2.470 ns   2.014-2.075 ns   0.13-0.20    +0.330 ns
-ff_n40C_1v95   1.467-1.603 ns   1.316-1.356 ns   0.09-0.13    +0.199 ns
-=============  ===============  ===============  ===========  =================
+=============  ===============  ===============  ==============  ===========
+ss_100C_1v60   4.115-4.545 ns   3.676-3.779 ns   0.24-0.36 ns    +0.670 ns
+tt_025C_1v80   2.241-2.470 ns   2.014-2.075 ns   0.13-0.20 ns    +0.330 ns
+ff_n40C_1v95   1.467-1.603 ns   1.316-1.356 ns   0.09-0.13 ns    +0.199 ns
+=============  ===============  ===============  ==============  ===========
 
 The worst macro is ``u_align1.u_ram0`` at every corner. Its margin is the delay
 cell that the clock tree stage puts at each ``clk0``, behind a tap on the leaf
