@@ -141,3 +141,26 @@ cases came later; its rows start at D1.
        symbols flow again. Branch 1 is the reference at zero skew.
      - bench run ``test=phases`` (skew change mid-run, latency 12 after): pass
        (r03)
+   * - D4
+     - One capture register's clock leaf arrives 2 ns late while its macro
+       keeps its own tap on the tree, so the register samples ``dout0`` after
+       the macro has dropped it. Sign-off's hold totals name neither the macro
+       nor the register, and the capture check had never been seen to fail.
+     - high
+     - ``make report-sram-capture`` times the data check of every capture
+       register at ss, tt and ff, one corner a session, and fails on a
+       negative slack or a missing macro. ``make report-sram-capture-fails``
+       must see it fail on a delayed capture leaf.
+     - r13: worst +0.670, +0.330 and +0.199 ns at ss, tt and ff
+       (``u_align1.u_ram0``); the delayed leaf fails by 3.157, 1.945 and
+       1.331 ns
+   * - D5
+     - The GDS is held to the kit's main deck only. Fill that pushed a layer
+       over the kit's density bound (li1 from the decap cells is nearest),
+       or a fault that only Magic's full rules see, would pass sign-off.
+     - medium
+     - ``[decks] density = true`` in the sign-off configuration. Magic's full
+       rules stay off: on the flattened 1.1 GB GDS the tool did not get past
+       reading it within its hour.
+     - r13: density 0 markers, li1 55.9% of the die against 60%. Magic
+       timed out in its GDS reader (r13), so its rules are unchecked.

@@ -108,3 +108,12 @@ otherwise; a dash is a figure that the stage does not give.
      - 0
      - 0
      - 40,867 cells, 46.5% utilization
+   * - `r13 <r13_decks_capture.rst>`_
+     - cd6da31, a4353c0
+     - SRAM capture at three corners; drc with density and with Magic
+     - -
+     - -
+     - +0.199 (capture check, ff)
+     - -
+     - 0 (density); Magic timed out
+     - 40 capture registers, 6 macros
