@@ -88,7 +88,8 @@ met5      5.8%       0.942        0.24
 No marker, so nothing in the fill, the GDS merge or the cells was changed, and
 ``[decks] density = true`` now stands in ``signoff/wren_dce.toml``. As the note
 says, the deck has no window, so no rule had to be left out for a window across
-the outline.
+the outline. With the key in place, ``signoff run signoff/wren_dce.toml --only
+drc -j 4 --out build/signoff-drc`` passed too (3 of 3 items, 938 s).
 
 The Magic run could not finish. Sign-off flattens the layout for Magic (a GDS
 of 1.10 GB) and gives the tool 60 minutes:
