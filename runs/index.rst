@@ -135,3 +135,12 @@ otherwise; a dash is a figure that the stage does not give.
      - 1 edge
      - -
      - 471,754 um2 of cells after the tree, 46.8% utilization
+   * - `r13 <r13_decks_capture.rst>`_
+     - cd6da31, a4353c0
+     - SRAM capture at three corners; drc with density and with Magic
+     - -
+     - -
+     - +0.199 (capture check, ff)
+     - -
+     - 0 (density); Magic timed out
+     - 40 capture registers, 6 macros
