@@ -269,6 +269,7 @@ signoff: $(FLOW_DIR)/final.gds $(BUILD)/eco/flow/final.gds views
 	$(MAKE) xcheck regcheck || status=1; \
 	$(MAKE) scan-sim SCAN_STAGE=final || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) routed-checks-fail || status=1; \
 	exit $$status
 
 # CI
@@ -343,7 +344,12 @@ xcheck-fails:
 regcheck-fails:
 	$(call run_on_bad_copy,regcheck_bad,tests/cases/regcheck_tap_truncation.patch,regcheck)
 
-checks-fail: xcheck-fails regcheck-fails check-floorplan-fails scan-sim-fails report-sram-capture-fails
+checks-fail: xcheck-fails regcheck-fails check-floorplan-fails scan-sim-fails
+
+# The bad-input runs of the checks on routed databases, outside CI since they need the whole flow.
+.PHONY: routed-checks-fail
+routed-checks-fail: check-clocks-fails report-sram-capture-fails eco-scan-sim-fails eco-equivalence-fails \
+    eco-cones-fails
 
 # EQUIVALENCE
 # The placed netlist against the RTL, in functional mode: scan_en and test_mode held low and the
