@@ -16,8 +16,11 @@ define check_constraint_log
 endef
 
 # SIMULATION
-# The kit's cell models are read as libraries; FUNCTIONAL drops their timing.
-SIMULATE = poppy sim --seed 1
+# The kit's cell models are read as libraries; FUNCTIONAL drops their timing. Files without a
+# timescale get 1ns/1ps, as design.json gives the bench. Without it the bench's fractional delays
+# round to whole units, the 13.333 ns clock runs at 14 ns and the reset settle loop of the resets
+# and reset_min runs stands still at a 0.2 ns step that rounds to zero.
+SIMULATE = poppy sim --seed 1 --timescale 1ns/1ps
 SIM_LIBRARIES = -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_DIR)/sky130_fd_sc_hd/verilog/primitives.v \
     -v $(KIT_DIR)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 SIM_TOP = --top
