@@ -2,8 +2,7 @@ module regcheck_tb;
 
   localparam int TAPS = 2 * 10;               // two branches of NTAPS
 
-  // The top-level bench supplies stimulus, design and model; run it with
-  // +test=recovery.
+  // The top-level bench supplies stimulus, design and model, for any of its runs.
   wren_dce_tb bench ();
 
   // DESIGN REGISTERS
@@ -15,6 +14,7 @@ module regcheck_tb;
     assign dut_wi[t] = bench.dut.u_fir.g_tap[t].u_tap.wi;
   end
 
+  wire [19:0] dut_pe    = bench.dut.u_carrier.u_phase_detector.pe;
   wire [23:0] dut_theta = bench.dut.u_carrier.u_nco.theta;
   wire [23:0] dut_freq  = bench.dut.u_carrier.u_loop_filter.freq;
   wire [23:0] dut_prop  = bench.dut.u_carrier.u_loop_filter.prop;
@@ -45,6 +45,10 @@ module regcheck_tb;
           report($sformatf("tap %0d wi", t), 32'(dut_wi[t]), 32'(bench.model.tap_i[t]));
           errors++;
         end
+      end
+      if (dut_pe !== 20'(bench.model.pe)) begin
+        report("pe", 32'(dut_pe), 32'(bench.model.pe));
+        errors++;
       end
       if (dut_theta !== 24'(bench.model.theta)) begin
         report("theta", 32'(dut_theta), 32'(bench.model.theta));
