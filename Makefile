@@ -350,3 +350,73 @@ $(ECO_SRC)/stamp: $(ECO_SRC)/inputs.sha256
 	mkdir -p $(ECO_SRC) && cp -r rtl model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
+
+# BENCH RUN LISTS
+# Every run of a design list's bench, one log each, with the bench's period. A run passes on exit 0
+# and its closing line, and the list stops at its first failure when STOP_AT_FAIL is set.
+BENCH_PERIOD := 13.333
+BENCH_TIMEOUT := 300
+ECO_ROOT ?= $(ECO_SRC)
+ECO_ROOT_RTL = $(addprefix $(ECO_ROOT)/,$(RTL_FILES))
+BENCH_CLOSING := ^BENCH PASS$$
+REGCHECK_CLOSING := ^[1-9][0-9]* passed, 0 failed$$
+.PHONY: bench-all regcheck-all eco-bench eco-regcheck points eco-points eco-mutants
+
+define run_list
+	@mkdir -p $(4)
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1) > $(4)/runs.txt
+	@passed=0; failed=0; \
+	while read -r args; do \
+	    name=$$(printf '%s' "$$args" | sed 's/^+//; s/ +/,/g'); \
+	    timeout $(BENCH_TIMEOUT) $(SIMULATE) $(SIM_LIBRARIES) -v $(SRAM_MODEL) $(2) $(SIM_TOP) $(3) $$args \
+	        +period_ns=$(BENCH_PERIOD) > $(4)/$$name.log 2>&1 < /dev/null; status=$$?; \
+	    closing=$$(grep -v '^poppy:' $(4)/$$name.log | tail -1); \
+	    if [ $$status -eq 0 ] && printf '%s\n' "$$closing" | grep -Eq '$(5)' && ! grep -q 'BENCH FAIL' $(4)/$$name.log; then \
+	        passed=$$((passed + 1)); \
+	        echo "PASS  $$name  $$(grep -h '^first\|^FIGURE recovery\|passed, 0 failed' $(4)/$$name.log | tr '\n' ' ')"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL  $$name  (exit $$status, $(4)/$$name.log)"; \
+	        grep -h -m3 'MISMATCH\|BENCH FAIL\|assert\|error:' $(4)/$$name.log | sed 's/^/      /'; \
+	        if [ -n "$(STOP_AT_FAIL)" ]; then break; fi; \
+	    fi; \
+	done < $(4)/runs.txt; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
+endef
+
+BASE_BENCH = $(RTL_FILES) tb/dce_channel_pkg.sv tb/wren_dce_tb.sv model/dce_model.sv
+ECO_BENCH = $(ECO_ROOT_RTL) tb/dce_channel_pkg.sv tb/wren_dce_tb.sv $(ECO_ROOT)/model/dce_model.sv
+
+bench-all:
+	$(call run_list,design.json,$(BASE_BENCH),wren_dce_tb,$(SIM_DIR)/bench,$(BENCH_CLOSING))
+
+regcheck-all:
+	$(call run_list,design.json,$(BASE_BENCH) tb/regcheck_tb.sv,regcheck_tb,$(SIM_DIR)/regcheck_all,$(REGCHECK_CLOSING))
+
+eco-bench: eco-sources
+	$(call run_list,eco/design.json,$(ECO_BENCH),wren_dce_tb,$(ECO_ROOT)/../sim/bench,$(BENCH_CLOSING))
+
+eco-regcheck: eco-sources
+	$(call run_list,eco/design.json,$(ECO_BENCH) tb/regcheck_tb.sv,regcheck_tb,$(ECO_ROOT)/../sim/regcheck,$(REGCHECK_CLOSING))
+
+# CORNER POINTS
+# The phase detector alone with chosen soft values, against the specification's formulas. The base
+# revision must give the base error in DD1.
+POINTS_FILES = rtl/dce_slicer.sv rtl/dce_phase_detector.sv
+
+points:
+	@mkdir -p $(SIM_DIR)
+	$(SIMULATE) $(POINTS_FILES) tests/eco_points_tb.sv $(SIM_TOP) eco_points_tb +revision=base \
+	    > $(SIM_DIR)/points.log 2>&1 || true
+	$(call expect_pass,$(SIM_DIR)/points.log)
+
+eco-points: eco-sources
+	@mkdir -p $(ECO_ROOT)/../sim
+	$(SIMULATE) $(addprefix $(ECO_ROOT)/,$(POINTS_FILES)) tests/eco_points_tb.sv $(SIM_TOP) eco_points_tb \
+	    +revision=eco > $(ECO_ROOT)/../sim/points.log 2>&1 || true
+	$(call expect_pass,$(ECO_ROOT)/../sim/points.log)
+
+# MUTANTS OF THE CHANGE
+# Each patch in eco/mutants goes on a copy of the ECO sources, and the corner points, the bench and
+# the register check must each be run against it; at least one must fail.
+eco-mutants: eco-sources
+	scripts/eco_mutants.sh $(ECO_SRC) $(ECO_DIR)/mutants eco/mutants/*.patch
