@@ -66,6 +66,15 @@ Test
 * Chain lengths and order are in ``build/flow/scan_chains.txt`` after
   placement.
 
+APB
+===
+
+The bridge tells the setup phase from the access phase by ``psel`` and its
+own ``pready`` alone, and leaves ``penable`` unread (interface notes, APB).
+A master must therefore keep to APB's rule that ``psel`` and the transfer's
+address, direction and write data stay stable until ``pready``. Back-to-back
+transfers with ``psel`` held high are taken one per ``pready``.
+
 Latency
 =======
 

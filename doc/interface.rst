@@ -68,6 +68,16 @@ data, passes the request to the core domain and holds ``pready`` low until the
 core answers. ``pready`` and ``pslverr`` are
 registered on ``pclk``.
 
+The bridge does not read ``penable``. It counts every cycle with ``psel`` high
+and ``pready`` low as part of a transfer that is still open, and ``pready``
+closes that transfer in the cycle in which it is high. A cycle with ``psel``
+high that follows a ``pready`` cycle is therefore the setup cycle of the next
+transfer, also when ``psel`` stays high between back-to-back transfers. The
+transfer's address, direction and write data are taken when its request is
+raised, which is the setup cycle or, while the acknowledge of the previous
+transfer is still high, a later access cycle. APB holds them stable over the
+whole transfer, so both give the same values.
+
 * Address bits 1:0 are ignored. An address with no register answers with
   ``pslverr`` high, reads as zero and has no effect.
 * A write to a read-only register is ignored and answers without error.
