@@ -1,0 +1,122 @@
+r11: the bench on the ECO revision
+==================================
+
+We ran every run of the bench on both revisions in the simulator, plain
+(``make bench-all``, ``make eco-bench``) and under the register check
+(``make regcheck-all``, ``make eco-regcheck``), which compares every tap
+register, ``theta``, ``freq``, ``prop``, the cosine and sine registers and the
+phase-detector register ``pe`` against the model in every cycle of every run.
+The ECO revision is the base RTL and model with ``eco/rtl.patch`` and
+``eco/model.patch`` applied to a copy; the model change was written from the
+specification's rule and not from the RTL patch.
+
+Simulator timescale
+-------------------
+
+The simulator was called without a timescale, so the bench's fractional
+delays rounded to whole nanoseconds. The clock ran at 14 ns instead of
+13.333 ns, and the resets and reset_min runs stood still in the bench's reset
+settle loop, whose 0.2 ns step rounded to zero::
+
+    poppy: note: known fault 799: time 6958000 has stood for 120 s
+
+The make include now gives the simulator 1ns/1ps for files without a
+timescale, as design.json gives the bench. The recovery run then reaches DD2
+at symbol 2,437 instead of 2,424, because the APB transfers fall on other core
+cycles.
+
+Results
+-------
+
+==========================  ====================  ====================
+run                         base, cycles checked  ECO, cycles checked
+==========================  ====================  ====================
+workload, seed 1            32,179                32,179
+recovery, seed 2            16,912                19,953
+resets, seed 3              3,109                 3,109
+reset_min, seed 4           12,304                12,304
+apb, seed 5                 5,924                 5,924
+phases, seed 6              21,243                21,243
+outage, seed 7              2,756                 2,756
+faults, seed 8              3,870                 3,870
+carrier, seed 9             117,238               117,119, BENCH FAIL
+==========================  ====================  ====================
+
+Every register and port stream matched the model in every cycle of every run
+on both revisions. The signoff bench check (``--only design,bench``) passed
+13 of 13 items on the base revision in Verilator.
+
+Outage recovery from blind start (recovery run, symbols counted from the
+restart):
+
+=========  ===========  =========  =========  ========================
+revision   first BLIND  first DD1  first DD2  symbols from BLIND to DD2
+=========  ===========  =========  =========  ========================
+base       1            1,104      2,437      2,436
+ECO        1            1,104      2,573      2,572
+=========  ===========  =========  =========  ========================
+
+Both stay within the specification's 8,000 symbols.
+
+Listed miss: carrier run on the ECO revision
+--------------------------------------------
+
+The carrier run's DD1 case ramps the carrier offset of a clean 64-QAM channel
+to just beyond the negative limit of the frequency register over 9,000
+symbols and expects ``FREQ`` to reach the limit. On the ECO revision only the
+four corner points of 64 steer the loop in DD1, so it loses the ramp::
+
+    symbol 9911: state 2 PHASE be4eb0 FREQ -92624, channel -8389358, slicer error 2703.5
+    FREQ never read -8388608 with the offset beyond the limit
+    BENCH FAIL
+
+The design and the model agree in every cycle of the run, so this is the
+ECO's rule meeting a base-revision expectation of the bench, not a mismatch.
+The run stays in the ECO bench as a failing run. Whether the first carrier
+stage of the ECO revision must follow such a ramp is open; the bench was not
+changed for it.
+
+Corner points
+-------------
+
+``make points`` and ``make eco-points`` drive the slicer and phase detector
+with chosen soft values in every constellation and mode, and compare ``pe``
+with the specification's formulas: corner points, one level in from a
+corner, one axis at the top level alone, soft values beyond the outer level,
+``CTRL.qam`` written in P + 7, and 19,200 random values. Each revision
+passed 24,049 checks. The ECO RTL checked with the base expectation fails
+3,777 of them, so the cases see the gate.
+
+Mutants of the change
+---------------------
+
+``make eco-mutants`` puts each patch in ``eco/mutants`` on a copy of the ECO
+sources and runs the corner points, the bench and the register check. A run
+that already fails without a mutant (the carrier run) does not count.
+
+================================  =============  ===============  ===============
+mutant                            corner points  bench            register check
+================================  =============  ===============  ===============
+m1 64-QAM outer level 416         failed         passed           passed
+m2 OR between the axes            failed         recovery         recovery
+m3 gate in DD2                    failed         apb              apb
+m4 negative Q level dropped       failed         recovery         recovery
+m5 gate on the sequencer state    passed         apb              apb
+m6 soft value for the decision    failed         recovery         recovery
+m7 256-QAM outer level for all    failed         passed           passed
+m8 corner of the previous symbol  failed         recovery         recovery
+================================  =============  ===============  ===============
+
+All eight were caught. m1 and m7 escape the bench because its only DD1
+symbols outside 256-QAM are in the carrier run, which fails anyway. m5 is
+seen only by the bench, since the corner points test the detector alone.
+
+Not run
+-------
+
+* The bench on the ECO revision in Verilator, and the signoff bench check
+  with ``eco/design.json``.
+* Back-to-back APB transfers with ``psel`` held high and a protocol
+  assertion. The existing runs leave at least one idle cycle between
+  transfers.
+* Gate-level runs of either revision.
