@@ -281,7 +281,7 @@ xcheck-fails:
 regcheck-fails:
 	$(call run_on_bad_copy,regcheck_bad,tests/cases/regcheck_tap_truncation.patch,regcheck)
 
-checks-fail: xcheck-fails regcheck-fails check-floorplan-fails scan-sim-fails
+checks-fail: xcheck-fails regcheck-fails check-floorplan-fails scan-sim-fails apb-protocol-fails
 
 # EQUIVALENCE
 # The placed netlist against the RTL, in functional mode: scan_en and test_mode held low and the
@@ -420,3 +420,18 @@ eco-points: eco-sources
 # the register check must each be run against it; at least one must fail.
 eco-mutants: eco-sources
 	scripts/eco_mutants.sh $(ECO_SRC) $(ECO_DIR)/mutants eco/mutants/*.patch
+
+# APB PROTOCOL CHECK
+# The apb_burst run with a burst driver that moves paddr in the access phase must fail on the
+# bench's protocol assertion.
+.PHONY: apb-protocol-fails
+apb-protocol-fails:
+	rm -rf $(SIM_DIR)/apb_bad && mkdir -p $(SIM_DIR)/apb_bad && cp -r tb $(SIM_DIR)/apb_bad/
+	cd $(SIM_DIR)/apb_bad && patch -s -p1 < $(CURDIR)/tests/cases/apb_burst_address_moves.patch
+	$(SIMULATE) $(SIM_LIBRARIES) -v $(SRAM_MODEL) $(RTL_FILES) $(SIM_DIR)/apb_bad/tb/dce_channel_pkg.sv \
+	    $(SIM_DIR)/apb_bad/tb/wren_dce_tb.sv model/dce_model.sv $(SIM_TOP) wren_dce_tb +test=apb_burst +seed=10 \
+	    +period_ns=$(BENCH_PERIOD) > $(SIM_DIR)/apb_bad.log 2>&1 || true
+	grep -m1 'APB protocol' $(SIM_DIR)/apb_bad.log
+	grep -q '^BENCH FAIL' $(SIM_DIR)/apb_bad.log
+	! grep -q '^BENCH PASS' $(SIM_DIR)/apb_bad.log
+	@echo "the APB protocol assertion failed on the bad driver, as it must"

@@ -69,7 +69,8 @@
       "+test=phases +seed=6",
       "+test=outage +seed=7",
       "+test=faults +seed=8",
-      "+test=carrier +seed=9"
+      "+test=carrier +seed=9",
+      "+test=apb_burst +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

@@ -346,6 +346,58 @@ module wren_dce_tb;
                    dut_value, model_value));
   endtask
 
+  // APB PROTOCOL
+  // Sampled at the rising edge of pclk, so each sample holds the pins of the
+  // cycle that the edge closes. A presetn reset abandons the transfer on the
+  // bus, so the check starts afresh after it.
+  logic        last_setup = 1'b0;
+  logic        last_waiting = 1'b0;  // access phase without pready
+  logic        last_done = 1'b0;     // access phase with pready
+  logic [11:0] last_paddr = '0;
+  logic        last_pwrite = 1'b0;
+  logic [31:0] last_pwdata = '0;
+  longint      transfers_started = 0;
+  longint      transfers_done = 0;
+
+  always @(posedge pclk) begin
+    bit setup;
+    bit access;
+    setup = psel && !penable;
+    access = psel && penable;
+    if (!presetn || !apb_checking) begin
+      last_setup <= 1'b0;
+      last_waiting <= 1'b0;
+      last_done <= 1'b0;
+      transfers_done <= transfers_started;
+    end else begin
+      assert (!penable || psel)
+        else fail($sformatf("APB protocol, pclk cycle %0d: penable without psel", pcyc));
+      assert (!access || last_setup || last_waiting)
+        else fail($sformatf("APB protocol, pclk cycle %0d: access phase without a setup phase", pcyc));
+      assert (!last_setup || access)
+        else fail($sformatf("APB protocol, pclk cycle %0d: setup phase not followed by an access phase", pcyc));
+      assert (!last_waiting || access)
+        else fail($sformatf("APB protocol, pclk cycle %0d: transfer left before pready", pcyc));
+      assert (!(access && (last_setup || last_waiting)) ||
+              (paddr == last_paddr && pwrite == last_pwrite && pwdata == last_pwdata))
+        else fail($sformatf("APB protocol, pclk cycle %0d: paddr, pwrite or pwdata moved in the access phase", pcyc));
+      assert (!dut_pslverr || dut_pready)
+        else fail($sformatf("APB protocol, pclk cycle %0d: pslverr without pready", pcyc));
+      assert (!dut_pready || transfers_done < transfers_started)
+        else fail($sformatf("APB protocol, pclk cycle %0d: pready without an open transfer", pcyc));
+      if (setup)
+        transfers_started <= transfers_started + 1;
+      if (access && dut_pready)
+        transfers_done <= transfers_done + 1;
+      last_setup <= setup;
+      last_waiting <= access && !dut_pready;
+      last_done <= access && dut_pready;
+    end
+    last_paddr <= paddr;
+    last_pwrite <= pwrite;
+    last_pwdata <= pwdata;
+  end
+
   // SYMBOL CHECKS FROM THE SPECIFICATION
   task automatic check_symbol_port();
     if (failed)
@@ -616,6 +668,46 @@ module wren_dce_tb;
       end
       if (++waited > 400)
         fail($sformatf("APB transfer to %03h not answered in 400 pclk cycles", addr));
+    end
+    psel_next = 1'b0;
+    penable_next = 1'b0;
+    @(posedge pclk);
+    apb_busy = 1'b0;
+  endtask
+
+  // Back-to-back transfers: psel stays high from one transfer's last access
+  // cycle into the next setup cycle. Returns the wait cycles of each transfer.
+  task automatic apb_burst(input int count, input bit write [64], input logic [11:0] addr [64],
+                           input logic [31:0] wdata [64], output logic [31:0] rdata [64],
+                           output bit error [64], output int waits [64]);
+    if (apb_busy)
+      fail("two APB transfers at once in the bench");
+    apb_busy = 1'b1;
+    if (near_edge())
+      @(negedge pclk);
+    for (int i = 0; i < count; i++) begin
+      psel_next = 1'b1;
+      penable_next = 1'b0;
+      pwrite_next = write[i];
+      paddr_next = addr[i];
+      pwdata_next = wdata[i];
+      @(posedge pclk);
+      @(negedge pclk);
+      penable_next = 1'b1;
+      @(posedge pclk);
+      waits[i] = 0;
+      forever begin
+        @(negedge pclk);
+        if (dut_pready && penable)
+          break;
+        waits[i]++;
+        if (waits[i] > 400)
+          fail($sformatf("APB burst transfer %0d to %03h not answered in 400 pclk cycles", i, addr[i]));
+      end
+      rdata[i] = dut_prdata;
+      error[i] = dut_pslverr;
+      if (!write[i])
+        prdata_checking = 1'b1;
     end
     psel_next = 1'b0;
     penable_next = 1'b0;
@@ -1482,6 +1574,96 @@ module wren_dce_tb;
       fail($sformatf("only %0d fault checks found the monitor registers still", stable_checks));
   endtask
 
+  // Mixed reads and writes of the loop settings, ID and an unmapped address.
+  task automatic burst_ops(int count, output bit write [64], output logic [11:0] addr [64],
+                           output logic [31:0] wdata [64]);
+    logic [11:0] targets [6] = '{REG_STEP, REG_LOCK, REG_FAULT, REG_LOOP, REG_ID, 12'h024};
+    for (int i = 0; i < count; i++) begin
+      addr[i] = targets[channel.next() % 6];
+      write[i] = (addr[i] != REG_ID) && channel.next() % 2 == 1;
+      wdata[i] = channel.next();
+    end
+  endtask
+
+  task automatic check_burst(string what, int count, bit write [64], logic [11:0] addr [64],
+                             logic [31:0] wdata [64], logic [31:0] rdata [64], bit error [64],
+                             bit core_up);
+    for (int i = 0; i < count; i++) begin
+      int r = rw_index(addr[i]);
+      bit unmapped = (addr[i] == 12'h024);
+      if (!core_up) begin
+        if (!error[i] || rdata[i] != 0)
+          fail($sformatf("%s %0d: pslverr %0d data %08h with the core in reset", what, i, error[i], rdata[i]));
+        continue;
+      end
+      if (error[i] != unmapped)
+        fail($sformatf("%s %0d at %03h: pslverr %0d", what, i, addr[i], error[i]));
+      if (write[i] && r >= 0)
+        shadow[r] = stored_value(r, wdata[i]);
+      if (!write[i]) begin
+        logic [31:0] expected = unmapped ? 32'h0 : ((addr[i] == REG_ID) ? ID_VALUE : shadow[r]);
+        if (rdata[i] != expected)
+          fail($sformatf("%s %0d at %03h: read %08h, expected %08h", what, i, addr[i], rdata[i], expected));
+      end
+    end
+  endtask
+
+  task automatic run_apb_burst();
+    bit          write [64];
+    logic [11:0] addr [64];
+    logic [31:0] wdata [64];
+    logic [31:0] rdata [64];
+    bit          error [64];
+    int          waits [64];
+    int          waited;
+
+    both_reset(200.0);
+    hold_blind();
+    start_with_probe(0, 1);
+    wait_symbols(20);
+
+    // with wait states, symbols flowing
+    for (int round = 0; round < 4; round++) begin
+      burst_ops(32, write, addr, wdata);
+      apb_burst(32, write, addr, wdata, rdata, error, waits);
+      check_burst("burst with wait states", 32, write, addr, wdata, rdata, error, 1'b1);
+      waited = 0;
+      for (int i = 0; i < 32; i++)
+        waited += waits[i];
+      $display("burst %0d: 32 transfers, %0d wait cycles", round, waited);
+      if (waited == 0)
+        fail("burst with the core running had no wait states");
+    end
+    check_rw_registers("after the bursts");
+
+    // without wait states: every transfer is refused in its first access cycle
+    fork
+      core_reset(3000.0);
+      begin
+        #(4.0 * pclk_period);
+        burst_ops(32, write, addr, wdata);
+        apb_burst(32, write, addr, wdata, rdata, error, waits);
+        check_burst("burst in core reset", 32, write, addr, wdata, rdata, error, 1'b0);
+        for (int i = 0; i < 32; i++)
+          if (waits[i] != 0)
+            fail($sformatf("refused transfer %0d took %0d wait cycles", i, waits[i]));
+        $display("burst in core reset: 32 transfers refused without wait states");
+      end
+    join
+    #(4.0 * pclk_period);
+    check_rw_registers("after the core reset");
+    disturb_begin();
+    @(negedge clk);
+    branch_on[0] = 1'b0;
+    branch_on[1] = 1'b0;
+    wait_cycles(10);
+    hold_blind();
+    start_with_probe(0, 1);
+    disturb_finish(40);
+    $display("APB transfers: %0d started, %0d answered", transfers_started, transfers_done);
+    wait_symbols(20);
+  endtask
+
   // CARRIER SWEEPS
   localparam longint FREQ_LIMIT = 64'd8388607;
 
@@ -1657,6 +1839,7 @@ module wren_dce_tb;
       "outage":    run_outage();
       "faults":    run_faults();
       "carrier":   run_carrier();
+      "apb_burst": run_apb_burst();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 
