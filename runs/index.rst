@@ -109,11 +109,11 @@ otherwise; a dash is a figure that the stage does not give.
      - 0
      - 40,867 cells, 46.5% utilization
    * - `r11 <r11_eco_bench.rst>`_
-     - 5c980c8
+     - 9ea3cd9
      - RTL bench, both revisions
      - -
      - -
      - -
      - -
      - -
-     - base 9 of 9, ECO 8 of 9 runs; 8 of 8 ECO mutants
+     - base 10 of 10, ECO 9 of 10 runs; 8 of 8 ECO mutants

@@ -40,11 +40,33 @@ phases, seed 6              21,243                21,243
 outage, seed 7              2,756                 2,756
 faults, seed 8              3,870                 3,870
 carrier, seed 9             117,238               117,119, BENCH FAIL
+apb_burst, seed 10          2,617                 2,617
 ==========================  ====================  ====================
 
 Every register and port stream matched the model in every cycle of every run
 on both revisions. The signoff bench check (``--only design,bench``) passed
-13 of 13 items on the base revision in Verilator.
+14 of 14 items on the base revision in Verilator, with the apb_burst run.
+
+APB bursts
+----------
+
+The apb_burst run drives four bursts of 32 mixed reads and writes with
+``psel`` held high from each transfer's last access cycle into the next setup
+cycle, while symbols flow (190 or 191 wait cycles a burst), and one burst of
+32 during a core reset, which the bridge refuses in each first access cycle
+with no wait state. A protocol assertion in the bench checks every transfer of
+every run: ``penable`` only after a setup phase and only with ``psel``, the
+setup phase followed by an access phase, ``psel``, ``paddr``, ``pwrite`` and
+``pwdata`` stable until ``pready``, ``pready`` only for an open transfer and
+``pslverr`` only with ``pready``. ``make apb-protocol-fails`` runs it with a
+burst driver that moves ``paddr`` in the access phase and fails as it must::
+
+    APB protocol, pclk cycle 133: paddr, pwrite or pwdata moved in the access phase
+    BENCH FAIL
+
+The apb run already covers single transfers with an idle cycle between them,
+unmapped addresses and read-only writes, and the resets and reset_min runs
+cover refusals during a core reset.
 
 Outage recovery from blind start (recovery run, symbols counted from the
 restart):
@@ -116,7 +138,6 @@ Not run
 
 * The bench on the ECO revision in Verilator, and the signoff bench check
   with ``eco/design.json``.
-* Back-to-back APB transfers with ``psel`` held high and a protocol
-  assertion. The existing runs leave at least one idle cycle between
-  transfers.
+* A burst across the release of the bridge's copy of ``rst_n`` is compared
+  with the model only, not judged transfer by transfer.
 * Gate-level runs of either revision.
