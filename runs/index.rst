@@ -144,3 +144,13 @@ otherwise; a dash is a figure that the stage does not give.
      - -
      - 0 (density); Magic timed out
      - 40 capture registers, 6 macros
+
+   * - `r14 <r14_eco_bench.rst>`_
+     - 9ea3cd9
+     - RTL bench, both revisions
+     - -
+     - -
+     - -
+     - -
+     - -
+     - base 10 of 10, ECO 9 of 10 runs; 8 of 8 ECO mutants
