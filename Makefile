@@ -410,12 +410,12 @@ ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 .PHONY: eco-sources
 
 $(ECO_SRC)/inputs.sha256: FORCE
-	$(call write_stamp,$(RTL_FILES) model/dce_model.sv $(ECO_PATCHES),patch -p1)
+	$(call write_stamp,$(RTL_FILES) model/dce_model.sv $(wildcard tb/*.sv) $(ECO_PATCHES),patch -p1)
 
 eco-sources: $(ECO_SRC)/stamp
 $(ECO_SRC)/stamp: $(ECO_SRC)/inputs.sha256
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model
-	mkdir -p $(ECO_SRC) && cp -r rtl model $(ECO_SRC)/
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb
+	mkdir -p $(ECO_SRC) && cp -r rtl model tb $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 
@@ -584,7 +584,7 @@ define run_list
 endef
 
 BASE_BENCH = $(RTL_FILES) tb/dce_channel_pkg.sv tb/wren_dce_tb.sv model/dce_model.sv
-ECO_BENCH = $(ECO_ROOT_RTL) tb/dce_channel_pkg.sv tb/wren_dce_tb.sv $(ECO_ROOT)/model/dce_model.sv
+ECO_BENCH = $(ECO_ROOT_RTL) $(ECO_ROOT)/tb/dce_channel_pkg.sv $(ECO_ROOT)/tb/wren_dce_tb.sv $(ECO_ROOT)/model/dce_model.sv
 
 bench-all:
 	$(call run_list,design.json,$(BASE_BENCH),wren_dce_tb,$(SIM_DIR)/bench,$(BENCH_CLOSING))
@@ -620,6 +620,19 @@ eco-points: eco-sources
 # the register check must each be run against it; at least one must fail.
 eco-mutants: eco-sources
 	scripts/eco_mutants.sh $(ECO_SRC) $(ECO_DIR)/mutants eco/mutants/*.patch
+
+# LISTED MISS
+# The base bench's carrier run on the ECO revision. Its DD1 case ramps a 64-QAM channel to the
+# negative frequency limit over 9,000 symbols, which the gated DD1 loop cannot follow. The run
+# stays as it fails, so that the ECO revision's narrower DD1 pull-in is seen.
+.PHONY: eco-carrier-64qam
+eco-carrier-64qam: eco-sources
+	@mkdir -p $(ECO_DIR)/sim
+	$(SIMULATE) $(SIM_LIBRARIES) -v $(SRAM_MODEL) $(ECO_RTL_FILES) tb/dce_channel_pkg.sv tb/wren_dce_tb.sv \
+	    $(ECO_SRC)/model/dce_model.sv $(SIM_TOP) wren_dce_tb +test=carrier +seed=9 +period_ns=$(BENCH_PERIOD) \
+	    > $(ECO_DIR)/sim/carrier_64qam.log 2>&1 || true
+	grep -h 'FREQ never\|MISMATCH\|^BENCH' $(ECO_DIR)/sim/carrier_64qam.log
+	grep -q '^BENCH PASS' $(ECO_DIR)/sim/carrier_64qam.log
 
 # APB PROTOCOL CHECK
 # The apb_burst run with a burst driver that moves paddr in the access phase must fail on the

@@ -53,8 +53,8 @@
   "bench": {
     "top": "wren_dce_tb",
     "files": [
-      "tb/dce_channel_pkg.sv",
-      "tb/wren_dce_tb.sv",
+      "build/eco/src/tb/dce_channel_pkg.sv",
+      "build/eco/src/tb/wren_dce_tb.sv",
       "build/eco/src/model/dce_model.sv"
     ],
     "inc": [],

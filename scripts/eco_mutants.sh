@@ -48,7 +48,7 @@ for patch in "$@"; do
     name=$(basename "$patch" .patch)
     root="$out/$name/src"
     rm -rf "$out/$name" && mkdir -p "$root"
-    cp -r "$sources/rtl" "$sources/model" "$root/"
+    cp -r "$sources/rtl" "$sources/model" "$sources/tb" "$root/"
     if ! patch -s -p1 -d "$root" < "$patch"; then
         echo "FAIL: $patch does not apply"
         exit 1
