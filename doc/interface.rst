@@ -103,41 +103,41 @@ All registers are 32 bits wide; unlisted bits read as zero and are ignored on
 write. "Reset" is the value after ``rst_n``; ``presetn`` does not touch the
 registers.
 
-===========  ======  =======  ==============================================
-offset       name    access   fields
-===========  ======  =======  ==============================================
-0x000        ID      RO       [31:0] 0x0DCE0001
-0x004        CTRL    RW       [1:0] qam (reset 3); [4] restart (write 1,
+==========  ========  ======  ===============================================
+offset      name      access  fields
+==========  ========  ======  ===============================================
+0x000       ID        RO      [31:0] 0x0DCE0001
+0x004       CTRL      RW      [1:0] qam (reset 3); [4] restart (write 1,
                               reads 0)
-0x008        SKEW    RW       [10:0] skew, signed (reset 0); -1,024 is stored
+0x008       SKEW      RW      [10:0] skew, signed (reset 0); -1,024 is stored
                               as -1,023
-0x00C        STEP    RW       [3:0] mu_blind (reset 6); [11:8] mu_dd
+0x00C       STEP      RW      [3:0] mu_blind (reset 6); [11:8] mu_dd
                               (reset 8)
-0x010        LOOP    RW       [4:0] kp1 (reset 1); [12:8] ki1 (reset 7);
+0x010       LOOP      RW      [4:0] kp1 (reset 1); [12:8] ki1 (reset 7);
                               [20:16] kp2 (reset 3); [28:24] ki2 (reset 10)
-0x014        INIT    RW       [3:0] main (reset 5); [27:16] coef, signed
+0x014       INIT      RW      [3:0] main (reset 5); [27:16] coef, signed
                               (reset 896)
-0x018        HANDOVER RW      [15:0] disp_thr (reset 14000); [31:16] dwell
+0x018       HANDOVER  RW      [15:0] disp_thr (reset 14000); [31:16] dwell
                               (reset 300)
-0x01C        LOCK    RW       [15:0] mse_lock (reset 1600); [31:16] mse_loss
+0x01C       LOCK      RW      [15:0] mse_lock (reset 1600); [31:16] mse_loss
                               (reset 9600)
-0x020        FAULT   RW       [15:0] collapse (reset 8)
-0x040        STATUS  RO       [1:0] state; [2] slot counter in RUN; [3] both
+0x020       FAULT     RW      [15:0] collapse (reset 8)
+0x040       STATUS    RO      [1:0] state; [2] slot counter in RUN; [3] both
                               buffers filled; [5:4] fault flags; [7:6]
                               collapse flags; [9:8] slip flags
-0x044        CADENCE RO/W     [15:0] count of cadence errors, saturating;
+0x044       CADENCE   RO/W    [15:0] count of cadence errors, saturating;
                               any write clears it
-0x048        DISP    RO       [15:0] dispersion average
-0x04C        MSE     RO       [15:0] decision error average
-0x050        ENERGY0 RO       [27:0] tap energy of branch 0
-0x054        ENERGY1 RO       [27:0] tap energy of branch 1
-0x058        MAINTAP RO       [3:0] main tap of branch 0; [11:8] of branch 1
-0x05C        PHASE   RO       [23:0] NCO phase
-0x060        FREQ    RO       [23:0] NCO frequency
-0x100 + 8t   TAPR    RO       [19:0] real tap register ``t``, sign-extended
-0x104 + 8t   TAPI    RO       [19:0] imaginary tap register ``t``,
+0x048       DISP      RO      [15:0] dispersion average
+0x04C       MSE       RO      [15:0] decision error average
+0x050       ENERGY0   RO      [27:0] tap energy of branch 0
+0x054       ENERGY1   RO      [27:0] tap energy of branch 1
+0x058       MAINTAP   RO      [3:0] main tap of branch 0; [11:8] of branch 1
+0x05C       PHASE     RO      [23:0] NCO phase
+0x060       FREQ      RO      [23:0] NCO frequency
+0x100 + 8t  TAPR      RO      [19:0] real tap register ``t``, sign-extended
+0x104 + 8t  TAPI      RO      [19:0] imaginary tap register ``t``,
                               sign-extended
-===========  ======  =======  ==============================================
+==========  ========  ======  ===============================================
 
 Tap ``t`` is tap ``t mod N`` of branch ``t / N``, for ``t`` from 0 to ``2N - 1``
 (``N = 10`` taps per branch, so 0x100 to 0x19C). Addresses above the last tap

@@ -343,15 +343,15 @@ The output register is loaded at the end of ``P + 6`` of every symbol whose mode
 is not OUTAGE, and ``sym_valid`` is high for the one cycle ``P + 7``. The other
 ``sym_*`` ports hold their value between symbols and are zero after reset.
 
-========  =====================================================
-port      value for symbol n
-========  =====================================================
-sym_i     ``zr(n)``
-sym_q     ``zi(n)``
-sym_mode  mode of symbol n
-sym_lock  1 when the mode is DD2
-sym_fault ``{fault_1, fault_0}`` during ``P + 6``
-========  =====================================================
+=========  =======================================
+port       value for symbol n
+=========  =======================================
+sym_i      ``zr(n)``
+sym_q      ``zi(n)``
+sym_mode   mode of symbol n
+sym_lock   1 when the mode is DD2
+sym_fault  ``{fault_1, fault_0}`` during ``P + 6``
+=========  =======================================
 
 Alignment and the slot counter
 ==============================
@@ -471,62 +471,62 @@ monitor accumulators and the register file.
 Units
 =====
 
-=================  ==================  ==========================================
-instance           module              content
-=================  ==================  ==========================================
-u_align0, u_align1 dce_align_buffer    port register, three dce_sram_1024x8,
-                                       capture register, write count, fill
-u_sched            dce_scheduler       slot counter, cadence check
-u_fir              dce_fir_array       delay lines, NTAPS dce_tap_cell per
-                                       branch, two dce_adder_tree, combiner
-u_carrier          dce_carrier         dce_derotator, dce_slicer,
-                                       dce_phase_detector, dce_loop_filter,
-                                       dce_nco (with dce_nco_table)
-u_error            dce_error           both errors, rotation back, rounding,
-                                       four copies of the broadcast registers
-u_monitor          dce_monitor         averages, tap scan and squarer, faults
-u_seq              dce_sequencer       mode state, dwell counter
-u_out              dce_output          output register
-u_apb              dce_apb_bridge      APB slave (pclk)
-u_regs             dce_regs            core side of the handshake, registers
-=================  ==================  ==========================================
+==================  ================  ======================================
+instance            module            content
+==================  ================  ======================================
+u_align0, u_align1  dce_align_buffer  port register, three dce_sram_1024x8,
+                                      capture register, write count, fill
+u_sched             dce_scheduler     slot counter, cadence check
+u_fir               dce_fir_array     delay lines, NTAPS dce_tap_cell per
+                                      branch, two dce_adder_tree, combiner
+u_carrier           dce_carrier       dce_derotator, dce_slicer,
+                                      dce_phase_detector, dce_loop_filter,
+                                      dce_nco (with dce_nco_table)
+u_error             dce_error         both errors, rotation back, rounding,
+                                      four copies of the broadcast registers
+u_monitor           dce_monitor       averages, tap scan and squarer, faults
+u_seq               dce_sequencer     mode state, dwell counter
+u_out               dce_output        output register
+u_apb               dce_apb_bridge    APB slave (pclk)
+u_regs              dce_regs          core side of the handshake, registers
+==================  ================  ======================================
 
 Connections between units
 -------------------------
 
-=================  ==========  ==========  ===================================
-signal             from        to          meaning
-=================  ==========  ==========  ===================================
-``strobe0/1``      u_alignN    u_sched     port register's valid (cycle t+1)
-``cap0/1_i, _q``   u_alignN    u_fir       capture register, 10 bits each
-``filled0/1``      u_alignN    u_seq       the branch's buffer is filled
-``ref_branch``     u_regs      u_sched,    0 when branch 0 is the reference
+==================  =========  ==========  ===================================
+signal              from       to          meaning
+==================  =========  ==========  ===================================
+``strobe0/1``       u_alignN   u_sched     port register's valid (cycle t+1)
+``cap0/1_i, _q``    u_alignN   u_fir       capture register, 10 bits each
+``filled0/1``       u_alignN   u_seq       the branch's buffer is filled
+``ref_branch``      u_regs     u_sched,    0 when branch 0 is the reference
                                u_seq       (``s < 0``), 1 otherwise
-``slot_run``       u_sched     all         slot counter in RUN
-``slot_ph[2:0]``   u_sched     all         ``ph``
-``shift``          u_sched     u_fir       ``slot_run`` and ``ph`` is 2 or 5
-``cadence_err``    u_sched     u_seq,      one-cycle pulse
+``slot_run``        u_sched    all         slot counter in RUN
+``slot_ph[2:0]``    u_sched    all         ``ph``
+``shift``           u_sched    u_fir       ``slot_run`` and ``ph`` is 2 or 5
+``cadence_err``     u_sched    u_seq,      one-cycle pulse
                                u_regs
-``state[1:0]``     u_seq       all         sequencer state
-``mode_c[1:0]``    u_seq       u_carrier,  mode of the symbol in ``P+4..P+9``
+``state[1:0]``      u_seq      all         sequencer state
+``mode_c[1:0]``     u_seq      u_carrier,  mode of the symbol in ``P+4..P+9``
                                u_error,
                                u_monitor,
                                u_out
-``y_i, y_q[27:0]`` u_fir       u_carrier   registered at the end of ``P+3``
-``z_i, z_q[9:0]``  u_carrier   u_error,    registered at the end of ``P+5``
+``y_i, y_q[27:0]``  u_fir      u_carrier   registered at the end of ``P+3``
+``z_i, z_q[9:0]``   u_carrier  u_error,    registered at the end of ``P+5``
                                u_monitor,
                                u_out
-``d_i, d_q[9:0]``  u_carrier   u_error     decision of ``z``
-``cs, sn[11:0]``   u_carrier   u_error     cosine and sine registers
-``edd_i, _q[6:0]`` u_error     u_monitor   ``edd`` of the symbol, from ``P+7``
-``err_i, _q``      u_error     u_fir       broadcast copies, 6 bits each
-``upd_mu``,        u_error     u_fir       step and update enable, in the
+``d_i, d_q[9:0]``   u_carrier  u_error     decision of ``z``
+``cs, sn[11:0]``    u_carrier  u_error     cosine and sine registers
+``edd_i, _q[6:0]``  u_error    u_monitor   ``edd`` of the symbol, from ``P+7``
+``err_i, _q``       u_error    u_fir       broadcast copies, 6 bits each
+``upd_mu``,         u_error    u_fir       step and update enable, in the
 ``upd_en``                                 broadcast registers
-``mon_sel[4:0]``   u_monitor   u_fir       scan count ``j``
-``mon_cr, _ci``    u_fir       u_monitor   coefficient pair of tap ``j``
-``reg_sel[5:0]``   u_regs      u_fir       tap register read select
-``reg_tap[19:0]``  u_fir       u_regs      selected tap register
-=================  ==========  ==========  ===================================
+``mon_sel[4:0]``    u_monitor  u_fir       scan count ``j``
+``mon_cr, _ci``     u_fir      u_monitor   coefficient pair of tap ``j``
+``reg_sel[5:0]``    u_regs     u_fir       tap register read select
+``reg_tap[19:0]``   u_fir      u_regs      selected tap register
+==================  =========  ==========  ===================================
 
 ``mode_c`` is the mode of symbol ``n`` during ``P(n) + 4`` to ``P(n) + 9``: the
 sequencer registers its state into ``mode_f`` at the end of ``P`` and copies

@@ -35,16 +35,16 @@ running. The recovery and fault runs read the tap energy, main taps and
 saturated taps, and the outage run drops the delayed branch for about 100
 symbols. The design was not changed.
 
-=====================  ===============  ================
-figure                 before (f0b6b9b)  after (f1aefa8)
-=====================  ===============  ================
-mutants, all draws     25 of 30         30 of 30
-mutants, control       19 of 20         20 of 20
-lines                  59.3%            100% (1185 of 1185)
-branches               40.9%            99.9% (810 of 811)
-RTL simulation time    1.2 s            2.3 s
-runs                   8                9
-=====================  ===============  ================
+===================  ================  ===================
+figure               before (f0b6b9b)  after (f1aefa8)
+===================  ================  ===================
+mutants, all draws   25 of 30          30 of 30
+mutants, control     19 of 20          20 of 20
+lines                59.3%             100% (1185 of 1185)
+branches             40.9%             99.9% (810 of 811)
+RTL simulation time  1.2 s             2.3 s
+runs                 8                 9
+===================  ================  ===================
 
 The one uncovered branch is the register file's clock-gated load under
 ``scan_en``, which no functional run raises. The gate-level runs of the bench

@@ -156,15 +156,15 @@ with one tree for all sinks, reached the farthest sink of ``slot_ph[0]`` 3.35 ns
 after the register's output (4.0 ns after the clock edge), which set the 3.0 ns
 bound for the early sinks of the later forms.
 
-=========================================  ===========  ===========  ========
-form                                       place WNS    cts WNS      grt
-=========================================  ===========  ===========  ========
-one tree for all sinks, root buffer always -3.49        +0.497       -
-early sinks on their own tree              -3.21        +0.529       3 edges
-as above, 0.5 ns slew target               -3.88        +0.678       1 edge
-registers sized, no latest-first buffers   -3.17        +0.553       0
-final form without the NCO nets            -3.17        +0.556       2 edges
-=========================================  ===========  ===========  ========
+==========================================  ============  =======  ===
+form                                        place WNS     cts WNS  grt
+==========================================  ============  =======  ===
+one tree for all sinks, root buffer always  -3.49 +0.497  -
+early sinks on their own tree               -3.21 +0.529  3 edges
+as above, 0.5 ns slew target                -3.88 +0.678  1 edge
+registers sized, no latest-first buffers    -3.17 +0.553  0
+final form without the NCO nets             -3.17 +0.556  2 edges
+==========================================  ============  =======  ===
 
 A run with the trees off and the broadcast copies taken out of the carrier
 region made the error nets longer (158,801 um against 127,158 um estimated) and
