@@ -23,6 +23,12 @@ step() {
 # FUNCTION
 step function signoff run signoff/wren_dce.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
 
+# ECO REVISION FUNCTION
+step eco-sources make eco-sources
+step eco-function signoff run signoff/wren_dce_eco.toml --only lock,design,bench,coverage,mutants \
+    --out build/ci/signoff-eco-function
+step corner-points make points eco-points
+
 # FLOW THROUGH PLACEMENT
 step flow make flow-ci
 step equivalence make equivalence
