@@ -259,12 +259,15 @@ check-power-sources: $(FLOW_DIR)/final.odb
 	    status=$$?; grep '^check' $(FLOW_DIR)/power_sources.log; exit $$status
 
 # SIGN-OFF
+# SIGNOFF_FLAGS passes options to both runs, such as --release for a release.
+SIGNOFF_FLAGS ?=
+
 # Both revisions, each from the RTL to the GDS, then the sign-off command and the project's own
 # checks, one revision after the other. The checks run even where the command fails, and the
 # target fails if any of them did.
 signoff: $(FLOW_DIR)/final.gds $(BUILD)/eco/flow/final.gds views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-floorplan check-routed check-clocks check-power-sources report-sram-capture || status=1; \
 	$(MAKE) xcheck regcheck || status=1; \
 	$(MAKE) scan-sim SCAN_STAGE=final || status=1; \
@@ -547,7 +550,7 @@ eco-checks: $(ECO_FLOW_DIR)/final.odb
 
 eco-signoff: $(ECO_FLOW_DIR)/final.gds
 	status=0; \
-	signoff run signoff/$(DESIGN)_eco.toml || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-checks eco-scan-sim eco-equivalence || status=1; \
 	exit $$status
 
