@@ -146,11 +146,11 @@ otherwise; a dash is a figure that the stage does not give.
      - 40 capture registers, 6 macros
 
    * - `r14 <r14_eco_bench.rst>`_
-     - 9ea3cd9
+     - 5391cf1
      - RTL bench, both revisions
      - -
      - -
      - -
      - -
      - -
-     - base 10 of 10, ECO 9 of 10 runs; 8 of 8 ECO mutants
+     - base 10 of 10, ECO 10 of 10 runs with the corner-point case (base case on ECO a listed miss); 8 of 8 ECO mutants

@@ -39,7 +39,7 @@ apb, seed 5                 5,924                 5,924
 phases, seed 6              21,243                21,243
 outage, seed 7              2,756                 2,756
 faults, seed 8              3,870                 3,870
-carrier, seed 9             117,238               117,119, BENCH FAIL
+carrier, seed 9             117,238               117,238 (see below)
 apb_burst, seed 10          2,617                 2,617
 ==========================  ====================  ====================
 
@@ -80,23 +80,35 @@ ECO        1            1,104      2,573      2,572
 
 Both stay within the specification's 8,000 symbols.
 
-Listed miss: carrier run on the ECO revision
---------------------------------------------
+Carrier run on the ECO revision, and a listed miss
+---------------------------------------------------
 
 The carrier run's DD1 case ramps the carrier offset of a clean 64-QAM channel
 to just beyond the negative limit of the frequency register over 9,000
-symbols and expects ``FREQ`` to reach the limit. On the ECO revision only the
-four corner points of 64 steer the loop in DD1, so it loses the ramp::
+symbols and expects ``FREQ`` to reach the limit. With the base bench, the ECO
+revision loses the ramp, since only the four corner points of 64 steer the
+loop in DD1::
 
     symbol 9911: state 2 PHASE be4eb0 FREQ -92624, channel -8389358, slicer error 2703.5
     FREQ never read -8388608 with the offset beyond the limit
     BENCH FAIL
 
-The design and the model agree in every cycle of the run, so this is the
-ECO's rule meeting a base-revision expectation of the bench, not a mismatch.
-The run stays in the ECO bench as a failing run. Whether the first carrier
-stage of the ECO revision must follow such a ramp is open; the bench was not
-changed for it.
+The design and the model agree in every cycle of that run, so this is the
+ECO's rule meeting a base-revision expectation of the bench. The detector's
+rounding makes the loop's gain about the same for every constellation in the
+ECO revision (a corner share of 1/4, 1/16 or 1/64 against a rounding shift of
+4, 2 or 0 bits), so a QPSK case fails the same way (``FREQ`` stayed near
++75,000).
+
+The ECO revision's bench (``eco/bench.patch``) therefore sends corner points
+only in that case (a channel setting ``corners_only``), so that every DD1
+symbol steers the loop and the case again checks the frequency limit in DD1.
+It passes: ``FREQ`` reads -8,388,608 from symbol 9,830 on, and all 117,238
+register comparisons match. The base bench's case stays in as a listed miss
+on the ECO revision, ``make eco-carrier-64qam``, which fails as shown above.
+The ECO revision's first carrier stage follows a frequency ramp about 16
+times slower than the base revision's on random symbols; the specification
+states no pull-in figure.
 
 Corner points
 -------------
@@ -116,28 +128,27 @@ Mutants of the change
 sources and runs the corner points, the bench and the register check. A run
 that already fails without a mutant (the carrier run) does not count.
 
-================================  =============  ===============  ===============
-mutant                            corner points  bench            register check
-================================  =============  ===============  ===============
-m1 64-QAM outer level 416         failed         passed           passed
-m2 OR between the axes            failed         recovery         recovery
-m3 gate in DD2                    failed         apb              apb
-m4 negative Q level dropped       failed         recovery         recovery
-m5 gate on the sequencer state    passed         apb              apb
-m6 soft value for the decision    failed         recovery         recovery
-m7 256-QAM outer level for all    failed         passed           passed
-m8 corner of the previous symbol  failed         recovery         recovery
-================================  =============  ===============  ===============
+================================  =============  ===================  ===================
+mutant                            corner points  bench                register check
+================================  =============  ===================  ===================
+m1 64-QAM outer level 416         failed         carrier              carrier
+m2 OR between the axes            failed         carrier              carrier
+m3 gate in DD2                    failed         apb                  apb
+m4 negative Q level dropped       failed         carrier              carrier
+m5 gate on the sequencer state    passed         apb                  apb
+m6 soft value for the decision    failed         carrier              carrier
+m7 256-QAM outer level for all    failed         carrier              carrier
+m8 corner of the previous symbol  failed         carrier              carrier
+================================  =============  ===================  ===================
 
-All eight were caught. m1 and m7 escape the bench because its only DD1
-symbols outside 256-QAM are in the carrier run, which fails anyway. m5 is
-seen only by the bench, since the corner points test the detector alone.
+All eight were caught (``make eco-mutants`` after the corner-point case, the
+table names the first failing run). Before that case m1 and m7 escaped the
+bench, whose only DD1 symbols outside 256-QAM were in the failing carrier run.
+m5 is seen only by the bench, since the corner points test the detector alone.
 
 Not run
 -------
 
-* The bench on the ECO revision in Verilator, and the signoff bench check
-  with ``eco/design.json``.
 * A burst across the release of the bridge's copy of ``rst_n`` is compared
   with the model only, not judged transfer by transfer.
 * Gate-level runs of either revision.

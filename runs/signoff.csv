@@ -5,6 +5,7 @@ wren_dce,bench_recovery_symbols,2436
 wren_dce,cell_area_um2,461379
 wren_dce,core_area_um2,3.69955e+06
 wren_dce,die_area_um2,3.81031e+06
+wren_dce,die_aspect,1.5741
 wren_dce,excepted_endpoints,1074
 wren_dce,exceptions,16
 wren_dce,hold_slack_ns,0.102332
