@@ -170,3 +170,56 @@ cases came later; its rows start at D1.
        reading it within its hour.
      - r13: density 0 markers, li1 55.9% of the die against 60%. Magic
        timed out in its GDS reader (r13), so its rules are unchecked.
+   * - D6
+     - The README gave the APB clock as "met" and shift mode by one figure, so
+       a pclk path or a shift-mode hold path a few picoseconds from failing
+       would not have been visible to integration.
+     - low
+     - The README's table gives the worst setup and hold slack of ``pclk`` in
+       ``func`` and of both clocks in ``shift``, each with its corner and the
+       run that measured it.
+     - r15, the timing reports of sign-off by path group
+   * - D7
+     - The bridge leaves ``penable`` unread, and no run had transfers back to
+       back with ``psel`` held high, so a master that starts the next setup
+       phase in the cycle after ``pready`` could lose or repeat a transfer
+       unseen.
+     - medium
+     - The interface and integration notes state the rule: ``psel`` high with
+       ``pready`` low is one open transfer, and a ``psel``-high cycle after
+       ``pready`` is the next setup phase. The bench checks every transfer of
+       every run against an APB protocol assertion.
+     - bench run ``test=apb_burst`` (bursts of 32 mixed reads and writes with
+       and without wait states): pass (r14); ``make apb-protocol-fails``
+       fails on a driver that moves ``paddr`` in the access phase
+   * - D8
+     - The outline became a locked limit after the first pass (die area at
+       most 3.85 mm2, aspect 1.5 to 1.7); a later flow change could break it
+       without a failing check.
+     - low
+     - Both goals are in the locked limits and judged by sign-off's goals
+       check on every whole run.
+     - r15: die 3.810 mm2, aspect 1.574, both goals pass
+   * - E1
+     - ECO revision: in DD1 only corner decisions steer the carrier loop, so
+       its gain falls to about a sixteenth, the same in every constellation
+       after the detector's rounding. The base bench's DD1 ramp of a 64-QAM
+       channel to the frequency limit over 9,000 symbols is lost.
+     - medium
+     - Accepted as the ECO's behaviour, since the requirement asks for the
+       rule and states no pull-in figure. The ECO bench sends corner points
+       only in that case. The base case stays on the ECO revision as a
+       listed miss, and the release note states the narrower pull-in.
+     - ``make eco-carrier-64qam`` fails as expected; the ECO bench's
+       carrier run passes (r14)
+   * - E2
+     - ECO revision: a copy of the phase detector's new cone above the nets
+       that the database already has (137 gates) meets the cell bound but
+       misses setup by 1.28 ns at ss, because it hangs on deep nets of the
+       old multiplier.
+     - high
+     - The ECO stage writes each changed register's new input as its old
+       input gated by one shared condition: 12 copied gates, one or2 and 17
+       and2, with the detector's cells on the late paths resized in place.
+     - r11: 30 cells added, 8 moved; setup +0.565 ns at ss in sign-off;
+       equivalence proof of the routed ECO netlist complete
