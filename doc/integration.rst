@@ -2,11 +2,51 @@
 wren_dce integration notes
 ==========================
 
-wren_dce is delivered as a hard block for the modem's top level: GDS, LEF,
-Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the routed netlist,
-SPEF per corner and the SDC of each mode (``make views``, into
-``build/views``). This note gives what the top level must provide and respect.
-The ports and registers are in the interface notes (doc/interface.rst).
+wren_dce is delivered as a hard block for the modem's top level, in two
+revisions with the same ports, pins, outline, power grid, clock tree and
+placement outside the carrier loop:
+
+==========  =================================================================
+revision    what it is
+==========  =================================================================
+base        the signed-off block as frozen; the carrier loop's phase detector
+            uses every decision in both carrier stages
+ECO         the base layout with a functional ECO in the phase detector: in
+            the first carrier stage (DD1) only corner decisions steer the
+            loop (specification, Carrier loop and ECO revision)
+==========  =================================================================
+
+The ECO revision is meant for the modem only once the 256-QAM phase-noise
+qualification has been passed; until then the base revision is the one to
+take. Both are pin- and footprint-compatible, so the top level can swap them
+without a change to its floorplan, power or clock plan. The timing models
+differ by at most 33 ps at ss_100C_1v60 and 2 ps at ff_n40C_1v95, value by
+value over every table, because the ECO rerouted 155 nets around the phase
+detector; a top level closed against one revision should be timed again with
+the other's views.
+
+``make views`` writes the hand-off views of each revision into its own
+folder, ``build/views/base`` and ``build/views/eco``:
+
+======================================  ==================================
+file                                    content
+======================================  ==================================
+``wren_dce.gds``                        layout, with fill
+``wren_dce.lef``                        abstract, pins and obstructions
+``wren_dce_<corner>.lib``               timing model, one session per corner
+``wren_dce_<corner>.spef``              parasitics of the routed block
+``wren_dce.v``                          routed netlist, scan included
+``wren_dce_func.sdc``,                  constraints of each mode
+``wren_dce_shift.sdc``
+``wren_dce_func_views.sdc``             the constraints the models were
+                                        written from (no driving cell)
+======================================  ==================================
+
+The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Both revisions
+are signed off at the same targets; the results and the runs that gave them
+are in the README and in the release note (doc/release.rst). The ports and
+registers are in the interface notes (doc/interface.rst) and are the same in
+both revisions.
 
 Placement and pins
 ==================
@@ -64,7 +104,8 @@ Test
 * ``scan_en`` opens every clock gate and holds the SRAM ports idle, so shift
   does not disturb the buffers' contents.
 * Chain lengths and order are in ``build/flow/scan_chains.txt`` after
-  placement.
+  placement. The ECO revision adds no flop, so its chains are the base
+  chains.
 
 APB
 ===

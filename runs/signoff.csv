@@ -18,3 +18,23 @@ wren_dce,setup_slack_ns,0.593479
 wren_dce,synth_cells,40867
 wren_dce,timed_endpoints,18956
 wren_dce,wire_length_um,4.36115e+06
+wren_dce_eco,bench_cycles_per_symbol,6
+wren_dce_eco,bench_latency_cycles,12
+wren_dce_eco,bench_recovery_symbols,2572
+wren_dce_eco,cell_area_um2,461619
+wren_dce_eco,core_area_um2,3.69955e+06
+wren_dce_eco,die_area_um2,3.81031e+06
+wren_dce_eco,die_aspect,1.5741
+wren_dce_eco,eco_disturbance,38
+wren_dce_eco,excepted_endpoints,1074
+wren_dce_eco,exceptions,16
+wren_dce_eco,hold_slack_ns,0.102332
+wren_dce_eco,latency_spread_cycles,0
+wren_dce_eco,max_delays_ns,13.3
+wren_dce_eco,multicycles,-1
+wren_dce_eco,period_ns,13.333
+wren_dce_eco,power_mw,97.0349
+wren_dce_eco,setup_slack_ns,0.56542
+wren_dce_eco,synth_cells,40599
+wren_dce_eco,timed_endpoints,18956
+wren_dce_eco,wire_length_um,4.36378e+06
