@@ -38,7 +38,7 @@
      for (int b = 0; b < 2; b++) begin
        channel.echo_re[b] = 0.0;
        channel.echo_im[b] = 0.0;
-@@ -1802,9 +1805,14 @@
+@@ -1815,9 +1818,14 @@
      reg_expect(REG_FREQ, 32'h0, "FREQ after a restart");
      wait_symbols(30);
  
@@ -54,3 +54,4 @@
      wait_symbols(20);
    endtask
  
+Only in b/tb: wren_dce_tb.sv.orig

@@ -1793,6 +1793,19 @@ module wren_dce_tb;
     carrier_turn(0, 1);
     carrier_turn(1, -1);
 
+    // CTRL.qam written while the loop runs, at spacings that move each
+    // write's first cycle through every cycle of the slot, so that the
+    // detector is seen to read the constellation in P + 7 (Stage timing)
+    carrier_setup(3, 1'b1);
+    recovery_start();
+    wait_symbols(60);
+    for (int i = 0; i < 60; i++) begin
+      reg_write(REG_CTRL, 32'd2);
+      wait_cycles(1 + i % 7);
+      reg_write(REG_CTRL, 32'd3);
+      wait_symbols(2);
+    end
+
     // restart with theta turned: OUTAGE clears theta, freq and the cosine
     // and sine registers, so BLIND derotates with theta 0
     hold_blind();
