@@ -223,3 +223,14 @@ cases came later; its rows start at D1.
        and2, with the detector's cells on the late paths resized in place.
      - r11: 30 cells added, 8 moved; setup +0.565 ns at ss in sign-off;
        equivalence proof of the routed ECO netlist complete
+   * - E3
+     - ECO revision: a detector that wrote ``pe`` in every cycle of the slot
+       but the detect phase (sign-off's mutant 104, the phase compare
+       inverted) passed every bench run, since ``CTRL.qam`` never changed
+       while the carrier loop ran, so the other cycles' values looked alike.
+     - medium
+     - The carrier run writes ``CTRL.qam`` between two constellations while
+       the loop runs, at spacings that move each write through every cycle
+       of the slot (bench change of commit c00a303, both revisions).
+     - r15: mutant 104 caught by the carrier run; 30 of 30 and 20 of 20
+       sign-off mutants caught on the ECO revision, and both benches pass

@@ -144,7 +144,6 @@ otherwise; a dash is a figure that the stage does not give.
      - -
      - 0 (density); Magic timed out
      - 40 capture registers, 6 macros
-
    * - `r14 <r14_eco_bench.rst>`_
      - 5391cf1
      - RTL bench, both revisions
@@ -154,3 +153,12 @@ otherwise; a dash is a figure that the stage does not give.
      - -
      - -
      - base 10 of 10, ECO 10 of 10 runs with the corner-point case (base case on ECO a listed miss); 8 of 8 ECO mutants
+   * - `r15 <r15_release.rst>`_
+     - c00a303
+     - clean make signoff with --release, both revisions, PASS
+     - +0.593 base, +0.565 ECO
+     - 0.00
+     - +0.102
+     - 0
+     - 0
+     - 40,867 cells base, 40,599 ECO; 30 added and 8 moved by the ECO
