@@ -43,8 +43,22 @@ file                                    content
 ======================================  ==================================
 
 The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Both revisions
-are signed off at the same targets; the results and the runs that gave them
-are in the README and in the release note (doc/release.rst). The ports and
+are signed off at the same targets, release 1.0 in run r15 (a clean checkout
+of commit c00a303, ``make signoff SIGNOFF_FLAGS=--release``):
+
+==========  ===============================  ======================================
+revision    sign-off                         figures of run r15
+==========  ===============================  ======================================
+base        SIGNOFF PASS, 30 checks,         setup +0.593 ns (ss), hold +0.102 ns
+            ``signoff/wren_dce.toml``        (ff), 96.63 mW (tt, workload run)
+ECO         SIGNOFF PASS, 31 checks,         setup +0.565 ns (ss), hold +0.102 ns
+            ``signoff/wren_dce_eco.toml``    (ff), 97.03 mW; 30 cells added, 8
+                                             moved, clock tree and placement
+                                             outside the phase detector unchanged
+==========  ===============================  ======================================
+
+The README and the release note (doc/release.rst) give the full tables and
+what is open, such as the ECO revision's narrower carrier pull-in in DD1. The ports and
 registers are in the interface notes (doc/interface.rst) and are the same in
 both revisions.
 

@@ -162,3 +162,12 @@ otherwise; a dash is a figure that the stage does not give.
      - 0
      - 0
      - 40,867 cells base, 40,599 ECO; 30 added and 8 moved by the ECO
+   * - `r16 <r16_record.rst>`_
+     - c00a303
+     - whole sign-off with --record, both revisions, PASS
+     - +0.593 base, +0.565 ECO
+     - 0.00
+     - +0.102
+     - 0
+     - 0
+     - figures as r15; runs/signoff.csv unchanged

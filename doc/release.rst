@@ -1,0 +1,98 @@
+========================
+wren_dce release 1.0
+========================
+
+Release 1.0 of wren_dce is the commit tagged ``v1.0``. Its RTL, model, bench,
+constraints, flow, ECO stage and sign-off configurations are those of commit
+c00a303; the commits after it change documents and run records only.
+
+Revisions
+=========
+
+===========  ================================================================
+revision     content
+===========  ================================================================
+base         the block as frozen: RTL of commit e454408, laid out by
+             ``make gds``; configuration ``signoff/wren_dce.toml``
+ECO          the base layout with the DD1 corner-point gate of the phase
+             detector (specification, Carrier loop and ECO revision), made by
+             ``make eco`` on the routed base database; configuration
+             ``signoff/wren_dce_eco.toml``
+===========  ================================================================
+
+The integration notes (doc/integration.rst) say which revision to take, what
+differs between them and which files make up the hand-off views.
+
+Sign-off
+========
+
+Run r15 (runs/r15_release.rst): a clean checkout of commit c00a303,
+``make signoff SIGNOFF_FLAGS=--release``, which rebuilt every stage of both
+revisions, the hand-off views of both, ran the whole sign-off of each under
+the release bars, and the project's own routed checks.
+
+===========  ====================  ===========================================
+revision     verdict               main figures
+===========  ====================  ===========================================
+base         SIGNOFF PASS, 30      setup +0.593 ns (ss), hold +0.102 ns (ff),
+             checks passed, 4 not  40,867 cells, die 3.810 mm2 at 1.574:1,
+             applicable            96.63 mW, recovery 2,436 symbols
+ECO          SIGNOFF PASS, 31      setup +0.565 ns (ss) on a changed path,
+             checks passed, 3 not  hold +0.102 ns (ff), 30 cells added and 8
+             applicable            moved (bound 250), 97.03 mW, recovery
+                                   2,572 symbols
+===========  ====================  ===========================================
+
+Both runs also passed the record check: every main figure lies within 2% of
+``runs/signoff.csv``. Run r16 (runs/r16_record.rst) recorded both revisions
+again with ``--record`` on the same build.
+
+Closed in this release
+======================
+
+* The outline limits (die area at most 3,850,000 um2, aspect 1.5 to 1.7) are
+  judged on every whole run and pass on both revisions.
+* The loop nets of the specification's floorplan section: both builds
+  (shortest-path trees and repair's buffering) measured at placement and after
+  the clock tree (run r12); repair's buffering is kept, and the specification
+  states what is built and why.
+* SRAM read capture: a report of every capture register at three corners,
+  and its bad-input case failing (run r13).
+* The kit's density deck runs in every whole sign-off and passes.
+* Per-clock slack of ``pclk`` in ``func`` and of both clocks in ``shift``
+  with corner and run (README, run r15).
+* APB transfers back to back, with and without wait states, under a protocol
+  assertion (bench run ``apb_burst``, run r14).
+* The ECO revision: RTL and model switch, directed corner-point cases, eight
+  mutants of the change caught, the ECO stage on the routed base database
+  (30 cells added, 8 moved), the complete equivalence proof of the routed ECO
+  netlist, the scan shift on it, and its whole sign-off (runs r11, r14, r15).
+* Hand-off views of both revisions, Liberty written one corner a session
+  (``make views``).
+
+Open
+====
+
+* **Listed miss, ECO revision.** ``make eco-carrier-64qam`` runs the base
+  bench's DD1 frequency-limit case on the ECO revision and fails: the ECO
+  revision's first carrier stage follows a carrier ramp about 16 times slower
+  than the base revision's. Design and model agree in every cycle. The
+  specification states no pull-in figure; the ECO bench checks the frequency
+  limit with corner points only (run r14).
+* **Magic's full rules are unchecked.** Magic did not leave its GDS reader on
+  the flattened 1.1 GB GDS within its hour (run r13), so ``[decks] magic`` is
+  off. KLayout's main and density decks pass.
+* **The SRAM macros are black boxes** in DRC and LVS, and their timing, power
+  and IR figures rest on the kit's typical view with the sign-off derates.
+* **Sign-off's rtl check is partly random**: 1,216 (base) and 1,212 (ECO)
+  of 11,397 compare points rest on 20,000 random cycles. The project's own equivalence proofs of both
+  revisions are complete.
+* **Recommended for the next RTL revision**: a copy of the slot-phase selects
+  ``slot_ph[0]`` and ``slot_ph[2]`` in each tap cell (run r12). The RTL is
+  frozen, so this release keeps one register each, buffered by repair.
+* **Global routing is marginal** at the carrier region's west edge (114 to
+  117% of the tracks in the tightest area at global route, run r12); the
+  final database routes with no overflow and no violation.
+* **Size**: 40,867 cells after synthesis against "about 37,000" in the
+  requirements; register names and scan twins are kept for sign-off.
+* No silicon exists; every figure is from the runs named.

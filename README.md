@@ -8,71 +8,131 @@ phase, adapts the taps blind and then decision-directed up to 256-QAM, and
 hands one soft symbol every six cycles to the demapper. It is a flat sky130hd
 block at 75 MHz with an APB register interface at 40 MHz.
 
+## Release 1.0: two revisions
+
+| revision | what it is | sign-off |
+|---|---|---|
+| base | the block as frozen (RTL of commit e454408); the carrier loop's phase detector uses every decision | `SIGNOFF PASS`, 30 checks, release bars (run r15) |
+| ECO | the base layout with one functional ECO: in the first carrier stage (DD1) only corner decisions steer the loop (specification, ECO revision) | `SIGNOFF PASS`, 31 checks (the frozen check included), release bars (run r15) |
+
+Release 1.0 is the commit tagged `v1.0`. Its design, flow, bench and sign-off
+configuration are those of commit c00a303, from a clean checkout of which
+`make signoff SIGNOFF_FLAGS=--release` rebuilt every stage of both revisions
+and gave `SIGNOFF PASS` for each (run r15). Run r16 recorded both again with
+`--record` on that build, and the recorded figures (`runs/signoff.csv`) did
+not move. Later commits change only documents and run records. Both revisions have the same ports, pins, outline,
+power grid, clock tree and placement outside the carrier loop; the
+integration notes (doc/integration.rst) say which to take, and the release
+note (doc/release.rst) what is closed and what is open.
+
 ![Routed layout](doc/layout.png)
 
-*Routed layout of run r09 (commit 3032405): SRAM buffers of branch 0 along the
-north edge and of branch 1 along the south edge, the filter array in the band
-between them, the carrier region to the east; red and green lines are the met4
-and met5 supply straps.*
-
-**Status.** The base revision is signed off: `make signoff` from a clean
-checkout of commit 92ea176 rebuilt every stage and gave `SIGNOFF PASS` (30
-checks, the record check included), and the project's own checks passed (run
-r10). The RTL is frozen at commit e454408. The functional ECO revision is not
-started.
+*Routed layout of the base revision, drawn by `make picture` from the
+database of run r15 (byte for byte the picture of run r09, commit 3032405):
+SRAM buffers of branch 0 along the north edge and of branch 1 along the south
+edge, the filter array in the band between them, the carrier region to the
+east; red and green lines are the met4 and met5 supply straps. The ECO
+revision changes 30 cells in the carrier region (doc/eco_carrier_before.png,
+doc/eco_carrier_after.png).*
 
 ## Targets and results
 
-Figures from the whole sign-off run r09 (commit 3032405) unless the row names
-another run.
+Figures of run r15 (clean checkout of commit c00a303, `make signoff
+SIGNOFF_FLAGS=--release`), from sign-off's reports, unless the row names
+another run. Setup at ss_100C_1v60, hold at ff_n40C_1v95 unless stated.
 
-| target | specification | measured |
-|---|---|---|
-| core clock | 75 MHz (13.333 ns), setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | setup slack +0.593 ns |
-| APB clock | 40 MHz, asynchronous, 0.75 ns uncertainty | met (in the 48 slack items) |
-| hold | ss and ff, 50 ps uncertainty | worst +0.102 ns (ff) |
-| scan shift | 25 MHz on both clocks | setup +2.25 ns at ss; all 8 chains shift at their stitched length |
-| sample to soft symbol | at most 15 cycles, constant | 12 cycles in all nine bench runs, spread 0 |
-| throughput | one symbol per 6 cycles | 6.000 cycles per symbol |
-| outage recovery | at most 8,000 symbols to carrier stage 2 | 2,436 symbols |
-| I/O | samples 5.3 ns in, symbols 6.0 ns out, APB 12 ns | met; port skew 0.09 ns |
-| size | about 37,000 cells, 10 to 14 taps | 40,867 cells at 10 taps (r01, r02) |
-| outline | about 1.6:1 at 46% utilization | core 2428.8 x 1523.2 um (1.59:1), 46.5% |
-| pins | samples west, symbols east, APB, scan, test south | floorplan check passes |
-| layers | signals met1 to met4, grid met4 and met5 | 0 nets above met4 |
-| static IR drop | at most 3% per rail, 5 mW per SRAM | 0.49% (VDD), 0.48% (VSS) |
-| power | | 96.6 mW on the workload run (tt) |
-| verification | cycle-exact against the model | 9 bench runs, 30/30 and 20/20 mutants, 100% lines, 99.9% branches |
+| target | specification | base | ECO |
+|---|---|---|---|
+| core clock `clk` | 75 MHz (13.333 ns), 5% OCV, 0.4 ns uncertainty | setup +0.593 ns (`u_carrier.u_nco.cs[2]` to the derotator) | setup +0.565 ns (`u_regs.qam[0]` to the changed register `u_carrier.u_phase_detector.pe[12]`) |
+| hold, both clocks | ss and ff, 50 ps uncertainty | +0.102 ns (ff) | +0.102 ns (ff) |
+| APB clock `pclk`, func | 40 MHz, asynchronous to `clk`, 0.75 ns uncertainty | setup +6.237 ns (ss), hold +0.146 ns (ff) | same as base |
+| `clk` in shift | 25 MHz | setup +16.607 ns (ss), hold +0.102 ns (ff) | same as base |
+| `pclk` in shift | 25 MHz | setup +21.237 ns (ss), hold +0.146 ns (ff) | same as base |
+| paths between `clk` and `pclk` | `set_max_delay` 13.3 ns without clock latency, both ways | +2.253 ns (ss), `u_regs.ack_rdata[4]` | same as base |
+| port skew | 0.5 ns `clk`, 0.75 ns `pclk` | 0.086 ns, 0.007 ns (ss) | 0.086 ns, 0.007 ns (ss) |
+| sample to soft symbol | at most 15 cycles, constant | 12 cycles in every bench run, spread 0 | 12, spread 0 |
+| throughput | one symbol per 6 cycles | 6 cycles per symbol | 6 |
+| outage recovery | at most 8,000 symbols, blind start to carrier stage 2 | 2,436 symbols | 2,572 symbols |
+| I/O | samples 5.3 ns in, symbols 6.0 ns out, APB 12 ns | met in the slack items above | met |
+| size | about 37,000 cells, 10 to 14 taps | 40,867 cells after synthesis at 10 taps | 40,599 cells after synthesis of the ECO RTL; the layout is the base layout with 30 cells added |
+| outline | die at most 3,850,000 um2, aspect 1.5 to 1.7 | 2449.04 x 1555.84 um: 3,810,310 um2, 1.574 | same outline ([frozen]) |
+| pins | samples west, symbols east, APB, scan, test south | floorplan check passes | same pins ([frozen]) |
+| layers | signals met1 to met4, grid met4 and met5 | 0 nets above met4, 0 routing violations | same |
+| static IR drop | at most 3% per rail, 5 mW per SRAM | 0.49% (VDD), 0.48% (VSS) | 0.49% (VDD), 0.49% (VSS) |
+| power | | 96.63 mW on the workload run (tt) | 97.03 |
+| ECO disturbance | cells added + moved at most 250 | | 38: 30 added, 8 moved; 18 resized, 0 removed, 155 nets rerouted; ports, pins, outline, clock tree and placement outside the excepted phase-detector cells unchanged |
+| verification | cycle-exact against the model | 10 bench runs; 30/30 and 20/20 mutants; 100% lines, 99.88% branches | 10 bench runs against the ECO model; corner-point cases; 8/8 mutants of the change (r14); 30/30 and 20/20 sign-off mutants; 100% lines, 99.88% branches; routed netlist proved equal to the ECO RTL |
+
+The per-clock figures are the worst path of each path group in sign-off's
+timing reports (`timing/MODE/CORNER/setup.rpt` and `hold.rpt`) of run r15;
+runs/r15_release.rst gives every mode and corner.
 
 Paths, power and IR drop through the SRAMs rest on the macro's typical view
 and are estimates. Flat timing across a hierarchy is not needed: the block is
 one level.
 
+## What is open or weak
+
+These are written down in full in the release note (doc/release.rst) and the
+run records. None of them is a failing sign-off item: there is no
+`signoff/pending` or `tb/pending` file, since nothing in sign-off is open.
+
+- **Listed miss, ECO revision:** `make eco-carrier-64qam` runs the base
+  bench's DD1 frequency-limit case (a 64-QAM carrier ramp to beyond the
+  frequency register's limit over 9,000 symbols) on the ECO revision and
+  fails: with only corner points steering the loop in DD1, the ECO revision
+  follows a ramp about 16 times slower. Design and model agree in every cycle;
+  the ECO bench sends corner points only in that case (run r14). The
+  specification states no pull-in figure.
+- **Magic's full rules were not run to an end.** The flattened GDS (1.1 GB)
+  did not leave Magic's GDS reader within its hour (run r13), so `[decks]
+  magic` stays off. KLayout's rules with the density deck pass (0 markers).
+  The density deck bounds each metal from above over the whole die; it has no
+  windows and no minimum.
+- **SRAMs are black boxes** in DRC and LVS, and their timing, power and IR
+  figures rest on the kit's typical view with the sign-off derates.
+- **Equivalence of the RTL check is partly random:** sign-off's `rtl` check
+  rests 1,216 (base) and 1,212 (ECO) of 11,397 compare points, the
+  derotator's products among them, on 20,000 random cycles. The project's own proof (`make equivalence`,
+  `make eco-equivalence`) is complete, with no undecided point.
+- **Replication of the slot-phase selects** (`slot_ph[0]` drives 2,375
+  registers) is recommended for the next RTL revision (run r12); the frozen
+  RTL keeps one register, buffered by timing repair.
+- **Global routing is marginal** at the carrier region's west edge: the
+  tightest area stands at 114 to 117% of its tracks in the global routes of
+  both builds of run r12; the final build routes with no overflow and no
+  violation.
+- **Size:** 40,867 cells against the specification's "about 37,000" (run
+  r02): register names and scan twins are kept for sign-off's checks.
+
 ## Repository
 
 | folder | content |
 |---|---|
-| `doc/` | specification (the plan), interface notes, integration notes, design review |
-| `rtl/` | SystemVerilog, one module per file |
+| `doc/` | specification (the plan), interface notes, integration notes, design review, release note |
+| `rtl/` | SystemVerilog of the base revision, one module per file |
 | `model/` | cycle-exact reference model |
-| `tb/`, `tests/` | self-checking testbench, register comparison, four-state and scan checks, bad-input cases |
+| `eco/` | the ECO revision: patches of the RTL, the model and the bench, its file list and its mutants |
+| `tb/`, `tests/` | self-checking testbench, register comparison, four-state, scan and corner-point checks, bad-input cases |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS and view scripts |
-| `signoff/` | sign-off configuration and the locked limits |
-| `runs/` | table of runs and their records |
-| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
+| `flow/` | floorplan, power grid, scan, placement, loop trees, clock tree, routing, GDS, ECO and view scripts |
+| `scripts/` | own checks and reports, the ECO cone matcher, CI |
+| `signoff/` | sign-off configurations of both revisions and the locked limits |
+| `runs/` | table of runs, their records and the recorded sign-off figures |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions and the step each runs |
 
 ## Use
 
 The project needs the tools listed in `tools/README.rst`, the sky130 kit in
 `$PDK_ROOT`, the flow platform in `$FLOW_HOME`, and the `signoff` command,
-which judges every result.
+which judges every result: only its `SIGNOFF PASS` is signed off.
 
 | command | does |
 |---|---|
-| `make ci` | the landing checks: sign-off of function (lock, design, bench, coverage, mutants), the flow through placement, the equivalence proof of the placed netlist, the early sign-off, the four-state check, the register comparison, the scan shift and the bad-input checks |
+| `make ci` | the landing checks: sign-off of function (lock, design, bench, coverage, mutants) for both revisions, the corner points, the flow through placement, the equivalence proof of the placed netlist, the early sign-off, the four-state check, the register comparison, the scan shift and the bad-input checks |
 | `make place`, `make route`, `make gds` | the flow up to a stage; each stage reruns only when its inputs' content changes |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | every stage from a clean checkout, the whole sign-off and the project's own checks |
+| `make eco` | the ECO stage on the routed base database (`build/eco/flow`) |
+| `make views` | hand-off views of both revisions: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, in `build/views/base` and `build/views/eco` |
+| `make signoff` | every stage from a clean checkout, the whole sign-off of both revisions and the project's own checks; `SIGNOFF_FLAGS=--release` or `--record` pass to both runs |
 
 The test command is `make ci`.
