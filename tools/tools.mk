@@ -24,6 +24,9 @@ SIMULATE = poppy sim --seed 1 --timescale 1ns/1ps
 SIM_LIBRARIES = -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_DIR)/sky130_fd_sc_hd/verilog/primitives.v \
     -v $(KIT_DIR)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 SIM_TOP = --top
+# Lines that the simulator itself prints, such as its notes, start with this pattern; a bench run's
+# closing line is its last line apart from them.
+SIM_NOTE_LINES = ^poppy:
 
 # EQUIVALENCE
 # The reference is the RTL as word-level cells, without the scan outputs, which the RTL ties low.
