@@ -573,7 +573,7 @@ define run_list
 	    name=$$(printf '%s' "$$args" | sed 's/^+//; s/ +/,/g'); \
 	    timeout $(BENCH_TIMEOUT) $(SIMULATE) $(SIM_LIBRARIES) -v $(SRAM_MODEL) $(2) $(SIM_TOP) $(3) $$args \
 	        +period_ns=$(BENCH_PERIOD) > $(4)/$$name.log 2>&1 < /dev/null; status=$$?; \
-	    closing=$$(grep -v '^poppy:' $(4)/$$name.log | tail -1); \
+	    closing=$$(grep -v '$(SIM_NOTE_LINES)' $(4)/$$name.log | tail -1); \
 	    if [ $$status -eq 0 ] && printf '%s\n' "$$closing" | grep -Eq '$(5)' && ! grep -q 'BENCH FAIL' $(4)/$$name.log; then \
 	        passed=$$((passed + 1)); \
 	        echo "PASS  $$name  $$(grep -h '^first\|^FIGURE recovery\|passed, 0 failed' $(4)/$$name.log | tr '\n' ' ')"; \

@@ -16,9 +16,9 @@ Simulator timescale
 The simulator was called without a timescale, so the bench's fractional
 delays rounded to whole nanoseconds. The clock ran at 14 ns instead of
 13.333 ns, and the resets and reset_min runs stood still in the bench's reset
-settle loop, whose 0.2 ns step rounded to zero::
-
-    poppy: note: known fault 799: time 6958000 has stood for 120 s
+settle loop, whose 0.2 ns step rounded to zero, until the simulator reported
+after 120 s that simulated time had stood still (log excerpt in the tools
+notes, Simulator timescale).
 
 The make include now gives the simulator 1ns/1ps for files without a
 timescale, as design.json gives the bench. The recovery run then reaches DD2

@@ -25,7 +25,7 @@ other::
 Both runs wrote ``runs/signoff.csv`` with the same values that it already
 held, so the file is unchanged (``git status`` clean after both). The base
 rows were written at commit 92ea176 from run r09, and the ECO rows at commit
-28b2eca by a recorded whole run of an earlier session, before the bench change
+28b2eca by an earlier recorded whole run, before the bench change
 of c00a303; that run's log was kept only in the build cache and was lost with
 the machine, so this run stands for it. Each run took 20 to 25 minutes alone on
 the machine.
