@@ -44,7 +44,8 @@ file                                    content
 
 The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Both revisions
 are signed off at the same targets, release 1.0 in run r15 (a clean checkout
-of commit c00a303, ``make signoff SIGNOFF_FLAGS=--release``):
+of commit c00a303, ``make signoff SIGNOFF_FLAGS=--release``) and again, with
+the same figures, in run r17 on commit 1662b23:
 
 ==========  ===============================  ======================================
 revision    sign-off                         figures of run r15

@@ -4,7 +4,7 @@ wren_dce release 1.0
 
 Release 1.0 of wren_dce is the commit tagged ``v1.0``. Its RTL, model, bench,
 constraints, flow, ECO stage and sign-off configurations are those of commit
-c00a303; the commits after it change documents and run records only.
+1662b23; the commits after it change documents and run records only.
 
 Revisions
 =========
@@ -45,7 +45,12 @@ ECO          SIGNOFF PASS, 31      setup +0.565 ns (ss) on a changed path,
 
 Both runs also passed the record check: every main figure lies within 2% of
 ``runs/signoff.csv``. Run r16 (runs/r16_record.rst) recorded both revisions
-again with ``--record`` on the same build.
+again with ``--record`` on the same build. Commits 7efdd85 and 1662b23 then
+moved the simulator's note pattern into the make include, an input of
+synthesis and layout, so run r17 (runs/r17_release_final.rst) repeated
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 1662b23:
+SIGNOFF PASS for both revisions, with the same figures, and ``make ci``
+passed in a clean clone of that commit.
 
 Closed in this release
 ======================

@@ -171,3 +171,12 @@ otherwise; a dash is a figure that the stage does not give.
      - 0
      - 0
      - figures as r15; runs/signoff.csv unchanged
+   * - `r17 <r17_release_final.rst>`_
+     - 1662b23
+     - clean make signoff with --release, both revisions, PASS
+     - +0.593 base, +0.565 ECO
+     - 0.00
+     - +0.102
+     - 0
+     - 0
+     - figures as r15

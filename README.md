@@ -12,15 +12,17 @@ block at 75 MHz with an APB register interface at 40 MHz.
 
 | revision | what it is | sign-off |
 |---|---|---|
-| base | the block as frozen (RTL of commit e454408); the carrier loop's phase detector uses every decision | `SIGNOFF PASS`, 30 checks, release bars (run r15) |
-| ECO | the base layout with one functional ECO: in the first carrier stage (DD1) only corner decisions steer the loop (specification, ECO revision) | `SIGNOFF PASS`, 31 checks (the frozen check included), release bars (run r15) |
+| base | the block as frozen (RTL of commit e454408); the carrier loop's phase detector uses every decision | `SIGNOFF PASS`, 30 checks, release bars (runs r15, r17) |
+| ECO | the base layout with one functional ECO: in the first carrier stage (DD1) only corner decisions steer the loop (specification, ECO revision) | `SIGNOFF PASS`, 31 checks (the frozen check included), release bars (runs r15, r17) |
 
 Release 1.0 is the commit tagged `v1.0`. Its design, flow, bench and sign-off
-configuration are those of commit c00a303, from a clean checkout of which
+configuration are those of commit 1662b23, from a clean checkout of which
 `make signoff SIGNOFF_FLAGS=--release` rebuilt every stage of both revisions
-and gave `SIGNOFF PASS` for each (run r15). Run r16 recorded both again with
-`--record` on that build, and the recorded figures (`runs/signoff.csv`) did
-not move. Later commits change only documents and run records. Both revisions have the same ports, pins, outline,
+and gave `SIGNOFF PASS` for each (run r17), with every figure equal to that of
+the first release run r15 (commit c00a303). Run r16 recorded both revisions
+with `--record` on r15's build, and the recorded figures (`runs/signoff.csv`)
+did not move. Later commits change only documents and run records.
+Both revisions have the same ports, pins, outline,
 power grid, clock tree and placement outside the carrier loop; the
 integration notes (doc/integration.rst) say which to take, and the release
 note (doc/release.rst) what is closed and what is open.
@@ -39,7 +41,7 @@ doc/eco_carrier_after.png).*
 
 Figures of run r15 (clean checkout of commit c00a303, `make signoff
 SIGNOFF_FLAGS=--release`), from sign-off's reports, unless the row names
-another run. Setup at ss_100C_1v60, hold at ff_n40C_1v95 unless stated.
+another run; run r17 on commit 1662b23 gave the same figures. Setup at ss_100C_1v60, hold at ff_n40C_1v95 unless stated.
 
 | target | specification | base | ECO |
 |---|---|---|---|
@@ -55,13 +57,13 @@ another run. Setup at ss_100C_1v60, hold at ff_n40C_1v95 unless stated.
 | outage recovery | at most 8,000 symbols, blind start to carrier stage 2 | 2,436 symbols | 2,572 symbols |
 | I/O | samples 5.3 ns in, symbols 6.0 ns out, APB 12 ns | met in the slack items above | met |
 | size | about 37,000 cells, 10 to 14 taps | 40,867 cells after synthesis at 10 taps | 40,599 cells after synthesis of the ECO RTL; the layout is the base layout with 30 cells added |
-| outline | die at most 3,850,000 um2, aspect 1.5 to 1.7 | 2449.04 x 1555.84 um: 3,810,310 um2, 1.574 | same outline ([frozen]) |
+| outline | die at most 3,850,000 um2, aspect 1.5 to 1.7 | 2449.04 x 1555.84 um: 3,810,314 um2, 1.574 | same outline ([frozen]) |
 | pins | samples west, symbols east, APB, scan, test south | floorplan check passes | same pins ([frozen]) |
 | layers | signals met1 to met4, grid met4 and met5 | 0 nets above met4, 0 routing violations | same |
 | static IR drop | at most 3% per rail, 5 mW per SRAM | 0.49% (VDD), 0.48% (VSS) | 0.49% (VDD), 0.49% (VSS) |
-| power | | 96.63 mW on the workload run (tt) | 97.03 |
+| power | | 96.63 mW on the workload run (tt) | 97.03 mW on the same run |
 | ECO disturbance | cells added + moved at most 250 | | 38: 30 added, 8 moved; 18 resized, 0 removed, 155 nets rerouted; ports, pins, outline, clock tree and placement outside the excepted phase-detector cells unchanged |
-| verification | cycle-exact against the model | 10 bench runs; 30/30 and 20/20 mutants; 100% lines, 99.88% branches | 10 bench runs against the ECO model; corner-point cases; 8/8 mutants of the change (r14); 30/30 and 20/20 sign-off mutants; 100% lines, 99.88% branches; routed netlist proved equal to the ECO RTL |
+| verification | cycle-exact against the model | 10 bench runs; 30/30 and 20/20 mutants; 100% lines, 99.88% branches | 10 bench runs against the ECO model; corner-point cases; 8/8 mutants of the change (r14, r17); 30/30 and 20/20 sign-off mutants; 100% lines, 99.88% branches; routed netlist proved equal to the ECO RTL |
 
 The per-clock figures are the worst path of each path group in sign-off's
 timing reports (`timing/MODE/CORNER/setup.rpt` and `hold.rpt`) of run r15;
