@@ -14,6 +14,10 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
+DESIGN_JSON := design.json
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+# A speed grade names its own layout settings, which the flow reads after flow/settings.tcl.
+FLOW_SETTINGS :=
 
 # KIT
 KIT_DIR := $(PDK_ROOT)/sky130A/libs.ref
@@ -41,6 +45,7 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 # The synthesis script and the layout scripts take their inputs from the environment.
 export SLOW_LIB TYPICAL_LIB FAST_LIB TECH_LEF CELL_LEF SRAM_LEF SRAM_LIB PLATFORM_DIR NETLIST FUNC_SDC SHIFT_SDC
+export FLOW_SETTINGS
 export THREADS := $(LAYOUT_THREADS)
 export OUT_DIR := $(FLOW_DIR)
 
@@ -91,7 +96,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log || true
 
 # FLOORPLAN
-FLOORPLAN_INPUTS := $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/settings.tcl \
+FLOORPLAN_INPUTS := $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/settings.tcl $(FLOW_SETTINGS) \
     tools/tools.mk $(SRAM_LEF) $(SRAM_LIB)
 
 $(FLOW_DIR)/floorplan.sha256: FORCE | $(NETLIST)
@@ -103,7 +108,7 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 	@grep -h '^floorplan:' $(FLOW_DIR)/floorplan.log
 
 # PLACEMENT
-PLACE_INPUTS := $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/loop_trees.tcl flow/scan.tcl flow/settings.tcl \
+PLACE_INPUTS := $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/loop_trees.tcl flow/scan.tcl flow/settings.tcl $(FLOW_SETTINGS) \
     $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk
 
 $(FLOW_DIR)/place.sha256: FORCE | $(FLOW_DIR)/floorplan.odb
@@ -115,7 +120,7 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha256
 	@grep -h '^place:\|^scan:' $(FLOW_DIR)/place.log
 
 # CLOCK TREE
-TIMING_INPUTS := flow/settings.tcl flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk
+TIMING_INPUTS := flow/settings.tcl $(FLOW_SETTINGS) flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk
 
 $(FLOW_DIR)/cts.sha256: FORCE | $(FLOW_DIR)/place.odb
 	$(call write_stamp,$(FLOW_DIR)/place.odb flow/cts.tcl $(TIMING_INPUTS),$(LAYOUT))
@@ -173,6 +178,23 @@ report-loop-trees: $(FLOW_DIR)/cts.odb
 	grep -h '^loop trees:' $(FLOW_DIR)/place_loop_trees.log $(FLOW_DIR)/cts_loop_trees.log \
 	    $(FLOW_DIR)/place_routed_loop_trees.log
 
+# TIMING BUDGET
+# Setup endpoints below a margin, by class, with each class's worst slack, endpoint count and worst
+# path (scripts/report_budget.tcl). Each report is name:stage:global route:margin (ns): the failing
+# endpoints of the placed and clock-tree databases with the placement estimate and of the
+# clock-tree database routed globally, and those within 0.3 ns of failing on the latter.
+BUDGET_REPORTS := place:place:0:0.0 cts:cts:0:0.0 cts_grt:cts:1:0.0 cts_grt_near:cts:1:0.3
+.PHONY: report-budget
+report-budget: $(FLOW_DIR)/cts.odb
+	for report in $(BUDGET_REPORTS); do \
+	    set -- $$(echo $$report | tr : ' '); name=$$1; stage=$$2; routed=$$3; margin=$$4; \
+	    STAGE=$$stage STAGE_DB=$(FLOW_DIR)/$$stage.odb BUDGET_REPORT=$(FLOW_DIR)/budget_$$name.txt \
+	        BUDGET_MARGIN=$$margin GLOBAL_ROUTE=$$routed \
+	        $(LAYOUT) scripts/report_budget.tcl > $(FLOW_DIR)/budget_$$name.log 2>&1 \
+	        || { tail -20 $(FLOW_DIR)/budget_$$name.log; exit 1; }; \
+	    grep -h '^budget\|^class' $(FLOW_DIR)/budget_$$name.txt; \
+	done
+
 # PICTURE
 picture: $(FLOW_DIR)/layout.png
 $(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.odb flow/picture.py
@@ -183,6 +205,7 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.odb flow/picture.py
 # session for each corner.
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_DIR := $(BUILD)/views
+VIEWS_NAME := base
 .PHONY: views-base views-eco
 
 define write_views
@@ -197,10 +220,10 @@ define write_views
 	done
 endef
 
-views: views-base views-eco
+views: views-base views-eco views-$(GRADE)
 
 views-base: $(FLOW_DIR)/final.gds flow/views.tcl
-	$(call write_views,$(FLOW_DIR),$(HANDOFF_DIR)/base)
+	$(call write_views,$(FLOW_DIR),$(HANDOFF_DIR)/$(VIEWS_NAME))
 
 views-eco: $(BUILD)/eco/flow/final.gds flow/views.tcl
 	$(call write_views,$(BUILD)/eco/flow,$(HANDOFF_DIR)/eco)
@@ -255,7 +278,7 @@ report-sram-capture-fails: $(FLOW_DIR)/final.odb
 	@echo "report-sram-capture failed on the bad case, as it must"
 
 check-power-sources: $(FLOW_DIR)/final.odb
-	SIGNOFF_CONFIG=signoff/$(DESIGN).toml $(LAYOUT) scripts/power_sources.tcl > $(FLOW_DIR)/power_sources.log 2>&1; \
+	SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) $(LAYOUT) scripts/power_sources.tcl > $(FLOW_DIR)/power_sources.log 2>&1; \
 	    status=$$?; grep '^check' $(FLOW_DIR)/power_sources.log; exit $$status
 
 # SIGN-OFF
@@ -265,7 +288,7 @@ SIGNOFF_FLAGS ?=
 # Both revisions, each from the RTL to the GDS, then the sign-off command and the project's own
 # checks, one revision after the other. The checks run even where the command fails, and the
 # target fails if any of them did.
-signoff: $(FLOW_DIR)/final.gds $(BUILD)/eco/flow/final.gds views
+signoff: $(FLOW_DIR)/final.gds $(BUILD)/eco/flow/final.gds views-base views-eco
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-floorplan check-routed check-clocks check-power-sources report-sram-capture || status=1; \
@@ -296,7 +319,7 @@ check-floorplan-fails: $(FLOW_DIR)/place.odb
 
 # EARLY SIGN-OFF
 signoff-early: $(FLOW_DIR)/place.odb
-	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff-early
 
 
 #######################################################################
@@ -328,7 +351,7 @@ xcheck:
 regcheck:
 	@mkdir -p $(SIM_DIR)
 	$(SIMULATE) $(SIM_LIBRARIES) -v $(SRAM_MODEL) $(RTL_FILES) $(BENCH_FILES) tb/regcheck_tb.sv \
-	    $(SIM_TOP) regcheck_tb +test=recovery +seed=2 +period_ns=13.333 > $(SIM_DIR)/regcheck.log 2>&1 || true
+	    $(SIM_TOP) regcheck_tb +test=recovery +seed=2 +period_ns=$(BENCH_PERIOD) > $(SIM_DIR)/regcheck.log 2>&1 || true
 	$(call expect_pass,$(SIM_DIR)/regcheck.log)
 
 # BAD INPUTS
@@ -590,10 +613,10 @@ BASE_BENCH = $(RTL_FILES) tb/dce_channel_pkg.sv tb/wren_dce_tb.sv model/dce_mode
 ECO_BENCH = $(ECO_ROOT_RTL) $(ECO_ROOT)/tb/dce_channel_pkg.sv $(ECO_ROOT)/tb/wren_dce_tb.sv $(ECO_ROOT)/model/dce_model.sv
 
 bench-all:
-	$(call run_list,design.json,$(BASE_BENCH),wren_dce_tb,$(SIM_DIR)/bench,$(BENCH_CLOSING))
+	$(call run_list,$(DESIGN_JSON),$(BASE_BENCH),wren_dce_tb,$(SIM_DIR)/bench,$(BENCH_CLOSING))
 
 regcheck-all:
-	$(call run_list,design.json,$(BASE_BENCH) tb/regcheck_tb.sv,regcheck_tb,$(SIM_DIR)/regcheck_all,$(REGCHECK_CLOSING))
+	$(call run_list,$(DESIGN_JSON),$(BASE_BENCH) tb/regcheck_tb.sv,regcheck_tb,$(SIM_DIR)/regcheck_all,$(REGCHECK_CLOSING))
 
 eco-bench: eco-sources
 	$(call run_list,eco/design.json,$(ECO_BENCH),wren_dce_tb,$(ECO_ROOT)/../sim/bench,$(BENCH_CLOSING))
@@ -651,3 +674,57 @@ apb-protocol-fails:
 	grep -q '^BENCH FAIL' $(SIM_DIR)/apb_bad.log
 	! grep -q '^BENCH PASS' $(SIM_DIR)/apb_bad.log
 	@echo "the APB protocol assertion failed on the bad driver, as it must"
+
+
+#######################################################################
+# SPEED GRADE 83 MHZ
+#######################################################################
+
+# The base revision with the core clock at 12.0 ns, a drop-in for the base: same outline, pins,
+# macros and grid. Its RTL list is grade/design.json, the base files with the grade's own copy of
+# each unit that its timing budget changed. It has its own constraints, layout settings read after
+# the base ones, build folder and sign-off configuration. grade-TARGET runs any flow or check
+# target of the base on the grade, such as grade-route, grade-regcheck or grade-report-budget.
+GRADE := 83mhz
+GRADE_JSON := grade/design.json
+GRADE_BUILD := $(BUILD)/$(GRADE)
+GRADE_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(GRADE_JSON))
+GRADE_VARS = BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL_FILES)" DESIGN_JSON=$(GRADE_JSON) \
+    FUNC_SDC=constraints/$(DESIGN)_$(GRADE)_func.sdc SHIFT_SDC=constraints/$(DESIGN)_$(GRADE)_shift.sdc \
+    FLOW_SETTINGS=flow/settings_$(GRADE).tcl SIGNOFF_CONFIG=signoff/$(DESIGN)_$(GRADE).toml BENCH_PERIOD=12.0
+.PHONY: grade-signoff views-$(GRADE) equivalence-routed
+
+grade-%:
+	$(MAKE) --no-print-directory $* $(GRADE_VARS)
+
+views-$(GRADE):
+	$(MAKE) --no-print-directory views-base $(GRADE_VARS) VIEWS_NAME=$(GRADE) HANDOFF_DIR=$(HANDOFF_DIR)
+
+# ROUTED EQUIVALENCE
+# The routed netlist of a build against its RTL, in functional mode, with its synthesis stages as
+# hints.
+ROUTED_EQ_DIR = $(realpath $(BUILD))/equivalence_routed
+
+equivalence-routed: $(FLOW_DIR)/final.odb | $(NETLIST)
+	rm -rf $(ROUTED_EQ_DIR) && mkdir -p $(ROUTED_EQ_DIR)/in
+	python3 scripts/drop_scan_outputs.py $(FLOW_DIR)/final.v $(ROUTED_EQ_DIR)/in/placed.v
+	$(call write_reference,$(ROUTED_EQ_DIR)/in/reference.v,$(ROUTED_EQ_DIR)/in/reference.findings) \
+	    > $(ROUTED_EQ_DIR)/reference.log 2>&1
+	$(EQUIVALENCE_JOB) $(ROUTED_EQ_DIR) $(DESIGN) $(realpath $(SLOW_LIB)) $(realpath $(SRAM_LIB)) \
+	    $(realpath $(SYNTH_DIR))/stages $(LAYOUT_THREADS) > $(ROUTED_EQ_DIR)/job.yaml
+	cd $(ROUTED_EQ_DIR) && $(PROVE) job.yaml > prove.log 2>&1; status=$$?; tail -3 prove.log; exit $$status
+
+# GRADE SIGN-OFF
+# The grade from the RTL to the GDS, then the sign-off command, whose [frozen] section compares
+# ports, pins and outline with the routed base database, and the project's own checks. The checks
+# run even where the command fails, and the target fails if any of them did.
+grade-signoff: $(FLOW_DIR)/final.odb
+	$(MAKE) --no-print-directory gds $(GRADE_VARS)
+	status=0; \
+	signoff run signoff/$(DESIGN)_$(GRADE).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan check-routed check-clocks check-power-sources report-sram-capture \
+	    $(GRADE_VARS) || status=1; \
+	$(MAKE) --no-print-directory xcheck regcheck $(GRADE_VARS) || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=final $(GRADE_VARS) || status=1; \
+	$(MAKE) --no-print-directory equivalence-routed $(GRADE_VARS) || status=1; \
+	exit $$status

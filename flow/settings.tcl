@@ -104,3 +104,10 @@ set scan_enable scan_en
 set core_chains {0 1 2 3 4 5 6}                 ;# clk flops, balanced by length
 set apb_chains {7}                              ;# pclk flops
 set scan_band 10.88                             ;# four rows per pass of the serpentine
+
+# SPEED GRADE
+# A speed grade's own settings file, named by FLOW_SETTINGS, is read last and overrides the values
+# above. The base and ECO revisions name none.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
