@@ -180,3 +180,12 @@ otherwise; a dash is a figure that the stage does not give.
      - 0
      - 0
      - figures as r15
+   * - `r18 <r18_grade_budget.rst>`_
+     - c2953ec
+     - 83.33 MHz grade budget, base RTL and flow at 12.0 ns, to the clock tree
+     - -2.274 placement, -0.187 clock tree on a global route
+     - -243.4 placement
+     - +0.101
+     - 5 edges
+     - -
+     - 41,079 synthesized cells
