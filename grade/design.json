@@ -6,24 +6,24 @@
     "rtl/dce_clock_gate.sv",
     "rtl/dce_sram_1024x8.sv",
     "rtl/dce_align_buffer.sv",
-    "rtl/dce_scheduler.sv",
-    "rtl/dce_tap_cell.sv",
+    "grade/rtl/dce_scheduler.sv",
+    "grade/rtl/dce_tap_cell.sv",
     "rtl/dce_adder_tree.sv",
-    "rtl/dce_fir_array.sv",
+    "grade/rtl/dce_fir_array.sv",
     "rtl/dce_nco_table.sv",
     "rtl/dce_derotator.sv",
     "rtl/dce_slicer.sv",
     "rtl/dce_phase_detector.sv",
-    "rtl/dce_loop_filter.sv",
-    "rtl/dce_nco.sv",
-    "rtl/dce_carrier.sv",
+    "grade/rtl/dce_loop_filter.sv",
+    "grade/rtl/dce_nco.sv",
+    "grade/rtl/dce_carrier.sv",
     "rtl/dce_error.sv",
     "rtl/dce_monitor.sv",
-    "rtl/dce_sequencer.sv",
+    "grade/rtl/dce_sequencer.sv",
     "rtl/dce_output.sv",
     "rtl/dce_apb_bridge.sv",
-    "rtl/dce_regs.sv",
-    "rtl/wren_dce.sv"
+    "grade/rtl/dce_regs.sv",
+    "grade/rtl/wren_dce.sv"
   ],
   "inc": [],
   "clocks": [

@@ -1,0 +1,49 @@
+// Numerically controlled oscillator: phase, cosine and sine registers.
+module dce_nco (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [2:0]  slot_ph,
+  input  logic [1:0]  state,
+  input  logic        track,       // symbol in DD1 or DD2
+  input  logic [23:0] theta_next,  // formed by the loop filter a cycle ahead
+  output logic [23:0] theta,
+  output logic [11:0] cs,
+  output logic [11:0] sn
+);
+
+  localparam logic [1:0]  OUTAGE = 2'd0;
+  localparam logic [2:0]  NCO_PHASE = 3'd3;
+  localparam logic [11:0] UNITY = 12'd2047;
+
+  // TABLE
+
+  logic [11:0] cosine_next;
+  logic [11:0] sine_next;
+
+  // The table reads the new phase in the same cycle, so the derotation of
+  // the next symbol sees the cosine and sine of its own phase.
+  dce_nco_table u_table (
+    .index  (theta_next[23:14]),
+    .cosine (cosine_next),
+    .sine   (sine_next)
+  );
+
+  // REGISTERS
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      theta <= '0;
+      cs    <= UNITY;
+      sn    <= '0;
+    end else if (state == OUTAGE) begin
+      theta <= '0;
+      cs    <= UNITY;
+      sn    <= '0;
+    end else if ((slot_ph == NCO_PHASE) && track) begin
+      theta <= theta_next;
+      cs    <= cosine_next;
+      sn    <= sine_next;
+    end
+  end
+
+endmodule

@@ -1,0 +1,212 @@
+// One complex tap of the filter array, with its two shared multipliers.
+module dce_tap_cell #(
+  parameter logic [11:0] RESET_COEF = '0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        sel_update_next,  // error operands, regressor samples
+  input  logic        sel_second_next,  // second product pair of the filter or update
+  input  logic        write_real_next,
+  input  logic        write_imag_next,
+  input  logic [9:0]  sample_i,
+  input  logic [9:0]  sample_q,
+  input  logic [9:0]  regressor_i,
+  input  logic [9:0]  regressor_q,
+  input  logic [5:0]  err_i,
+  input  logic [5:0]  err_q,
+  input  logic [3:0]  upd_mu,
+  input  logic        upd_en,
+  input  logic        tap_load,
+  input  logic [11:0] start_coef,
+  output logic [19:0] wr,
+  output logic [19:0] wi,
+  output logic [21:0] product0,
+  output logic [21:0] product1
+);
+
+  logic signed [11:0] error_real;
+  logic signed [11:0] error_imag;
+  logic signed [11:0] m0_factor;
+  logic signed [11:0] m1_factor;
+  logic signed [9:0]  m0_sample;
+  logic signed [9:0]  m1_sample;
+  logic signed [21:0] m0_product;
+  logic signed [21:0] m1_product;
+  logic signed [16:0] gradient;
+  logic signed [17:0] gradient_wide;
+  logic signed [17:0] scaled;
+  logic        [20:0] shifted;
+  logic        [20:0] round_bit;
+  logic signed [20:0] tap_wide;
+  logic signed [20:0] accumulated;
+  logic        [19:0] tap_now;
+  logic        [19:0] tap_next;
+  logic               enable_real;
+  logic               enable_imag;
+  logic               gclk_real;
+  logic               gclk_imag;
+
+  // PHASE SELECTS
+  // Each operand mux of the two multipliers, and the update datapath, takes the phase decode from
+  // flops of its own, loaded from the decode of the next phase, so that no select crosses the
+  // array and each drives about a dozen pins. The copies are equal in every cycle and would be
+  // joined without the keep attribute. The update keeps a single select, so that synthesis can
+  // still share its adder between the real and the imaginary update.
+  (* keep *) logic m0_factor_update;
+  (* keep *) logic m0_factor_second;
+  (* keep *) logic m0_sample_update;
+  (* keep *) logic m0_sample_second;
+  (* keep *) logic m1_factor_update;
+  (* keep *) logic m1_factor_second;
+  (* keep *) logic m1_sample_update;
+  (* keep *) logic m1_sample_second;
+  (* keep *) logic update_second;
+  (* keep *) logic write_real;
+  (* keep *) logic write_imag;
+
+  // Reset values are the decode of ph 0, the reset value of the slot counter.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m0_factor_update <= 1'b0;
+      m0_factor_second <= 1'b0;
+      m0_sample_update <= 1'b0;
+      m0_sample_second <= 1'b0;
+      m1_factor_update <= 1'b0;
+      m1_factor_second <= 1'b0;
+      m1_sample_update <= 1'b0;
+      m1_sample_second <= 1'b0;
+      update_second    <= 1'b0;
+      write_real       <= 1'b0;
+      write_imag       <= 1'b1;
+    end else begin
+      m0_factor_update <= sel_update_next;
+      m0_factor_second <= sel_second_next;
+      m0_sample_update <= sel_update_next;
+      m0_sample_second <= sel_second_next;
+      m1_factor_update <= sel_update_next;
+      m1_factor_second <= sel_second_next;
+      m1_sample_update <= sel_update_next;
+      m1_sample_second <= sel_second_next;
+      update_second    <= sel_second_next;
+      write_real       <= write_real_next;
+      write_imag       <= write_imag_next;
+    end
+  end
+
+  // OPERAND SELECT
+  always_comb begin
+    error_real = {{6{err_i[5]}}, err_i};
+    error_imag = {{6{err_q[5]}}, err_q};
+
+    if (m0_factor_update) begin
+      m0_factor = m0_factor_second ? error_imag : error_real;
+    end else begin
+      m0_factor = m0_factor_second ? wi[19:8] : wr[19:8];
+    end
+
+    if (m0_sample_update) begin
+      m0_sample = regressor_i;
+    end else begin
+      m0_sample = m0_sample_second ? sample_q : sample_i;
+    end
+
+    if (m1_factor_update) begin
+      m1_factor = m1_factor_second ? error_real : error_imag;
+    end else begin
+      m1_factor = m1_factor_second ? wi[19:8] : wr[19:8];
+    end
+
+    if (m1_sample_update) begin
+      m1_sample = regressor_q;
+    end else begin
+      m1_sample = m1_sample_second ? sample_i : sample_q;
+    end
+  end
+
+  // MULTIPLIERS
+  always_comb begin
+    m0_product = m0_sample * m0_factor;
+    m1_product = m1_sample * m1_factor;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product0 <= '0;
+      product1 <= '0;
+    end else begin
+      product0 <= m0_product;
+      product1 <= m1_product;
+    end
+  end
+
+  // UPDATE
+  // The real and imaginary updates run in consecutive cycles and share one
+  // datapath, which adds the products for wr and subtracts them for wi.
+  always_comb begin
+    if (update_second) begin
+      gradient = signed'(product0[16:0]) + signed'(product1[16:0]);
+      tap_now  = wr;
+    end else begin
+      gradient = signed'(product0[16:0]) - signed'(product1[16:0]);
+      tap_now  = wi;
+    end
+  end
+
+  // Round half up as the shifted gradient plus the last bit shifted out.
+  always_comb begin
+    gradient_wide = {gradient, 1'b0};
+    scaled        = gradient_wide >>> upd_mu;
+    shifted       = {{4{scaled[17]}}, scaled[17:1]};
+    round_bit     = {20'd0, scaled[0]};
+    tap_wide      = {tap_now[19], tap_now};
+    accumulated   = tap_wide - shifted - round_bit;
+
+    if (accumulated[20] != accumulated[19]) begin
+      tap_next = accumulated[20] ? 20'h80000 : 20'h7ffff;
+    end else begin
+      tap_next = accumulated[19:0];
+    end
+  end
+
+  // TAP REGISTERS
+  always_comb begin
+    enable_real = tap_load || (upd_en && write_real);
+    enable_imag = tap_load || (upd_en && write_imag);
+  end
+
+  dce_clock_gate u_gate_real (
+    .clk         (clk),
+    .enable      (enable_real),
+    .test_enable (scan_en),
+    .gclk        (gclk_real)
+  );
+
+  dce_clock_gate u_gate_imag (
+    .clk         (clk),
+    .enable      (enable_imag),
+    .test_enable (scan_en),
+    .gclk        (gclk_imag)
+  );
+
+  always_ff @(posedge gclk_real or negedge rst_n) begin
+    if (!rst_n) begin
+      wr <= {RESET_COEF, 8'h00};
+    end else if (tap_load) begin
+      wr <= {start_coef, 8'h00};
+    end else begin
+      wr <= tap_next;
+    end
+  end
+
+  always_ff @(posedge gclk_imag or negedge rst_n) begin
+    if (!rst_n) begin
+      wi <= '0;
+    end else if (tap_load) begin
+      wi <= '0;
+    end else begin
+      wi <= tap_next;
+    end
+  end
+
+endmodule
