@@ -25,11 +25,46 @@ foreach inst [$block getInsts] {
 # Every switching port gets a buffer of its own, which the repairs below keep.
 buffer_ports -inputs -outputs
 
+# CLOCK GATE PLACEMENT
+# The placer leaves each clock gate beside its enable logic, and the tree builder moves it again,
+# towards far registers as well. With cts_gate_placement set, every gate goes to the median place
+# of its registers, which a few far ones cannot pull away from the rest, and is held there while
+# the tree is built.
+set clock_gates {}
+if {$cts_gate_placement} {
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set core [$block getCoreArea]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set box [[$iterm getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {![llength $xs]} continue
+        set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+        set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+        $inst setLocation [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}] \
+            [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+        lappend clock_gates $inst
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach inst $clock_gates { $inst setPlacementStatus FIRM }
+}
+
 # CLOCK TREE
 set cts_max_skew 0.3
+set cts_options [list -max_skew $cts_max_skew -apply_ndr none]
+if {[llength $cts_buffer_list]} { lappend cts_options -buf_list $cts_buffer_list }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-clock_tree_synthesis -max_skew $cts_max_skew -apply_ndr none
+clock_tree_synthesis {*}$cts_options
 report_cts -out_file $out_dir/cts_tree.txt
+foreach inst $clock_gates { $inst setPlacementStatus PLACED }
 
 # SRAM CLOCK TAPS
 # Each macro takes its clock from the leaf of its latest capture register at the fast corner. A

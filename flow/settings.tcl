@@ -105,6 +105,10 @@ set core_chains {0 1 2 3 4 5 6}                 ;# clk flops, balanced by length
 set apb_chains {7}                              ;# pclk flops
 set scan_band 10.88                             ;# four rows per pass of the serpentine
 
+# CLOCK TREE
+set cts_gate_placement 0                        ;# clock gates moved to their registers first
+set cts_buffer_list {}                          ;# tree cells, empty for the tree builder's choice
+
 # SPEED GRADE
 # A speed grade's own settings file, named by FLOW_SETTINGS, is read last and overrides the values
 # above. The base and ECO revisions name none.

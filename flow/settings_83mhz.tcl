@@ -2,3 +2,13 @@
 # Read after flow/settings.tcl for the grade's builds (FLOW_SETTINGS). The outline, pins, macro
 # places and grid follow from the base values above and stay as they are; what changes here is
 # placement and the clock tree, each with the run that justifies it.
+
+# CLOCK TREE
+# The tree builder's buffers took 0.27 to 0.48 ns a stage at ss, nine stages deep, for 3.607 ns of
+# insertion on a global route. Inverters take 0.11 to 0.32 ns a stage.
+set cts_buffer_list {sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_6 \
+    sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16}  ;# 3.607 to 3.068 ns
+# 134 of the 137 registers behind u_regs.u_config_gate lie at x 1876 to 2242 um and three skew bits
+# at 358 to 475 um. The builder drew the gate west to x 1506 um, reached it at 1.47 ns and needed
+# six more stages to the far bits.
+set cts_gate_placement 1                        ;# 3.068 to 2.963 ns
