@@ -13,10 +13,9 @@ read_timing_constraints
 # placer never sees these figures, because it would inflate the cells by them. Upper layers stay
 # on their tracks, so that the detailed router finds every wire that the global route counted.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.15
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+foreach {layer adjustment} $grt_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # GLOBAL ROUTE
 file delete $out_dir/grt_congestion.rpt

@@ -48,6 +48,8 @@ set met5_strap_pitch 54.4                       ;# 20 rows
 # ROUTING
 set signal_layers met1-met4
 set clock_layers met3-met4
+# Share of each layer's tracks that global routing holds back (flow/global_route.tcl).
+set grt_layer_adjustments {met1 0.25 met2 0.15 met3 0.05 met4 0.05}
 
 # PLACEMENT
 # A global route of the placement, with 45, 35, 10 and 10 percent of the tracks on met1 to met4

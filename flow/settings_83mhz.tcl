@@ -12,3 +12,10 @@ set cts_buffer_list {sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_4 sky130_fd_sc_
 # at 358 to 475 um. The builder drew the gate west to x 1506 um, reached it at 1.47 ns and needed
 # six more stages to the far bits.
 set cts_gate_placement 1                        ;# 3.068 to 2.963 ns
+
+# ROUTING
+# At 12.0 ns the final global route kept one or two horizontal gcell edges one track over, each
+# build at another place (the filter band, the carrier region, the band's west end), with a
+# denser or a more routability-driven placement alike. met3, the upper horizontal layer, gives the
+# router its full tracks.
+set grt_layer_adjustments {met1 0.25 met2 0.15 met3 0.0 met4 0.05}

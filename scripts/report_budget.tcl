@@ -15,10 +15,9 @@ set scene func_ss_100C_1v60
 if {[lsearch [lmap s [sta::scenes] {$s name}] $scene] < 0} { error "no scene $scene" }
 if {$routed} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    set_global_routing_layer_adjustment met1 0.25
-    set_global_routing_layer_adjustment met2 0.15
-    set_global_routing_layer_adjustment met3 0.05
-    set_global_routing_layer_adjustment met4 0.05
+    foreach {layer adjustment} $grt_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
     global_route -allow_congestion
     estimate_parasitics -global_routing
     set parasitics "global route"
