@@ -29,6 +29,11 @@ step eco-function signoff run signoff/wren_dce_eco.toml --only lock,design,bench
     --out build/ci/signoff-eco-function
 step corner-points make points eco-points
 
+# SPEED GRADE FUNCTION
+step grade-function signoff run signoff/wren_dce_83mhz.toml --only lock,design,bench,coverage,mutants \
+    --out build/ci/signoff-83mhz-function
+step grade-checks make grade-xcheck grade-regcheck
+
 # FLOW THROUGH PLACEMENT
 step flow make flow-ci
 step equivalence make equivalence
