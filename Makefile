@@ -16,8 +16,10 @@ FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 DESIGN_JSON := design.json
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-# A speed grade names its own layout settings, which the flow reads after flow/settings.tcl.
+# A speed grade names its own layout settings, which the flow reads after flow/settings.tcl, and
+# the routed DEF of the revision it replaces, whose die and pins it takes.
 FLOW_SETTINGS :=
+DROP_IN_DEF :=
 
 # KIT
 KIT_DIR := $(PDK_ROOT)/sky130A/libs.ref
@@ -45,7 +47,7 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 # The synthesis script and the layout scripts take their inputs from the environment.
 export SLOW_LIB TYPICAL_LIB FAST_LIB TECH_LEF CELL_LEF SRAM_LEF SRAM_LIB PLATFORM_DIR NETLIST FUNC_SDC SHIFT_SDC
-export FLOW_SETTINGS
+export FLOW_SETTINGS DROP_IN_DEF
 export THREADS := $(LAYOUT_THREADS)
 export OUT_DIR := $(FLOW_DIR)
 
@@ -96,7 +98,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log || true
 
 # FLOORPLAN
-FLOORPLAN_INPUTS := $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/settings.tcl $(FLOW_SETTINGS) \
+FLOORPLAN_INPUTS := $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/settings.tcl $(FLOW_SETTINGS) $(DROP_IN_DEF) scripts/def_pins.py \
     tools/tools.mk $(SRAM_LEF) $(SRAM_LIB)
 
 $(FLOW_DIR)/floorplan.sha256: FORCE | $(NETLIST)
@@ -139,12 +141,18 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.sha256
 	@grep -h '^grt' $(FLOW_DIR)/grt.log
 
 # DETAILED ROUTE, FILL
+# A grade may name a repair stage on the routed database (ROUTE_ECO), which rewrites the final
+# database, netlist and parasitics.
+ROUTE_ECO :=
 $(FLOW_DIR)/route.sha256: FORCE | $(FLOW_DIR)/grt.odb
-	$(call write_stamp,$(FLOW_DIR)/grt.odb flow/route.tcl $(TIMING_INPUTS),$(LAYOUT))
+	$(call write_stamp,$(FLOW_DIR)/grt.odb flow/route.tcl $(ROUTE_ECO) $(TIMING_INPUTS),$(LAYOUT))
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.sha256
 	$(LAYOUT) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -30 $(FLOW_DIR)/route.log; exit 1; }
 	@grep -h '^route' $(FLOW_DIR)/route.log
+	$(if $(ROUTE_ECO),$(LAYOUT) $(ROUTE_ECO) > $(FLOW_DIR)/route_eco.log 2>&1 \
+	    || { tail -30 $(FLOW_DIR)/route_eco.log; exit 1; })
+	$(if $(ROUTE_ECO),@grep -h '^route_eco' $(FLOW_DIR)/route_eco.log)
 
 # GDS
 # The cells and macros are merged from the kit's GDS by the kit's layer map.
@@ -691,11 +699,15 @@ GRADE_BUILD := $(BUILD)/$(GRADE)
 GRADE_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(GRADE_JSON))
 GRADE_VARS = BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL_FILES)" DESIGN_JSON=$(GRADE_JSON) \
     FUNC_SDC=constraints/$(DESIGN)_$(GRADE)_func.sdc SHIFT_SDC=constraints/$(DESIGN)_$(GRADE)_shift.sdc \
-    FLOW_SETTINGS=flow/settings_$(GRADE).tcl SIGNOFF_CONFIG=signoff/$(DESIGN)_$(GRADE).toml BENCH_PERIOD=12.0
+    FLOW_SETTINGS=flow/settings_$(GRADE).tcl SIGNOFF_CONFIG=signoff/$(DESIGN)_$(GRADE).toml BENCH_PERIOD=12.0 \
+    DROP_IN_DEF=$(FLOW_DIR)/final.def ROUTE_ECO=flow/route_eco.tcl
 .PHONY: grade-signoff views-$(GRADE) equivalence-routed
 
 grade-%:
 	$(MAKE) --no-print-directory $* $(GRADE_VARS)
+
+# The grade's layout takes the die and pins of the routed base revision.
+$(addprefix grade-,floorplan place cts grt route gds report-budget): $(FLOW_DIR)/final.odb
 
 views-$(GRADE):
 	$(MAKE) --no-print-directory views-base $(GRADE_VARS) VIEWS_NAME=$(GRADE) HANDOFF_DIR=$(HANDOFF_DIR)

@@ -92,6 +92,20 @@ set die_width [expr {$core_right + $core_left}]
 set die_height [expr {$core_top + $core_bottom}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom $core_right $core_top] -site $site_name
+
+# DROP-IN OUTLINE
+# A revision that replaces a released layout must come out at its die, since the pins and the
+# supply feeds of the top level depend on it.
+if {$drop_in_def ne ""} {
+    exec python3 scripts/def_pins.py $drop_in_def > $out_dir/drop_in_pins.tcl
+    source $out_dir/drop_in_pins.tcl
+    set die [$block getDieArea]
+    set die_now [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
+        {expr {$value * $drop_in_units / $dbu}}]
+    if {$die_now ne $drop_in_die} {
+        error "floorplan: die $die_now differs from the released die $drop_in_die of $drop_in_def"
+    }
+}
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, %d rows" \
     $die_width $die_height [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $core_rows]
 
@@ -154,8 +168,28 @@ set_io_pin_constraint -pin_names [get_ports {sym_*}] \
     -region [format "right:%.2f-%.2f" [expr {$band_middle - $region_half}] [expr {$band_middle + $region_half}]]
 set south_pins [get_ports {paddr* psel penable pwrite pwdata* prdata* pready pslverr scan_* test_mode clk rst_n pclk presetn}]
 set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.2f-%.2f" $macro_row_east $core_right]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -corner_avoidance $pin_corner_avoidance -min_distance $pin_spacing_tracks -min_distance_in_tracks
+if {$drop_in_def eq ""} {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -corner_avoidance $pin_corner_avoidance -min_distance $pin_spacing_tracks -min_distance_in_tracks
+} else {
+    # The pin placer follows the netlist, so a drop-in revision takes every signal pin of the
+    # released layout instead, shape for shape.
+    set tech [$db getTech]
+    foreach pin $drop_in_pins {
+        lassign $pin name layer_name x0 y0 x1 y1
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "floorplan: port $name of $drop_in_def is missing" }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer_name] {*}[lmap value [list $x0 $y0 $x1 $y1] \
+            {expr {$value * $dbu / $drop_in_units}}]
+        $bpin setPlacementStatus PLACED
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![llength [$bterm getBPins]]} { error "floorplan: port [$bterm getName] has no pin in $drop_in_def" }
+    }
+    puts "floorplan: [llength $drop_in_pins] pins taken from $drop_in_def"
+}
 
 # ROUTING LAYERS
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -149,6 +149,16 @@ lappend edge_areas [create_blockage -max_density $corner_density -region [list $
 lappend edge_areas [create_blockage -max_density $corner_density -region [list $corner_left \
     $control_top [expr {[$core xMax] / double($dbu)}] [expr {$band_bottom / double($dbu)}]]]
 
+# CARRIER REGION EDGE
+# With a channel width set, a strip of that width along the region's west edge, outside it, is
+# held to the channel density, so that the nets between the filter and the carrier loop cross
+# the edge through sparser rows.
+if {$carrier_edge_channel > 0} {
+    lappend edge_areas [create_blockage -max_density $carrier_edge_density -region [list \
+        [expr {$region_left / double($dbu) - $carrier_edge_channel}] [expr {$region_bottom / double($dbu)}] \
+        [expr {$region_left / double($dbu)}] [expr {$region_top / double($dbu)}]]]
+}
+
 # FIRST PLACEMENT
 global_placement -density $place_density
 

@@ -34,6 +34,8 @@ set macro_edge_offset 0.8
 set manufacturing_grid 0.005
 
 # PINS
+# A drop-in revision names the released routed DEF in DROP_IN_DEF and takes its die and pins.
+set drop_in_def [expr {[info exists ::env(DROP_IN_DEF)] ? $::env(DROP_IN_DEF) : ""}]
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set pin_corner_avoidance 20.0
@@ -69,6 +71,8 @@ set routability_target 0.75
 set carrier_units {u_carrier u_error u_monitor u_out}
 set carrier_density 0.40
 set carrier_band_share 0.6                      ;# share of the logic band height given to the region
+set carrier_edge_channel 0.0                    ;# um outside the region's west edge at the density below
+set carrier_edge_density 20                     ;# percent
 # The APB bridge stands along the south edge next to its pins. The register file is left to the
 # placer, which puts it in the band beside the units that its settings feed: held to the south
 # edge, it swapped the two halves of the filter and cost 0.5 ns of worst slack.

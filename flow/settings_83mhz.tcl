@@ -16,6 +16,14 @@ set cts_gate_placement 1                        ;# 3.068 to 2.963 ns
 # ROUTING
 # At 12.0 ns the final global route kept one or two horizontal gcell edges one track over, each
 # build at another place (the filter band, the carrier region, the band's west end), with a
-# denser or a more routability-driven placement alike. met3, the upper horizontal layer, gives the
-# router its full tracks.
-set grt_layer_adjustments {met1 0.25 met2 0.15 met3 0.0 met4 0.05}
+# denser or a more routability-driven placement alike. With the released pins, four vertical
+# edges at (1800 to 1973, 714) um in the carrier region were one track over, where run r12 found
+# the base marginal too. met3 and met4, the upper layers, give the router their full tracks.
+set grt_layer_adjustments {met1 0.25 met2 0.15 met3 0.0 met4 0.0}
+
+# PLACEMENT
+# The four edges of the last note lie on the carrier region's west edge. A strip of 50 um outside
+# that edge at 20% density took them to none (setup +0.312 ns after repair on the global route);
+# a sparser region, at 0.35, moved the overflow to (1660, 660) um.
+set carrier_edge_channel 50.0
+set carrier_edge_density 20

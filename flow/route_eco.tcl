@@ -1,0 +1,159 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/timing.tcl
+
+# DESIGN
+read_views
+read_db $out_dir/route.odb
+set ::clock_tree_built 1
+read_timing_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $grt_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+proc is_fill {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[string match {*__decap_*} $master] || [string match {*__fill_*} $master]}
+}
+
+# START STATE
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[is_fill $inst]} continue
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# SCAN ENABLE
+# Case analysis holds scan_en in both modes of the flow, so no repair sees the slews of its tree,
+# which sign-off checks all the same. The enable is freed as in the clock-tree stage, and so are
+# the tree's cells and nets, which that stage kept from later repairs.
+foreach mode [dict keys $modes] {
+    set_mode $mode
+    unset_case_analysis [get_ports $scan_enable]
+}
+set_mode func
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0; lappend held $inst }
+}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} { $net setDoNotTouch 0; lappend held $net }
+}
+
+# PARASITICS
+# The routed wires, extracted with the rules of the route stage's reports.
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+proc read_extraction {rules_dir out_dir modes} {
+    foreach {corner rules} {ss_100C_1v60 max ff_n40C_1v95 min} {
+        extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+        write_spef $out_dir/final_$corner.spef
+        foreach mode [dict keys $modes] { read_spef -corner ${mode}_$corner $out_dir/final_$corner.spef }
+    }
+}
+read_extraction $rules_dir $out_dir $modes
+
+# REPAIR
+# Slew and capacitance are repaired to a tenth below their limits, for the difference between this
+# extraction and sign-off's on long nets.
+set slew_margin 10
+set cap_margin 10
+set lifted 0
+foreach inst [$block getInsts] {
+    if {[is_fill $inst]} { odb::dbInst_destroy $inst; incr lifted }
+}
+puts "route_eco: $lifted decap and fill cells lifted"
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+foreach object $held { $object setDoNotTouch 1 }
+
+# LEGALIZATION
+# Only new and resized cells move. Every other placed cell is locked meanwhile.
+set locked {}
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && [[$inst getMaster] getName] eq [lindex [dict get $start_cells $name] 0]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend locked $inst }
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set changed_nets [$net getName] 1 }
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# GLOBAL ROUTE
+# Each net of a new or resized cell loses its wires, and the router connects it again.
+set cleared 0
+foreach name [dict keys $changed_nets] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr cleared }
+}
+global_route -end_incremental -allow_congestion -verbose
+puts "route_eco: wires removed from $cleared of [dict size $changed_nets] changed nets"
+
+# DETAILED ROUTE
+set route_time_limit 5400
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+    -output_drc $out_dir/route_eco_drc.rpt -droute_time_limit $route_time_limit
+foreach round {1 2 3} {
+    set antennas [check_antennas]
+    if {$antennas == 0} break
+    puts "route_eco: antenna round $round, $antennas violations"
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+        -output_drc $out_dir/route_eco_drc.rpt -droute_time_limit $route_time_limit
+}
+
+# FILL
+filler_placement -prefix FILLER_ECO_ {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8
+    sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+    sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose -report_file_name $out_dir/route_eco_check_placement.rpt
+
+# SIGN-OFF DATABASE
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+
+# CHECKS
+detailed_route -check_only -output_drc $out_dir/final_drc.rpt
+set report [open $out_dir/final_drc.rpt]
+set violations [regexp -all {violation type} [read $report]]
+close $report
+set antennas [check_antennas -report_file $out_dir/final_antenna.rpt]
+puts "route_eco: $violations router violations, $antennas antenna violations"
+foreach net {VDD VSS} { check_power_grid -net $net }
+
+# CHANGES
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+    if {[is_fill $inst]} continue
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} { incr added; continue }
+    lassign [dict get $start_cells $name] master x y orient
+    if {$master ne [[$inst getMaster] getName]} { incr resized }
+    if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} { incr moved }
+}
+puts "route_eco: cells added $added, resized $resized, moved $moved"
+
+# REPORTS
+# Slew and capacitance are reported with the enable still free, the timing with the constraints
+# as sign-off reads them.
+read_extraction $rules_dir $out_dir $modes
+report_check_types -max_slew -max_capacitance -violators > $out_dir/route_eco_electrical.txt
+set over [regexp -all {VIOLATED} [read [set channel [open $out_dir/route_eco_electrical.txt]]]]
+close $channel
+puts "route_eco: $over slew and capacitance violations with the scan enable free"
+read_timing_constraints
+read_extraction $rules_dir $out_dir $modes
+report_stage route_eco
