@@ -25,8 +25,17 @@ value over every table, because the ECO rerouted 155 nets around the phase
 detector; a top level closed against one revision should be timed again with
 the other's views.
 
+A third layout, the 83.33 MHz speed grade of the base revision, has the base
+function cycle for cycle with ``clk`` at 12.0 ns. Its ports, pin shapes, pin
+order and outline equal those of the routed base revision (sign-off's frozen
+check, run r21), and it keeps the base power grid and supply points, so it
+drops into the same floorplan. Its clock tree, placement and timing models are
+its own: a top level closed against the base must be timed again with the
+grade's views, at the grade's clock period. Its SDCs are
+``constraints/wren_dce_83mhz_func.sdc`` and ``constraints/wren_dce_83mhz_shift.sdc``.
+
 ``make views`` writes the hand-off views of each revision into its own
-folder, ``build/views/base`` and ``build/views/eco``:
+folder, ``build/views/base``, ``build/views/eco`` and ``build/views/83mhz``:
 
 ======================================  ==================================
 file                                    content

@@ -189,3 +189,30 @@ otherwise; a dash is a figure that the stage does not give.
      - 5 edges
      - -
      - 41,079 synthesized cells
+   * - `r19 <r19_grade_rtl_clock.rst>`_
+     - ec82eff
+     - grade RTL and clock-tree trials, to the clock tree
+     - -0.080 clock tree on a global route (base RTL, new tree)
+     - -
+     - +0.100
+     - 3 edges
+     - -
+     - 3,953 registers; insertion 2.963 ns
+   * - `r20 <r20_grade_layout.rst>`_
+     - 6ab4d1f
+     - grade placement and routing trials, routed build
+     - +0.128 flow extraction
+     - 0.00
+     - +0.109
+     - 0
+     - 0
+     - 47.7% utilization; insertion 3.468 ns
+   * - `r21 <r21_grade_signoff.rst>`_
+     - 6ab4d1f
+     - grade sign-off with --record, PASS (a first run failed frozen and electrical)
+     - +0.377
+     - 0.00
+     - +0.106
+     - 0
+     - 0
+     - 42,281 cells; 115.05 mW; IR 0.54%

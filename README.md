@@ -73,6 +73,63 @@ Paths, power and IR drop through the SRAMs rest on the macro's typical view
 and are estimates. Flat timing across a hierarchy is not needed: the block is
 one level.
 
+## Speed grade at 83.33 MHz
+
+The grade is the base revision with its core clock `clk` at 12.0 ns, a
+drop-in for it: the same ports, pin shapes and order, outline, macro places,
+power grid and cycle schedule, so the modem's top level swaps the block
+without changing its floorplan, power or clock plan. Its RTL
+(`grade/design.json`) takes nine units from `grade/rtl/` in place of the base
+ones. Every change is cycle-exact, and each answers a class of the timing
+budget of run r18:
+
+- every tap cell registers its own copies of the slot-phase decode, so that
+  no operand select crosses the filter array;
+- the loop filter forms the NCO's next phase a cycle ahead, so that the NCO's
+  cycle holds only the cosine and sine table;
+- the sequencer's dwell counter and the register file's read delays leave the
+  skew register's arithmetic off two long paths.
+
+The flow adds an inverter clock tree with every clock gate at the median place
+of its registers, the base's die and pins taken from the routed base DEF, a
+low-density strip along the carrier region's west edge, the full tracks of
+met3 and met4 in global routing, and a repair stage on the routed database
+(runs r19 and r20). `make grade-signoff` builds it in `build/83mhz` and runs
+sign-off with `signoff/wren_dce_83mhz.toml`, whose `[frozen]` section compares
+ports, pins, pin order and outline with the routed base database.
+
+![Routed layout of the grade](doc/layout_83mhz.png)
+
+*Routed layout of the grade (run r21), drawn by `make grade-picture`, with
+its decap and fill cells.*
+
+Figures of run r21 (`signoff run signoff/wren_dce_83mhz.toml --record` on the
+build of commit 6ab4d1f): `SIGNOFF PASS`, 30 checks. Setup at ss_100C_1v60,
+hold at ff_n40C_1v95.
+
+| target | specification | grade |
+|---|---|---|
+| core clock `clk`, func | 83.33 MHz (12.0 ns), 5% OCV, 0.4 ns uncertainty | setup +0.377 ns (`u_regs.delay0[0]` to the read mux `u_regs.ack_rdata[3]`), hold +0.124 ns |
+| APB clock `pclk`, func | 40 MHz | setup +6.429 ns, hold +0.106 ns |
+| `clk` and `pclk` in shift | 25 MHz | setup +15.960 and +21.429 ns (ss), hold +0.124 and +0.106 ns (ff) |
+| paths between `clk` and `pclk` | `set_max_delay` 12.0 ns without clock latency | +1.104 ns (ss), `u_apb.req_addr[4]` to `u_regs.ack_rdata[4]` |
+| reset recovery and removal | | +2.053 ns (ss), +0.176 ns (ff) |
+| clock tree | | mean arrival 3.212 ns and skew 0.321 ns at ss (sign-off); the project's report gives insertion 3.468 ns and skew 0.294 ns against the base's 3.84 and 0.319 ns (r20); clock pin slew 119 ps at tt |
+| port skew | 0.5 ns `clk`, 0.75 ns `pclk` | 0.173 ns, 0.012 ns (ss) |
+| throughput, latency, recovery | 6 cycles, at most 15, at most 8,000 symbols | 6 cycles, 12 cycles with spread 0, 2,472 symbols |
+| size | ceiling 74,000 cells | 42,281 cells after synthesis, 3,953 registers; 47.7% utilization routed (base 46.5%) |
+| outline and pins | those of the base revision | `[frozen]` ports, pins, pin order and outline: 0 changes |
+| static IR drop | at most 3% | 0.538% (VDD), 0.540% (VSS) |
+| power | | 115.05 mW on the workload run at tt (macros 39.45 mW) |
+| SRAM read capture | | worst +0.209 ns at ff, all six macros at three corners (`runs/sram_capture_83mhz.txt`) |
+| verification | cycle-exact against the model | 10 bench runs at 12.0 ns; register check 16,956 and four-state check 704 passed; 100% lines, 99.88% branches; 30/30 and 20/20 mutants; routed netlist proved equivalent to the grade RTL; scan shift of the routed netlist |
+
+The grade's hand-off views come from `make views-83mhz` (also part of `make
+views`) in `build/views/83mhz`. The release 1.0 revisions are unchanged: the
+base revision rebuilds to its released DEF (sha256 8cf55710), its GDS differs
+only in the timestamps of the GDS header, and their rows in `runs/signoff.csv`
+did not move.
+
 ## What is open or weak
 
 These are written down in full in the release note (doc/release.rst) and the
@@ -98,8 +155,19 @@ run records. None of them is a failing sign-off item: there is no
   derotator's products among them, on 20,000 random cycles. The project's own proof (`make equivalence`,
   `make eco-equivalence`) is complete, with no undecided point.
 - **Replication of the slot-phase selects** (`slot_ph[0]` drives 2,375
-  registers) is recommended for the next RTL revision (run r12); the frozen
-  RTL keeps one register, buffered by timing repair.
+  registers) is kept out of the released base RTL, which stays frozen; the
+  speed grade has it (run r19).
+- **Speed grade:** the loop filter's `prop` register stays in the grade RTL,
+  where the register check compares it, but no logic reads it and synthesis
+  removes it, so the grade's netlist has no such register. The unit proofs of
+  the sequencer and register-file changes (run r19) are not committed, and the
+  register file's assumes reset only at the start; the bench's reset runs
+  cover resets mid-run. The routed clock insertion (3.468 ns) gained less than
+  the clock-tree trials (2.963 ns on a global route), and an earlier routed
+  build read 3.014 ns: the figure moves with placement. The grade's sign-off
+  rtl check rests 1,265 of 12,123 compare points on random cycles; the
+  project's routed proof is complete. A make call with another thread count
+  rebuilds a layout folder, since the stamps hold the command line.
 - **Global routing is marginal** at the carrier region's west edge: the
   tightest area stands at 114 to 117% of its tracks in the global routes of
   both builds of run r12; the final build routes with no overflow and no
@@ -115,8 +183,9 @@ run records. None of them is a failing sign-off item: there is no
 | `rtl/` | SystemVerilog of the base revision, one module per file |
 | `model/` | cycle-exact reference model |
 | `eco/` | the ECO revision: patches of the RTL, the model and the bench, its file list and its mutants |
+| `grade/` | the 83.33 MHz speed grade: its file list and its own copies of the changed units |
 | `tb/`, `tests/` | self-checking testbench, register comparison, four-state, scan and corner-point checks, bad-input cases |
-| `constraints/` | one SDC per mode (`func`, `shift`) |
+| `constraints/` | one SDC per mode (`func`, `shift`), and the speed grade's pair |
 | `flow/` | floorplan, power grid, scan, placement, loop trees, clock tree, routing, GDS, ECO and view scripts |
 | `scripts/` | own checks and reports, the ECO cone matcher, CI |
 | `signoff/` | sign-off configurations of both revisions and the locked limits |
@@ -131,10 +200,12 @@ which judges every result: only its `SIGNOFF PASS` is signed off.
 
 | command | does |
 |---|---|
-| `make ci` | the landing checks: sign-off of function (lock, design, bench, coverage, mutants) for both revisions, the corner points, the flow through placement, the equivalence proof of the placed netlist, the early sign-off, the four-state check, the register comparison, the scan shift and the bad-input checks |
+| `make ci` | the landing checks: sign-off of function (lock, design, bench, coverage, mutants) for both revisions and the speed grade, the speed grade's four-state and register checks, the corner points, the flow through placement, the equivalence proof of the placed netlist, the early sign-off, the four-state check, the register comparison, the scan shift and the bad-input checks |
 | `make place`, `make route`, `make gds` | the flow up to a stage; each stage reruns only when its inputs' content changes |
 | `make eco` | the ECO stage on the routed base database (`build/eco/flow`) |
-| `make views` | hand-off views of both revisions: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, in `build/views/base` and `build/views/eco` |
+| `make views` | hand-off views of both revisions and the speed grade: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, in `build/views/base`, `build/views/eco` and `build/views/83mhz` |
+| `make grade-TARGET` | any flow or check target on the speed grade, in `build/83mhz` (`make grade-gds`, `make grade-report-budget`, `make grade-regcheck`) |
+| `make grade-signoff` | the speed grade from the RTL to the GDS, its sign-off and the project's own checks on it, including the equivalence proof of the routed netlist |
 | `make signoff` | every stage from a clean checkout, the whole sign-off of both revisions and the project's own checks; `SIGNOFF_FLAGS=--release` or `--record` pass to both runs |
 
 The test command is `make ci`.
