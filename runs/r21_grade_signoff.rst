@@ -104,3 +104,21 @@ threads; its final DEF is byte for byte the signed-off one (sha256 5503054d).
 ``make views-83mhz`` then wrote the grade's hand-off views from that folder,
 one session per corner: GDS, LEF, netlist, and Liberty, SPEF and a timing
 report for each of the three corners, in ``build/views/83mhz`` (exit 0).
+
+Release 1.0 after the grade's changes
+-------------------------------------
+
+The flow changes of the grade reran every base stage. The base revision's
+placement, clock-tree and final DEFs were byte for byte those of release 1.0
+after each rebuild (final sha256 8cf55710), and its GDS differs only in the
+timestamps of its header. ``signoff run signoff/wren_dce.toml`` on that build
+of commit ec940c5::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS wren_dce: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with setup +0.59348 ns, hold +0.10233 ns and 96.63 mW, as in run r15. The ECO
+revision was not rebuilt or signed off again in this run; its inputs (the base
+database, the ECO RTL and ``flow/eco.tcl``) are unchanged. A clean clone of
+commit ec940c5 passed ``make ci`` with an empty HOME: 13 passed, 0 failed,
+8 minutes.

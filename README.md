@@ -127,8 +127,10 @@ hold at ff_n40C_1v95.
 The grade's hand-off views come from `make views-83mhz` (also part of `make
 views`) in `build/views/83mhz`. The release 1.0 revisions are unchanged: the
 base revision rebuilds to its released DEF (sha256 8cf55710), its GDS differs
-only in the timestamps of the GDS header, and their rows in `runs/signoff.csv`
-did not move.
+only in the timestamps of the GDS header, its whole sign-off on that build
+passed again with the record check (run r21), and the rows of both revisions
+in `runs/signoff.csv` did not move. The ECO revision was not rebuilt in that
+run.
 
 ## What is open or weak
 
