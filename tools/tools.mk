@@ -3,8 +3,10 @@
 SYNTHESIZE = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
 
 # LAYOUT
-# laypnr takes OpenROAD scripts; the thread count is pinned so that runs repeat exactly.
-LAYOUT_THREADS ?= 8
+# laypnr takes OpenROAD scripts. The thread count is set here alone and cannot be overridden from
+# the command line or the environment, since runs repeat exactly only at one count and the count is
+# part of every layout stage's stamp.
+override LAYOUT_THREADS := 8
 LAYOUT = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 
 # LOG CHECKS
