@@ -63,7 +63,9 @@ route: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
 # A stage reruns when the content of its inputs changes, not their dates. Each stamp holds the
-# checksums of the inputs and the command, and is rewritten only when these differ.
+# checksums of the inputs and the command, and is rewritten only when these differ. The command
+# holds the layout thread count, which tools/tools.mk pins, so that no call rebuilds a folder that
+# another call with the same inputs has built.
 define write_stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); printf '%s\n' '$(2)'; } > $@.new
@@ -85,7 +87,7 @@ $(SRAM_LIB): $(SRAM_KIT_LIB)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
 # SYNTHESIS
-SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SLOW_LIB) $(SRAM_LIB) \
+SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SLOW_LIB) $(SRAM_LIB) \
     $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE | $(SRAM_LEF) $(SRAM_LIB)
@@ -99,7 +101,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 # FLOORPLAN
 FLOORPLAN_INPUTS := $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/settings.tcl $(FLOW_SETTINGS) $(DROP_IN_DEF) scripts/def_pins.py \
-    tools/tools.mk $(SRAM_LEF) $(SRAM_LIB)
+    $(SRAM_LEF) $(SRAM_LIB)
 
 $(FLOW_DIR)/floorplan.sha256: FORCE | $(NETLIST)
 	$(call write_stamp,$(FLOORPLAN_INPUTS),$(LAYOUT))
@@ -111,7 +113,7 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 
 # PLACEMENT
 PLACE_INPUTS := $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/loop_trees.tcl flow/scan.tcl flow/settings.tcl $(FLOW_SETTINGS) \
-    $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk
+    $(FUNC_SDC) $(SHIFT_SDC)
 
 $(FLOW_DIR)/place.sha256: FORCE | $(FLOW_DIR)/floorplan.odb
 	$(call write_stamp,$(PLACE_INPUTS),$(LAYOUT))
@@ -122,7 +124,7 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha256
 	@grep -h '^place:\|^scan:' $(FLOW_DIR)/place.log
 
 # CLOCK TREE
-TIMING_INPUTS := flow/settings.tcl $(FLOW_SETTINGS) flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk
+TIMING_INPUTS := flow/settings.tcl $(FLOW_SETTINGS) flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 $(FLOW_DIR)/cts.sha256: FORCE | $(FLOW_DIR)/place.odb
 	$(call write_stamp,$(FLOW_DIR)/place.odb flow/cts.tcl $(TIMING_INPUTS),$(LAYOUT))
@@ -159,7 +161,12 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.sha256
 GDS_FILES := $(KIT_DIR)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(KIT_DIR)/sky130_sram_macros/gds/$(SRAM).gds
 LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
+GDS_INPUTS := flow/gds.py $(LAYER_MAP) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(GDS_FILES)
+
+$(FLOW_DIR)/gds.sha256: FORCE | $(FLOW_DIR)/final.odb
+	$(call write_stamp,$(FLOW_DIR)/final.def $(GDS_INPUTS),python3 flow/gds.py)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sha256
 	python3 flow/gds.py --def $(FLOW_DIR)/final.def --map $(LAYER_MAP) --out $@ \
 	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) $(addprefix --gds ,$(GDS_FILES))
 
@@ -290,20 +297,23 @@ check-power-sources: $(FLOW_DIR)/final.odb
 	    status=$$?; grep '^check' $(FLOW_DIR)/power_sources.log; exit $$status
 
 # SIGN-OFF
-# SIGNOFF_FLAGS passes options to both runs, such as --release for a release.
+# SIGNOFF_FLAGS passes options to every sign-off run, such as --release for a release.
 SIGNOFF_FLAGS ?=
 
-# Both revisions, each from the RTL to the GDS, then the sign-off command and the project's own
-# checks, one revision after the other. The checks run even where the command fails, and the
-# target fails if any of them did.
+# The base and ECO revisions from the RTL to the GDS, with their hand-off views, then one build
+# after the other: the base revision's sign-off and routed checks, the ECO revision's, the bad
+# inputs of the routed checks, the speed grade from the RTL to its sign-off, routed checks and
+# views. The checks run even where a command fails, and the target fails if any of them did.
 signoff: $(FLOW_DIR)/final.gds $(BUILD)/eco/flow/final.gds views-base views-eco
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-floorplan check-routed check-clocks check-power-sources report-sram-capture || status=1; \
 	$(MAKE) xcheck regcheck || status=1; \
 	$(MAKE) scan-sim SCAN_STAGE=final || status=1; \
+	$(MAKE) equivalence-routed || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) routed-checks-fail || status=1; \
+	$(MAKE) grade-signoff || status=1; \
 	exit $$status
 
 # CI
@@ -458,7 +468,7 @@ $(ECO_SRC)/stamp: $(ECO_SRC)/inputs.sha256
 # for the cones that the ECO stage copies, and the synthesized netlist of the ECO sign-off.
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
-ECO_SYNTH_INPUTS = $(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SLOW_LIB) $(SRAM_LIB) \
+ECO_SYNTH_INPUTS = $(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SLOW_LIB) $(SRAM_LIB) \
     $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 .PHONY: eco-synth
 
@@ -493,7 +503,10 @@ $(ECO_FLOW_DIR)/final.odb: $(ECO_FLOW_DIR)/eco.sha256
 	cp $(FLOW_DIR)/scan_chains.txt $(ECO_FLOW_DIR)/scan_chains.txt
 	@grep -h '^eco' $(ECO_FLOW_DIR)/eco.log
 
-$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb flow/gds.py
+$(ECO_FLOW_DIR)/gds.sha256: FORCE | $(ECO_FLOW_DIR)/final.odb
+	$(call write_stamp,$(ECO_FLOW_DIR)/final.def $(GDS_INPUTS),python3 flow/gds.py)
+
+$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/gds.sha256
 	python3 flow/gds.py --def $(ECO_FLOW_DIR)/final.def --map $(LAYER_MAP) --out $@ \
 	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) $(addprefix --gds ,$(GDS_FILES))
 
@@ -727,11 +740,12 @@ equivalence-routed: $(FLOW_DIR)/final.odb | $(NETLIST)
 	cd $(ROUTED_EQ_DIR) && $(PROVE) job.yaml > prove.log 2>&1; status=$$?; tail -3 prove.log; exit $$status
 
 # GRADE SIGN-OFF
-# The grade from the RTL to the GDS, then the sign-off command, whose [frozen] section compares
-# ports, pins and outline with the routed base database, and the project's own checks. The checks
-# run even where the command fails, and the target fails if any of them did.
+# The grade from the RTL to the GDS and its views, then the sign-off command, whose [frozen] section
+# compares ports, pins and outline with the routed base database, and the project's own checks. The
+# checks run even where the command fails, and the target fails if any of them did.
 grade-signoff: $(FLOW_DIR)/final.odb
 	$(MAKE) --no-print-directory gds $(GRADE_VARS)
+	$(MAKE) --no-print-directory views-$(GRADE)
 	status=0; \
 	signoff run signoff/$(DESIGN)_$(GRADE).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-routed check-clocks check-power-sources report-sram-capture \
@@ -740,3 +754,31 @@ grade-signoff: $(FLOW_DIR)/final.odb
 	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=final $(GRADE_VARS) || status=1; \
 	$(MAKE) --no-print-directory equivalence-routed $(GRADE_VARS) || status=1; \
 	exit $$status
+
+
+#######################################################################
+# UNIT PROOFS
+#######################################################################
+
+# Each unit that the speed grade changes is proved cycle-exact against the base unit, from a reset
+# on, as tests/proofs/NAME.json describes it. The -fails run proves a copy of the grade RTL with
+# the proof's bad case applied and passes only on a counterexample.
+UNIT_PROOFS := sequencer regs loop_filter slot_phase
+UNIT_PROOF_DIR := $(BUILD)/proofs
+.PHONY: unit-proofs unit-proofs-fail
+
+unit-proof-%:
+	$(PROVE_UNIT) $* --work $(UNIT_PROOF_DIR)/$*
+
+unit-proof-%-fails:
+	rm -rf $(UNIT_PROOF_DIR)/$*_bad && mkdir -p $(UNIT_PROOF_DIR)/$*_bad/root
+	cp -r grade $(UNIT_PROOF_DIR)/$*_bad/root/
+	cd $(UNIT_PROOF_DIR)/$*_bad/root && patch -s -p1 < $(CURDIR)/tests/cases/proof_$*_bad.patch
+	$(PROVE_UNIT) $* --root $(UNIT_PROOF_DIR)/$*_bad/root --work $(UNIT_PROOF_DIR)/$*_bad/work \
+	    > $(UNIT_PROOF_DIR)/$*_bad/proof.log 2>&1; status=$$?; tail -1 $(UNIT_PROOF_DIR)/$*_bad/proof.log; \
+	    test $$status -eq 1 && grep -q '^proof $*: FAIL (counterexample' $(UNIT_PROOF_DIR)/$*_bad/proof.log
+	@echo "proof $* failed on its bad case, as it must"
+
+unit-proofs: $(addprefix unit-proof-,$(UNIT_PROOFS))
+
+unit-proofs-fail: $(addprefix unit-proof-,$(addsuffix -fails,$(UNIT_PROOFS)))
