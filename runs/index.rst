@@ -216,3 +216,12 @@ otherwise; a dash is a figure that the stage does not give.
      - 0
      - 0
      - 42,281 cells; 115.05 mW; IR 0.54%
+   * - `r22 <r22_no_rebuild.rst>`_
+     - 60d36e2
+     - grade checks on a built folder: no layout stage reran; views of base and grade compared
+     - -
+     - -
+     - -
+     - -
+     - -
+     - DEFs equal to r17 and r21
