@@ -39,3 +39,7 @@ define write_reference
 endef
 EQUIVALENCE_JOB = python3 tools/equivalence_job.py
 PROVE = eqcheck --config
+
+# UNIT PROOFS
+# Each speed-grade unit against its base unit, from a description in tests/proofs.
+PROVE_UNIT = python3 tools/unit_proof.py
