@@ -303,7 +303,8 @@ SIGNOFF_FLAGS ?=
 # The base and ECO revisions from the RTL to the GDS, with their hand-off views, then one build
 # after the other: the base revision's sign-off and routed checks, the ECO revision's, the bad
 # inputs of the routed checks, the speed grade from the RTL to its sign-off, routed checks and
-# views. The checks run even where a command fails, and the target fails if any of them did.
+# views, and the unit proofs of the grade with their bad cases. The checks run even where a command
+# fails, and the target fails if any of them did.
 signoff: $(FLOW_DIR)/final.gds $(BUILD)/eco/flow/final.gds views-base views-eco
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
@@ -314,6 +315,7 @@ signoff: $(FLOW_DIR)/final.gds $(BUILD)/eco/flow/final.gds views-base views-eco
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) routed-checks-fail || status=1; \
 	$(MAKE) grade-signoff || status=1; \
+	$(MAKE) unit-proofs unit-proofs-fail || status=1; \
 	exit $$status
 
 # CI

@@ -33,6 +33,7 @@ step corner-points make points eco-points
 step grade-function signoff run signoff/wren_dce_83mhz.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/signoff-83mhz-function
 step grade-checks make grade-xcheck grade-regcheck
+step grade-proofs make unit-proofs unit-proofs-fail
 
 # FLOW THROUGH PLACEMENT
 step flow make flow-ci
