@@ -5,7 +5,7 @@ Design review
 The plan was reviewed against the requirements by reading, with concrete cases
 worked through step by step. Each row is a case that broke the plan, how the
 plan was changed, and the test or run that shows the fix. A second round of
-cases came later; its rows start at D1.
+cases came later; its rows start at D1. The rows of the speed grade start at G1.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +234,102 @@ cases came later; its rows start at D1.
        of the slot (bench change of commit c00a303, both revisions).
      - r15: mutant 104 caught by the carrier run; 30 of 30 and 20 of 20
        sign-off mutants caught on the ECO revision, and both benches pass
+   * - G1
+     - Speed grade: the pin placer follows the netlist, so the grade's own
+       floorplan put 108 of its pins away from the base revision's places,
+       and the grade was no drop-in for the base.
+     - high
+     - The grade's floorplan takes the die and every signal pin shape from
+       the routed base DEF (``scripts/def_pins.py``) and stops if the die
+       differs. The grade's sign-off configuration freezes ports, pins, pin
+       order and outline against the routed base database.
+     - r21: the first sign-off run failed the frozen check with 108 pins
+       moved; after the fix the frozen check passes with 0 changes
+   * - G2
+     - Speed grade: case analysis holds ``scan_en`` in both modes of the
+       flow, so no repair after the clock tree saw the enable net. One
+       enable net, a 1,270 um wire from a buf_4 across the band, reached
+       1.574 ns of slew against the 1.5 ns limit.
+     - medium
+     - A repair stage on the routed database (``flow/route_eco.tcl``) frees
+       the enable, repairs slew and capacitance to a tenth below their
+       limits and routes the changed nets again (4 cells added, 24
+       resized).
+     - r21: electrical check passes; the first sign-off run had failed it
+   * - G3
+     - Speed grade: filling the empty north-east and south-east corners of
+       the carrier region with filter cells gained about 0.1 ns, but the
+       wires from the band turned round the easternmost SRAMs' corners and
+       overflowed the gcells there, with or without a channel along the
+       macros.
+     - medium
+     - The corners stay at 10% density and the carrier region at its base
+       size. A 50 um strip at 20% outside the region's west edge and the
+       full met3 and met4 tracks in global routing give the nets between
+       filter and carrier loop room to cross.
+     - r20: trials p3 to p6 and g2 overflowed (1 to 9 edges); t1 and the
+       routed build have 0 edges over and no router violation
+   * - G4
+     - Speed grade: the inverter clock tree with clock gates held at the
+       median of their registers gave 2.963 ns of insertion on a global
+       route in the trials, but 3.468 ns routed, against the base's 3.84 ns.
+       An earlier routed build read 3.014 ns, so the gain moves with
+       placement.
+     - low
+     - Accepted: the grade closes with the routed tree (setup +0.377 ns at
+       ss). The gain is stated as the routed figure, and the trials' figure
+       is not used as a margin.
+     - r19 (trials), r21 (``make grade-check-clocks``: 3.468 ns, skew
+       0.294 ns); open in the release note
+   * - G5
+     - Speed grade: the loop filter forms the NCO's next phase, so nothing
+       reads its ``prop`` register any more, and synthesis removes it. The
+       register check still compares it with the model.
+     - low
+     - Kept in the RTL, so that the register check and the model keep one
+       list of loop-filter registers. The routed netlist is proved equal to
+       the grade RTL, where ``prop`` drives no output.
+     - r19, r21: register check 16,956 passed; routed equivalence proof
+       complete; open in the release note
+   * - G6
+     - A check called with another layout thread count restamped the grade's
+       build folder and started to rebuild it while sign-off was reading it,
+       since the stamps hold the layout command with its thread count.
+     - medium
+     - The thread count is pinned once with ``override`` in the make
+       include, so neither the command line nor the environment changes it.
+       The make include is no stage input, since the stamps hold the
+       commands, and the GDS merge reruns on content, not dates.
+     - r22: ``make grade-gds`` and then every grade check target, with no
+       layout stage run again
+   * - G7
+     - Speed grade: a copy of the tap cell whose ``write_imag`` select copy
+       resets to 0 instead of 1 passed the register check (r19). The reason
+       given then, that OUTAGE reloads the taps in that cycle, is not what
+       hides it: with ``tap_load`` low the copy still writes nothing wrong.
+     - low
+     - None in the design. The copy differs only in the first cycle after a
+       reset. There ``update_second`` is 0, ``product0``, ``product1`` and
+       ``wi`` hold their reset value 0, so the write that the correct copy
+       makes stores 0 into a ``wi`` of 0 for any step size. From the first
+       edge on, both cells load every register by the same logic from the
+       same inputs, and the clock gates' latches agree again in the next low
+       phase. The copy is therefore an equivalent mutant, and no test can
+       fail on it. This argument is written, not machine-checked.
+     - r23: a bounded check of the tap outputs over 10 cycles from a reset
+       passed; a full-state bounded check and the equivalence checker gave no
+       answer (30 and 22 minutes); open in the release note
+   * - G8
+     - Speed grade: the sequencer and register-file changes were proved equal
+       to the base units only in uncommitted sketches, the register file's
+       with reset at the start alone, and the loop filter's change rested on
+       the unproved claim that ``theta`` holds from the loop filter's write
+       to the NCO's step.
+     - medium
+     - Committed unit proofs (``make unit-proofs``) of the sequencer, the
+       register file, the loop filter with the NCO in its scheduler and
+       sequencer environment, with the claim asserted, and the slot-phase
+       copies, each from a reset with the reset free afterwards, each with a
+       bad case that must give a counterexample (``make unit-proofs-fail``).
+     - r23: all four prove and all four bad cases fail; the slot-phase proof
+       runs the array at 12 taps per branch, since 10 gave no answer

@@ -225,3 +225,12 @@ otherwise; a dash is a figure that the stage does not give.
      - -
      - -
      - DEFs equal to r17 and r21
+   * - `r23 <r23_unit_proofs.rst>`_
+     - 4010cd3
+     - unit proofs of the grade: four pass, four bad cases fail; write_imag copy undecided
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3 min 24 s
