@@ -26,13 +26,24 @@ detector; a top level closed against one revision should be timed again with
 the other's views.
 
 A third layout, the 83.33 MHz speed grade of the base revision, has the base
-function cycle for cycle with ``clk`` at 12.0 ns. Its ports, pin shapes, pin
-order and outline equal those of the routed base revision (sign-off's frozen
-check, run r21), and it keeps the base power grid and supply points, so it
-drops into the same floorplan. Its clock tree, placement and timing models are
-its own: a top level closed against the base must be timed again with the
-grade's views, at the grade's clock period. Its SDCs are
-``constraints/wren_dce_83mhz_func.sdc`` and ``constraints/wren_dce_83mhz_shift.sdc``.
+function cycle for cycle with ``clk`` at 12.0 ns. It drops into the same
+floorplan as the base, as the section on the speed grade below details.
+
+Which build to take
+===================
+
+==========================  ===============================================
+``clk`` at the top level    build
+==========================  ===============================================
+up to 75 MHz (13.333 ns)    base revision, or the ECO revision once the
+                            256-QAM phase-noise qualification has passed
+above 75 MHz, up to 83.33   speed grade (``build/views/83mhz``), signed off
+MHz (12.0 ns)               at 12.0 ns only
+==========================  ===============================================
+
+The grade is not signed off at 13.333 ns, and at 75 MHz it would cost power
+for nothing that the base lacks: it has 242 more registers and a clock tree of
+its own. ``pclk`` is 40 MHz in every build.
 
 ``make views`` writes the hand-off views of each revision into its own
 folder, ``build/views/base``, ``build/views/eco`` and ``build/views/83mhz``:
@@ -51,26 +62,82 @@ file                                    content
                                         written from (no driving cell)
 ======================================  ==================================
 
-The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Both revisions
-are signed off at the same targets, release 1.0 in run r15 (a clean checkout
-of commit c00a303, ``make signoff SIGNOFF_FLAGS=--release``) and again, with
-the same figures, in run r17 on commit 1662b23:
+The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. All three
+builds were signed off with the release bars in one run, release 1.1's run
+r24 (a clean clone of commit 5b62468, ``make signoff
+SIGNOFF_FLAGS=--release``), with the figures of release 1.0's runs r15 and r17
+for the base and ECO revisions:
 
-==========  ===============================  ======================================
-revision    sign-off                         figures of run r15
-==========  ===============================  ======================================
-base        SIGNOFF PASS, 30 checks,         setup +0.593 ns (ss), hold +0.102 ns
-            ``signoff/wren_dce.toml``        (ff), 96.63 mW (tt, workload run)
-ECO         SIGNOFF PASS, 31 checks,         setup +0.565 ns (ss), hold +0.102 ns
-            ``signoff/wren_dce_eco.toml``    (ff), 97.03 mW; 30 cells added, 8
-                                             moved, clock tree and placement
-                                             outside the phase detector unchanged
-==========  ===============================  ======================================
+==========  =================================  ======================================
+build       sign-off                           figures of run r24
+==========  =================================  ======================================
+base        SIGNOFF PASS, 30 checks,           setup +0.593 ns (ss), hold +0.102 ns
+            ``signoff/wren_dce.toml``          (ff), 96.63 mW (tt, workload run)
+ECO         SIGNOFF PASS, 31 checks,           setup +0.565 ns (ss), hold +0.102 ns
+            ``signoff/wren_dce_eco.toml``      (ff), 97.03 mW; 30 cells added, 8
+                                               moved, clock tree and placement
+                                               outside the phase detector unchanged
+grade       SIGNOFF PASS, 31 checks,           setup +0.377 ns (ss) at 12.0 ns, hold
+            ``signoff/wren_dce_83mhz.toml``    +0.106 ns (ff), 115.05 mW; ports, pins,
+                                               pin order and outline frozen against
+                                               the base
+==========  =================================  ======================================
 
-The README and the release note (doc/release.rst) give the full tables and
+The README and the release notes give the full tables and
 what is open, such as the ECO revision's narrower carrier pull-in in DD1. The ports and
 registers are in the interface notes (doc/interface.rst) and are the same in
 both revisions.
+
+Speed grade against the base
+============================
+
+The grade keeps the base revision's ports, pin shapes and order, outline,
+macro places, power grid and supply points. We compared the views of the two
+builds with ``scripts/compare_views.py`` on the builds of run r22, whose routed
+DEFs are byte for byte those of runs r17 (base) and r21 (grade):
+
+* **LEF.** The same size, the same 173 pins with the same shapes on the same
+  layers, and the same obstructions on every layer. The files differ only in
+  the antenna figures of 126 pins (``ANTENNAGATEAREA``,
+  ``ANTENNAPARTIALMETALAREA`` and the ratios), because other cells and wires
+  sit behind those pins. The top level's antenna check must read the grade's
+  LEF.
+* **Pins.** The 173 pins of the two routed DEFs are identical in net,
+  direction, use, layer, shape and place. Sign-off's frozen check compares
+  them with the routed base database on every whole run of the grade.
+* **Supply points.** The same 56 points per rail at the ends of the met5
+  straps, in both sign-off configurations; the project's supply-point check
+  passes on both routed databases.
+
+The timing views differ everywhere, since the grade's placement and clock tree
+are its own. A top level closed against the base must be timed again with the
+grade's views at the grade's period. The clock latency that the views give
+(clock-tree path, over the table's slews):
+
+==============  =====================  =====================  ===================
+corner          ``clk``, base          ``clk``, grade         ``pclk``, base and
+                                                              grade
+==============  =====================  =====================  ===================
+ss_100C_1v60    4.293 to 5.109 ns      4.208 to 5.062 ns      1.123 to 1.723,
+                                                              0.730 to 1.435 ns
+tt_025C_1v80    2.367 to 2.839 ns      2.321 to 2.933 ns      0.625 to 1.098,
+                                                              0.418 to 0.977 ns
+ff_n40C_1v95    1.585 to 1.991 ns      1.546 to 2.035 ns      0.367 to 0.825,
+                                                              0.279 to 0.734 ns
+==============  =====================  =====================  ===================
+
+The project's clock report on the routed databases gives the mean insertion to
+the registers: ``clk`` 3.844 ns (ss) and 1.376 ns (ff) for the base against
+3.468 and 1.290 ns for the grade, ``pclk`` 1.329 and 0.487 ns against 0.915 and
+0.346 ns (run r22).
+
+Sign-off's power figure on the same workload run at tt is 115.05 mW for the
+grade at 83.33 MHz against 96.63 mW for the base at 75 MHz (runs r21 and
+r15). The clock ratio alone would give 107.4 mW; the rest is the grade's 242
+extra registers, most of them the tap cells' select copies, and its clock tree.
+The macros draw 39.45 mW of the grade's figure. The grid and its supply points
+are the base's, and the grade's static IR drop is 0.54% per rail against the
+base's 0.49%.
 
 Placement and pins
 ==================
@@ -97,8 +164,8 @@ Power
 Clocks and resets
 =================
 
-* ``clk`` (75 MHz) and ``pclk`` (40 MHz) are independent; the block needs no
-  phase relation between them.
+* ``clk`` (75 MHz, or 83.33 MHz for the speed grade) and ``pclk`` (40 MHz)
+  are independent; the block needs no phase relation between them.
 * ``rst_n`` and ``presetn`` may assert at any time. Each must stay low for the
   minimum length of the interface notes (Resets).
 * The clock trees of the block start at the clock pins; the Liberty views carry

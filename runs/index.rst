@@ -234,3 +234,12 @@ otherwise; a dash is a figure that the stage does not give.
      - -
      - -
      - 3 min 24 s
+   * - `r24 <r24_release_1_1.rst>`_
+     - 5b62468
+     - release 1.1: make signoff --release from a clean clone, SIGNOFF PASS for base, ECO and grade
+     - +0.593 / +0.565 / +0.377
+     - 0.00
+     - +0.102 / +0.102 / +0.106
+     - 0
+     - 0
+     - 40,867 / 40,599 / 42,281 cells; 75 min

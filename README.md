@@ -8,24 +8,24 @@ phase, adapts the taps blind and then decision-directed up to 256-QAM, and
 hands one soft symbol every six cycles to the demapper. It is a flat sky130hd
 block at 75 MHz with an APB register interface at 40 MHz.
 
-## Release 1.0: two revisions
+## Releases
 
-| revision | what it is | sign-off |
-|---|---|---|
-| base | the block as frozen (RTL of commit e454408); the carrier loop's phase detector uses every decision | `SIGNOFF PASS`, 30 checks, release bars (runs r15, r17) |
-| ECO | the base layout with one functional ECO: in the first carrier stage (DD1) only corner decisions steer the loop (specification, ECO revision) | `SIGNOFF PASS`, 31 checks (the frozen check included), release bars (runs r15, r17) |
+| build | what it is | `clk` | sign-off |
+|---|---|---|---|
+| base | the block as frozen (RTL of commit e454408); the carrier loop's phase detector uses every decision | 75 MHz | `SIGNOFF PASS`, 30 checks, release bars (runs r15, r17, r24) |
+| ECO | the base layout with one functional ECO: in the first carrier stage (DD1) only corner decisions steer the loop (specification, ECO revision) | 75 MHz | `SIGNOFF PASS`, 31 checks (the frozen check included), release bars (runs r15, r17, r24) |
+| speed grade | the base function with nine units of its own, laid out as a drop-in for the base | 83.33 MHz | `SIGNOFF PASS`, 31 checks (the frozen and record checks included), release bars (run r24); 30 checks in run r21, which recorded its figures |
 
-Release 1.0 is the commit tagged `v1.0`. Its design, flow, bench and sign-off
-configuration are those of commit 1662b23, from a clean checkout of which
-`make signoff SIGNOFF_FLAGS=--release` rebuilt every stage of both revisions
-and gave `SIGNOFF PASS` for each (run r17), with every figure equal to that of
-the first release run r15 (commit c00a303). Run r16 recorded both revisions
-with `--record` on r15's build, and the recorded figures (`runs/signoff.csv`)
-did not move. Later commits change only documents and run records.
-Both revisions have the same ports, pins, outline,
-power grid, clock tree and placement outside the carrier loop; the
-integration notes (doc/integration.rst) say which to take, and the release
-note (doc/release.rst) what is closed and what is open.
+Release 1.1 is the commit tagged `v1.1`. It adds the speed grade and keeps the
+base and ECO revisions of release 1.0 (tag `v1.0`) as they were: both rebuild
+to the same figures, and their rows of `runs/signoff.csv` did not move. From a
+clean clone of commit 5b62468, `make signoff SIGNOFF_FLAGS=--release` rebuilt
+all three builds in an empty build folder and gave `SIGNOFF PASS` for each
+(run r24). Release 1.0's design, flow, bench and sign-off configuration
+are those of commit 1662b23, signed off in runs r15 and r17. All builds have
+the same ports, pins, outline and power grid; the integration notes say which
+to take for which clock, and the release notes (wren_dce release 1.0, wren_dce
+release 1.1) what is closed and what is open.
 
 ![Routed layout](doc/layout.png)
 
@@ -41,7 +41,7 @@ doc/eco_carrier_after.png).*
 
 Figures of run r15 (clean checkout of commit c00a303, `make signoff
 SIGNOFF_FLAGS=--release`), from sign-off's reports, unless the row names
-another run; run r17 on commit 1662b23 gave the same figures. Setup at ss_100C_1v60, hold at ff_n40C_1v95 unless stated.
+another run; runs r17 (commit 1662b23) and r24 (commit 5b62468) gave the same figures. Setup at ss_100C_1v60, hold at ff_n40C_1v95 unless stated.
 
 | target | specification | base | ECO |
 |---|---|---|---|
@@ -98,13 +98,22 @@ met3 and met4 in global routing, and a repair stage on the routed database
 sign-off with `signoff/wren_dce_83mhz.toml`, whose `[frozen]` section compares
 ports, pins, pin order and outline with the routed base database.
 
+`make unit-proofs` proves each changed unit cycle-exact against its base unit
+from a reset, with the reset free afterwards: the sequencer, the register
+file, the loop filter with the NCO in its scheduler and sequencer environment
+(with the claim that `theta` holds from the loop filter's write to the NCO's
+step), and the scheduler with the filter array's slot-phase copies. Each proof
+must also fail on a bad case in `tests/cases` (run r23).
+
 ![Routed layout of the grade](doc/layout_83mhz.png)
 
 *Routed layout of the grade (run r21), drawn by `make grade-picture`, with
 its decap and fill cells.*
 
 Figures of run r21 (`signoff run signoff/wren_dce_83mhz.toml --record` on the
-build of commit 6ab4d1f): `SIGNOFF PASS`, 30 checks. Setup at ss_100C_1v60,
+build of commit 6ab4d1f): `SIGNOFF PASS`, 30 checks. The release run r24
+rebuilt the grade to the same DEF and gave `SIGNOFF PASS` with the release
+bars and the same figures (31 checks, the record check among them). Setup at ss_100C_1v60,
 hold at ff_n40C_1v95.
 
 | target | specification | grade |
@@ -134,8 +143,8 @@ run.
 
 ## What is open or weak
 
-These are written down in full in the release note (doc/release.rst) and the
-run records. None of them is a failing sign-off item: there is no
+These are written down in full in the release notes (wren_dce release 1.0
+and 1.1) and the run records. None of them is a failing sign-off item: there is no
 `signoff/pending` or `tb/pending` file, since nothing in sign-off is open.
 
 - **Listed miss, ECO revision:** `make eco-carrier-64qam` runs the base
@@ -161,15 +170,26 @@ run records. None of them is a failing sign-off item: there is no
   speed grade has it (run r19).
 - **Speed grade:** the loop filter's `prop` register stays in the grade RTL,
   where the register check compares it, but no logic reads it and synthesis
-  removes it, so the grade's netlist has no such register. The unit proofs of
-  the sequencer and register-file changes (run r19) are not committed, and the
-  register file's assumes reset only at the start; the bench's reset runs
-  cover resets mid-run. The routed clock insertion (3.468 ns) gained less than
-  the clock-tree trials (2.963 ns on a global route), and an earlier routed
-  build read 3.014 ns: the figure moves with placement. The grade's sign-off
-  rtl check rests 1,265 of 12,123 compare points on random cycles; the
-  project's routed proof is complete. A make call with another thread count
-  rebuilds a layout folder, since the stamps hold the command line.
+  removes it, so the grade's netlist has no such register. The routed clock
+  insertion (3.468 ns) gained less than the clock-tree trials (2.963 ns on a
+  global route), and an earlier routed build read 3.014 ns: the figure moves
+  with placement. The grade's sign-off rtl check rests 1,265 of 12,123
+  compare points on random cycles; the project's routed proof is complete.
+- **The write_imag copy is not machine-checked:** a grade tap cell whose
+  `write_imag` select copy resets to 0 passes the register check. It differs
+  only in the first cycle after a reset, where the correct copy writes 0 into
+  a `wi` of 0, so it is an equivalent mutant by a written argument; neither
+  prover decided it (run r23).
+- **Limits of the grade's unit proofs:** the slot-phase proof runs the filter
+  array at its default of 12 taps per branch, since the prover gave no answer
+  at the 10 that the block builds in 25 minutes; the changed logic does not
+  depend on the count. The loop-filter proof cuts out the derotator, slicer
+  and phase detector, which neither revision changes, and gives both sides one
+  shared free value for their outputs, because the induction did not finish
+  with the derotator's multipliers in 15 minutes. The register-file proof
+  takes the read data register, which has no reset in either revision, to
+  power up alike in both. The equivalence checker judges glitches on clocks
+  and resets with a best-effort guard only.
 - **Global routing is marginal** at the carrier region's west edge: the
   tightest area stands at 114 to 117% of its tracks in the global routes of
   both builds of run r12; the final build routes with no overflow and no
@@ -181,7 +201,7 @@ run records. None of them is a failing sign-off item: there is no
 
 | folder | content |
 |---|---|
-| `doc/` | specification (the plan), interface notes, integration notes, design review, release note |
+| `doc/` | specification (the plan), interface notes, integration notes, design review, release notes 1.0 and 1.1 |
 | `rtl/` | SystemVerilog of the base revision, one module per file |
 | `model/` | cycle-exact reference model |
 | `eco/` | the ECO revision: patches of the RTL, the model and the bench, its file list and its mutants |
@@ -202,12 +222,13 @@ which judges every result: only its `SIGNOFF PASS` is signed off.
 
 | command | does |
 |---|---|
-| `make ci` | the landing checks: sign-off of function (lock, design, bench, coverage, mutants) for both revisions and the speed grade, the speed grade's four-state and register checks, the corner points, the flow through placement, the equivalence proof of the placed netlist, the early sign-off, the four-state check, the register comparison, the scan shift and the bad-input checks |
+| `make ci` | the landing checks: sign-off of function (lock, design, bench, coverage, mutants) for both revisions and the speed grade, the speed grade's four-state and register checks and unit proofs, the corner points, the flow through placement, the equivalence proof of the placed netlist, the early sign-off, the four-state check, the register comparison, the scan shift and the bad-input checks |
 | `make place`, `make route`, `make gds` | the flow up to a stage; each stage reruns only when its inputs' content changes |
 | `make eco` | the ECO stage on the routed base database (`build/eco/flow`) |
 | `make views` | hand-off views of both revisions and the speed grade: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, in `build/views/base`, `build/views/eco` and `build/views/83mhz` |
 | `make grade-TARGET` | any flow or check target on the speed grade, in `build/83mhz` (`make grade-gds`, `make grade-report-budget`, `make grade-regcheck`) |
 | `make grade-signoff` | the speed grade from the RTL to the GDS, its sign-off and the project's own checks on it, including the equivalence proof of the routed netlist |
-| `make signoff` | every stage from a clean checkout, the whole sign-off of both revisions and the project's own checks; `SIGNOFF_FLAGS=--release` or `--record` pass to both runs |
+| `make signoff` | all three builds from a clean checkout, in this order: synthesis to GDS of the base and ECO revisions and their views; the base revision's sign-off, routed checks, four-state and register checks, scan shift and routed equivalence proof; the ECO revision's sign-off, checks, scan shift and equivalence proof; the bad inputs of the routed checks; the speed grade from synthesis to GDS, its views, sign-off, routed checks and routed equivalence proof; the grade's unit proofs and their bad cases. It fails if any part fails. `SIGNOFF_FLAGS=--release` or `--record` pass to all three sign-off runs. It took 75 minutes on 8 layout threads (run r24) |
+| `make unit-proofs` | the grade's units proved cycle-exact against the base units; `make unit-proofs-fail` runs each proof on its bad case, which must give a counterexample |
 
 The test command is `make ci`.
