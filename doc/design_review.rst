@@ -353,8 +353,9 @@ spare base and the metal-only ECO revision at M1.
      - ``make signoff`` takes the flags of the spare base and the metal ECO
        in ``SPARES_FLAGS`` and ``ECO_METAL_FLAGS``, so that such a build runs
        without ``--release`` and ends SIGNOFF OPEN, and the README says so.
-     - the release 1.2 run (not yet made); neither build has a pending row
-       (r26)
+     - r27, the release record: each of the five builds with its flags
+       (all ``--release``, since neither new build has a pending row) and its
+       verdict (``SIGNOFF PASS``)
    * - M3
      - The spare report was to fail on any spare input driven by logic, which
        every spare flop's clock, scan and reset inputs are by design.
@@ -380,7 +381,9 @@ spare base and the metal-only ECO revision at M1.
      - Attempts are judged with ``signoff run --only`` on the deciding groups,
        whole runs are kept for the layouts that look closed, and the release
        run starts early in a session with the code frozen.
-     - none; a way of working (r25 shows the attempts judged so)
+     - a way of working, with no test: r25 shows the attempts judged so, and
+       r27 the release run made first in a session with the code frozen at
+       eed34ed
    * - M6
      - In a scratch session the router found other access points than the
        spare base's at 144 pins, so li1 and mcon changed; lone contacts put

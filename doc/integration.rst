@@ -97,7 +97,7 @@ for the base function, and the metal-only ECO revision
 (``build/views/eco_metal``) for the DD1 corner-point gate. The 1.0 base and ECO
 revisions stay released as they are, but they need two full mask sets.
 
-The mask list of the two GDS files (``make mask-list``, run r26) gives the
+The mask list of the two GDS files (``make mask-list``, runs r26 and r27) gives the
 masks that the pair shares and those that differ:
 
 =====================================  =======================================

@@ -261,3 +261,12 @@ otherwise; a dash is a figure that the stage does not give.
      - 0
      - 0
      - 790 spare cells (1.5%); 0 cells added or moved, 88 nets rerouted
+   * - `r27 <r27_release_1_2.rst>`_
+     - eed34ed
+     - release 1.2: make signoff --release from a fresh clone, SIGNOFF PASS for all five builds
+     - +0.593 / +0.565 / +0.377 / +0.431 / +0.081
+     - 0.00
+     - +0.102 / +0.102 / +0.106 / +0.118 / +0.118
+     - 0
+     - 0
+     - DEFs as released and as in r26; 2 h 10 min

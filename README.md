@@ -12,13 +12,22 @@ block at 75 MHz with an APB register interface at 40 MHz.
 
 | build | what it is | `clk` | sign-off |
 |---|---|---|---|
-| base | the block as frozen (RTL of commit e454408); the carrier loop's phase detector uses every decision | 75 MHz | `SIGNOFF PASS`, 30 checks, release bars (runs r15, r17, r24) |
-| ECO | the base layout with one functional ECO: in the first carrier stage (DD1) only corner decisions steer the loop (specification, ECO revision) | 75 MHz | `SIGNOFF PASS`, 31 checks (the frozen check included), release bars (runs r15, r17, r24) |
-| speed grade | the base function with nine units of its own, laid out as a drop-in for the base | 83.33 MHz | `SIGNOFF PASS`, 31 checks (the frozen and record checks included), release bars (run r24); 30 checks in run r21, which recorded its figures |
-| spare base | the base RTL laid out with 380 spare gates and flops, a drop-in for the base, the start of metal-only changes | 75 MHz | `SIGNOFF PASS`, 30 checks (the frozen check included), run r26, which recorded its figures; not yet in a release run |
-| metal-only ECO | the ECO revision's change made on the spare base with spares and metal alone: the two share every base layer, li1 and mcon | 75 MHz | `SIGNOFF PASS`, 30 checks (the frozen check with held layers included), run r26, which recorded its figures; not yet in a release run |
+| base | the block as frozen (RTL of commit e454408); the carrier loop's phase detector uses every decision | 75 MHz | `SIGNOFF PASS`, 30 checks, release bars (runs r15, r17, r24, r27) |
+| ECO | the base layout with one functional ECO: in the first carrier stage (DD1) only corner decisions steer the loop (specification, ECO revision) | 75 MHz | `SIGNOFF PASS`, 31 checks (the frozen check included), release bars (runs r15, r17, r24, r27) |
+| speed grade | the base function with nine units of its own, laid out as a drop-in for the base | 83.33 MHz | `SIGNOFF PASS`, 31 checks (the frozen and record checks included), release bars (runs r24, r27); 30 checks in run r21, which recorded its figures |
+| spare base | the base RTL laid out with 380 spare gates and flops, a drop-in for the base, the start of metal-only changes | 75 MHz | `SIGNOFF PASS`, 31 checks (the frozen and record checks included), release bars (run r27); 30 checks in run r26, which recorded its figures |
+| metal-only ECO | the ECO revision's change made on the spare base with spares and metal alone: the two share every base layer, li1 and mcon | 75 MHz | `SIGNOFF PASS`, 31 checks (the frozen check with held layers and the record check included), release bars (run r27); 30 checks in run r26, which recorded its figures |
 
-Release 1.1 is the commit tagged `v1.1`. It adds the speed grade and keeps the
+Release 1.2 is the commit tagged `v1.2`. It adds the spare base and the
+metal-only ECO revision built on it, so that the next tape-out can carry both
+functions on one set of base-layer masks, and keeps the builds of releases 1.0
+and 1.1 as they were. From a fresh clone of commit eed34ed (the tagged commit
+adds only records and notes), `make signoff SIGNOFF_FLAGS=--release` rebuilt
+all five builds in an empty build folder and gave `SIGNOFF PASS` for each in
+2 hours 10 minutes (run r27); every routed DEF was byte for byte that of its
+earlier signed run. No build has a pending row.
+
+Release 1.1 (tag `v1.1`) added the speed grade and kept the
 base and ECO revisions of release 1.0 (tag `v1.0`) as they were: both rebuild
 to the same figures, and their rows of `runs/signoff.csv` did not move. From a
 clean clone of commit 5b62468, `make signoff SIGNOFF_FLAGS=--release` rebuilt
@@ -26,8 +35,9 @@ all three builds in an empty build folder and gave `SIGNOFF PASS` for each
 (run r24). Release 1.0's design, flow, bench and sign-off configuration
 are those of commit 1662b23, signed off in runs r15 and r17. All builds have
 the same ports, pins, outline and power grid; the integration notes say which
-to take for which clock, and the release notes (wren_dce release 1.0, wren_dce
-release 1.1) what is closed and what is open.
+to take for which clock and tape-out, and the release notes (wren_dce release
+1.0, wren_dce release 1.1, wren_dce release 1.2) what is closed and what is
+open.
 
 ![Routed layout](doc/layout.png)
 
@@ -116,6 +126,8 @@ metal-only ECO uses around the error registers.*
 Figures of run r26: `make spares-signoff` and `make eco-metal-signoff` with
 `SIGNOFF_FLAGS=--record`, on the builds of commits 658d15a and d7a050d. Both
 gave `SIGNOFF PASS` with 30 checks, and every check of the project passed.
+The release run r27 rebuilt both to the same DEFs and figures and gave
+`SIGNOFF PASS` with 31 checks under `--release`.
 
 ## Speed grade at 83.33 MHz
 
@@ -240,12 +252,8 @@ and 1.1) and the run records. None of them is a failing sign-off item: there is 
   violation.
 - **Size:** 40,867 cells against the specification's "about 37,000" (run
   r02): register names and scan twins are kept for sign-off's checks.
-- **Release 1.2 is not made yet.** The spare base and the metal-only ECO
-  each passed a recorded whole sign-off (run r26), but the five-build
-  `make signoff SIGNOFF_FLAGS=--release` from a clean clone has not been run,
-  and `v1.2` is not tagged.
 - **Metal-only ECO:** via3 and met4 change where the change routes a net
-  again that had met4 pieces in the spare base (65 via3 cuts go), so the
+  again that had met4 pieces in the spare base (67 via3 cuts go), so the
   two revisions share masks up to mcon and from via4 up, not via3 and met4.
   The flow's own timing reads the changed paths at -0.257 ns while sign-off
   reads +0.081 ns; the margin is thin. The listed miss of the ECO revision
@@ -260,7 +268,7 @@ and 1.1) and the run records. None of them is a failing sign-off item: there is 
 
 | folder | content |
 |---|---|
-| `doc/` | specification (the plan), interface notes, integration notes, design review, release notes 1.0 and 1.1, and the note of release 1.2 in preparation |
+| `doc/` | specification (the plan), interface notes, integration notes, design review, release notes 1.0, 1.1 and 1.2 |
 | `rtl/` | SystemVerilog of the base revision, one module per file |
 | `model/` | cycle-exact reference model |
 | `eco/` | the ECO revision: patches of the RTL, the model and the bench, its file list and its mutants |
@@ -284,10 +292,10 @@ which judges every result: only its `SIGNOFF PASS` is signed off.
 | `make ci` | the landing checks: sign-off of function (lock, design, bench, coverage, mutants) for both revisions and the speed grade, the speed grade's four-state and register checks and unit proofs, the corner points, the flow through placement, the equivalence proof of the placed netlist, the early sign-off, the spare report's bad input on the placed spare base, the four-state check, the register comparison, the scan shift and the bad-input checks |
 | `make place`, `make route`, `make gds` | the flow up to a stage; each stage reruns only when its inputs' content changes |
 | `make eco` | the ECO stage on the routed base database (`build/eco/flow`) |
-| `make views` | hand-off views of both revisions and the speed grade: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, in `build/views/base`, `build/views/eco` and `build/views/83mhz` |
+| `make views` | hand-off views of the five builds: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, in `build/views/base`, `build/views/eco`, `build/views/83mhz`, `build/views/spares` and `build/views/eco_metal` |
 | `make grade-TARGET` | any flow or check target on the speed grade, in `build/83mhz` (`make grade-gds`, `make grade-report-budget`, `make grade-regcheck`) |
 | `make grade-signoff` | the speed grade from the RTL to the GDS, its sign-off and the project's own checks on it, including the equivalence proof of the routed netlist |
-| `make signoff` | all three builds from a clean checkout, in this order: synthesis to GDS of the base and ECO revisions and their views; the base revision's sign-off, routed checks, four-state and register checks, scan shift and routed equivalence proof; the ECO revision's sign-off, checks, scan shift and equivalence proof; the bad inputs of the routed checks; the speed grade from synthesis to GDS, its views, sign-off, routed checks and routed equivalence proof; the grade's unit proofs and their bad cases; the spare base and the metal-only ECO with their checks; the bad inputs of the spare report and the mask list. It fails if any part fails. `SIGNOFF_FLAGS=--release` or `--record` pass to every sign-off run; `SPARES_FLAGS` and `ECO_METAL_FLAGS` replace them for the last two builds, so that a build with a pending row can run without `--release`. With three builds it took 75 minutes on 8 layout threads (run r24); the five-build run has not been made yet |
+| `make signoff` | all three builds from a clean checkout, in this order: synthesis to GDS of the base and ECO revisions and their views; the base revision's sign-off, routed checks, four-state and register checks, scan shift and routed equivalence proof; the ECO revision's sign-off, checks, scan shift and equivalence proof; the bad inputs of the routed checks; the speed grade from synthesis to GDS, its views, sign-off, routed checks and routed equivalence proof; the grade's unit proofs and their bad cases; the spare base and the metal-only ECO with their checks; the bad inputs of the spare report and the mask list. It fails if any part fails. `SIGNOFF_FLAGS=--release` or `--record` pass to every sign-off run; `SPARES_FLAGS` and `ECO_METAL_FLAGS` replace them for the last two builds, so that a build with a pending row can run without `--release`. With all five builds and `--release` it took 2 hours 10 minutes on 8 layout threads (run r27) |
 | `make unit-proofs` | the grade's units proved cycle-exact against the base units; `make unit-proofs-fail` runs each proof on its bad case, which must give a counterexample |
 | `make spares-TARGET` | any flow or check target on the spare base, in `build/spares` (`make spares-gds`, `make spares-report-spares`) |
 | `make spares-signoff` | the spare base from the RTL to the GDS, its views, sign-off, routed checks, spare report, scan shift and routed equivalence proof |
