@@ -765,6 +765,30 @@ grade-signoff: $(FLOW_DIR)/final.odb
 
 
 #######################################################################
+# LOW-POWER REVISION
+#######################################################################
+
+# The base function in less power, a drop-in for the base: same clocks, outline, pins, macros and
+# grid. Its RTL list is lp/design.json, the base files with the revision's own copy of each unit
+# that its power budget changed. It has its own layout settings, read after the base ones, build
+# folder and sign-off configuration. lp-TARGET runs any flow or check target of the base on it,
+# such as lp-bench-all, lp-regcheck or lp-route.
+LP := lp
+LP_JSON := lp/design.json
+LP_BUILD := $(BUILD)/$(LP)
+LP_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LP_JSON))
+LP_VARS = BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL_FILES)" DESIGN_JSON=$(LP_JSON) \
+    FLOW_SETTINGS=flow/settings_$(LP).tcl SIGNOFF_CONFIG=signoff/$(DESIGN)_$(LP).toml \
+    DROP_IN_DEF=$(FLOW_DIR)/final.def ROUTE_ECO=flow/route_eco.tcl
+
+lp-%:
+	$(MAKE) --no-print-directory $* $(LP_VARS)
+
+# The revision's layout takes the die and pins of the routed base revision.
+$(addprefix lp-,floorplan place cts grt route gds report-budget): $(FLOW_DIR)/final.odb
+
+
+#######################################################################
 # UNIT PROOFS
 #######################################################################
 
