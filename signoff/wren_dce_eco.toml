@@ -48,6 +48,11 @@ lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 name = ["u_align*/addr0*", "u_align*/wmask0*"]
 reason = "the SRAM view limits address and mask slew to 0.04 ns, below what any sky130hd cell drives; the constraints hold these pins to the cells' own 1.5 ns"
 
+# RULE DECKS
+# The revision changes metal over the filled base, so the density rules are run on it too.
+[decks]
+density = true
+
 # POWER
 # The chip's grid feeds the block at both ends of each met5 strap, on the east and west edges.
 # The ECO keeps the base grid, so the base points hold. scripts/power_sources.tcl writes them from
