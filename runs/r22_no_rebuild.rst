@@ -32,7 +32,7 @@ repair or GDS command, only the checks' own scripts::
     1 scripts/power_sources.tcl        1 flow/report_loop_nets.tcl
     1 flow/write_netlist.tcl           (report, capture and view scripts as well)
 
-The last call asked for 4 threads and ran ``laypnr -threads 8``. The
+The last call asked for 4 threads, and the layout tool still ran with 8. The
 modification times and checksums of all 31 netlists, databases, DEFs, GDS
 files and stamps of both folders were the same before and after.
 
