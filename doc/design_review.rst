@@ -176,7 +176,7 @@ spare base and the metal-only ECO revision at M1.
        a pclk path or a shift-mode hold path a few picoseconds from failing
        would not have been visible to integration.
      - low
-     - The README's table gives the worst setup and hold slack of ``pclk`` in
+     - The release note of 1.0 (Figures by target) gives the worst setup and hold slack of ``pclk`` in
        ``func`` and of both clocks in ``shift``, each with its corner and the
        run that measured it.
      - r15, the timing reports of sign-off by path group

@@ -83,7 +83,7 @@ grade       SIGNOFF PASS, 31 checks,           setup +0.377 ns (ss) at 12.0 ns, 
                                                the base
 ==========  =================================  ======================================
 
-The README and the release notes give the full tables and
+The release notes give the full tables by target and
 what is open, such as the ECO revision's narrower carrier pull-in in DD1. The ports and
 registers are in the interface notes (doc/interface.rst) and are the same in
 both revisions.

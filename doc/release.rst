@@ -65,7 +65,7 @@ Closed in this release
   and its bad-input case failing (run r13).
 * The kit's density deck runs in every whole sign-off and passes.
 * Per-clock slack of ``pclk`` in ``func`` and of both clocks in ``shift``
-  with corner and run (README, run r15).
+  with corner and run (Figures by target below, run r15).
 * APB transfers back to back, with and without wait states, under a protocol
   assertion (bench run ``apb_burst``, run r14).
 * The ECO revision: RTL and model switch, directed corner-point cases, eight
@@ -101,3 +101,97 @@ Open
 * **Size**: 40,867 cells after synthesis against "about 37,000" in the
   requirements; register names and scan twins are kept for sign-off.
 * No silicon exists; every figure is from the runs named.
+
+Figures by target
+=================
+
+Figures of run r15 from sign-off's reports, unless a row names another
+run. Runs r17, r24 and r27 rebuilt both revisions to the same DEFs and gave the
+same figures. Setup is at ss_100C_1v60 and hold at ff_n40C_1v95 unless a row
+says otherwise. The per-clock figures are the worst path of each path group in
+sign-off's timing reports, and runs/r15_release.rst gives every mode and
+corner.
+
+.. list-table:: Figures by target, base and ECO revisions
+   :header-rows: 1
+
+   * - target
+     - specification
+     - base
+     - ECO
+   * - core clock ``clk``
+     - 75 MHz (13.333 ns), 5% OCV, 0.4 ns uncertainty
+     - setup +0.593 ns (``u_carrier.u_nco.cs[2]`` to the derotator)
+     - setup +0.565 ns (``u_regs.qam[0]`` to the changed register ``u_carrier.u_phase_detector.pe[12]``)
+   * - hold, both clocks
+     - ss and ff, 50 ps uncertainty
+     - +0.102 ns (ff)
+     - +0.102 ns (ff)
+   * - APB clock ``pclk``, func
+     - 40 MHz, asynchronous to ``clk``, 0.75 ns uncertainty
+     - setup +6.237 ns (ss), hold +0.146 ns (ff)
+     - same as base
+   * - ``clk`` in shift
+     - 25 MHz
+     - setup +16.607 ns (ss), hold +0.102 ns (ff)
+     - same as base
+   * - ``pclk`` in shift
+     - 25 MHz
+     - setup +21.237 ns (ss), hold +0.146 ns (ff)
+     - same as base
+   * - paths between ``clk`` and ``pclk``
+     - ``set_max_delay`` 13.3 ns without clock latency, both ways
+     - +2.253 ns (ss), ``u_regs.ack_rdata[4]``
+     - same as base
+   * - port skew
+     - 0.5 ns ``clk``, 0.75 ns ``pclk``
+     - 0.086 ns, 0.007 ns (ss)
+     - 0.086 ns, 0.007 ns (ss)
+   * - sample to soft symbol
+     - at most 15 cycles, constant
+     - 12 cycles in every bench run, spread 0
+     - 12, spread 0
+   * - throughput
+     - one symbol per 6 cycles
+     - 6 cycles per symbol
+     - 6
+   * - outage recovery
+     - at most 8,000 symbols, blind start to carrier stage 2
+     - 2,436 symbols
+     - 2,572 symbols
+   * - I/O
+     - samples 5.3 ns in, symbols 6.0 ns out, APB 12 ns
+     - met in the slack items above
+     - met
+   * - size
+     - about 37,000 cells, 10 to 14 taps
+     - 40,867 cells after synthesis at 10 taps
+     - 40,599 cells after synthesis of the ECO RTL; the layout is the base layout with 30 cells added
+   * - outline
+     - die at most 3,850,000 um2, aspect 1.5 to 1.7
+     - 2449.04 x 1555.84 um: 3,810,314 um2, 1.574
+     - same outline ([frozen])
+   * - pins
+     - samples west, symbols east, APB, scan, test south
+     - floorplan check passes
+     - same pins ([frozen])
+   * - layers
+     - signals met1 to met4, grid met4 and met5
+     - 0 nets above met4, 0 routing violations
+     - same
+   * - static IR drop
+     - at most 3% per rail, 5 mW per SRAM
+     - 0.49% (VDD), 0.48% (VSS)
+     - 0.49% (VDD), 0.49% (VSS)
+   * - power
+     -  
+     - 96.63 mW on the workload run (tt)
+     - 97.03 mW on the same run
+   * - ECO disturbance
+     - cells added + moved at most 250
+     -  
+     - 38: 30 added, 8 moved; 18 resized, 0 removed, 155 nets rerouted; ports, pins, outline, clock tree and placement outside the excepted phase-detector cells unchanged
+   * - verification
+     - cycle-exact against the model
+     - 10 bench runs; 30/30 and 20/20 mutants; 100% lines, 99.88% branches
+     - 10 bench runs against the ECO model; corner-point cases; 8/8 mutants of the change (r14, r17); 30/30 and 20/20 sign-off mutants; 100% lines, 99.88% branches; routed netlist proved equal to the ECO RTL

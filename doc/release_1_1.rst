@@ -140,3 +140,59 @@ Open
   detector. The register-file proof takes its read data register, which has
   no reset, to power up alike in both revisions.
 * No silicon exists; every figure is from the runs named.
+
+Figures by target
+=================
+
+Figures of run r21 (``signoff run signoff/wren_dce_83mhz.toml --record`` on
+the build of commit 6ab4d1f), which runs r24 and r27 repeated with the same
+DEF. Setup at ss_100C_1v60, hold at ff_n40C_1v95.
+
+.. list-table:: Figures by target, speed grade
+   :header-rows: 1
+
+   * - target
+     - specification
+     - grade
+   * - core clock ``clk``, func
+     - 83.33 MHz (12.0 ns), 5% OCV, 0.4 ns uncertainty
+     - setup +0.377 ns (``u_regs.delay0[0]`` to the read mux ``u_regs.ack_rdata[3]``), hold +0.124 ns
+   * - APB clock ``pclk``, func
+     - 40 MHz
+     - setup +6.429 ns, hold +0.106 ns
+   * - ``clk`` and ``pclk`` in shift
+     - 25 MHz
+     - setup +15.960 and +21.429 ns (ss), hold +0.124 and +0.106 ns (ff)
+   * - paths between ``clk`` and ``pclk``
+     - ``set_max_delay`` 12.0 ns without clock latency
+     - +1.104 ns (ss), ``u_apb.req_addr[4]`` to ``u_regs.ack_rdata[4]``
+   * - reset recovery and removal
+     -  
+     - +2.053 ns (ss), +0.176 ns (ff)
+   * - clock tree
+     -  
+     - mean arrival 3.212 ns and skew 0.321 ns at ss (sign-off); the project's report gives insertion 3.468 ns and skew 0.294 ns against the base's 3.84 and 0.319 ns (r20); clock pin slew 119 ps at tt
+   * - port skew
+     - 0.5 ns ``clk``, 0.75 ns ``pclk``
+     - 0.173 ns, 0.012 ns (ss)
+   * - throughput, latency, recovery
+     - 6 cycles, at most 15, at most 8,000 symbols
+     - 6 cycles, 12 cycles with spread 0, 2,472 symbols
+   * - size
+     - ceiling 74,000 cells
+     - 42,281 cells after synthesis, 3,953 registers; 47.7% utilization routed (base 46.5%)
+   * - outline and pins
+     - those of the base revision
+     - ``[frozen]`` ports, pins, pin order and outline: 0 changes
+   * - static IR drop
+     - at most 3%
+     - 0.538% (VDD), 0.540% (VSS)
+   * - power
+     -  
+     - 115.05 mW on the workload run at tt (macros 39.45 mW)
+   * - SRAM read capture
+     -  
+     - worst +0.209 ns at ff, all six macros at three corners (``runs/sram_capture_83mhz.txt``)
+   * - verification
+     - cycle-exact against the model
+     - 10 bench runs at 12.0 ns; register check 16,956 and four-state check 704 passed; 100% lines, 99.88% branches; 30/30 and 20/20 mutants; routed netlist proved equivalent to the grade RTL; scan shift of the routed netlist

@@ -89,3 +89,37 @@ What is open
 * No build has a ``signoff/pending`` row, and no locked limit was found to
   misstate the requirements.
 * The open items of releases 1.0 and 1.1 stand.
+
+Figures by target
+=================
+
+Figures of run r26 (``make spares-signoff`` and ``make eco-metal-signoff``
+with ``SIGNOFF_FLAGS=--record``), which run r27 repeated with the same DEFs.
+
+.. list-table:: Figures by target, spare base and metal-only ECO
+   :header-rows: 1
+
+   * - target
+     - specification
+     - spare base
+     - metal-only ECO
+   * - core clock ``clk``
+     - 75 MHz, 5% OCV, 0.4 ns uncertainty
+     - setup +0.431 ns, hold +0.118 ns
+     - setup +0.081 ns, hold +0.118 ns
+   * - spares
+     - about twice the 60-gate ECO class in the carrier region, at most about 2% of the cells
+     - 220 gates and 16 flops in the carrier region, 120 gates and 24 flops in the band; 790 cells with diodes and ties, 1.5% of 52,086
+     - 31 spares used
+   * - disturbance
+     - metal and vias only
+     -  
+     - 0 cells added, moved, removed or resized; 88 nets rerouted; li1, mcon, via4, met5 and all base layers unchanged
+   * - power
+     -  
+     - 96.83 mW on the workload run (tt)
+     - 97.21 mW
+   * - verification
+     - as the base and ECO revisions
+     - bench, mutants, coverage, gate-level runs; routed netlist proved equivalent to the base RTL; scan shift with the spare flops in their chains
+     - ECO bench and model; routed netlist proved equivalent to the ECO RTL; scan shift
