@@ -235,7 +235,7 @@ define write_views
 	done
 endef
 
-views: views-base views-eco views-$(GRADE) views-spares views-eco-metal
+views: views-base views-eco views-83mhz views-spares views-eco-metal views-lp
 
 views-base: $(FLOW_DIR)/final.gds flow/views.tcl
 	$(call write_views,$(FLOW_DIR),$(HANDOFF_DIR)/$(VIEWS_NAME))
@@ -324,6 +324,29 @@ signoff: $(FLOW_DIR)/final.gds $(BUILD)/eco/flow/final.gds views-base views-eco
 	$(MAKE) spares-report-spares-fails mask-list-fails || status=1; \
 	exit $$status
 
+# POWER BY UNIT
+# Sign-off's power of each instance, from the folder of a sign-off run with the power check
+# (POWER_RUN), summed by unit. The tap cells are split by netlist cones, and every buffer that layout
+# added goes to the unit of the cell that drives its net. The sum must equal the run's total.
+POWER_RUN = build/signoff/$(notdir $(basename $(SIGNOFF_CONFIG)))
+POWER_LIMITS = $(basename $(SIGNOFF_CONFIG)).limits.toml
+.PHONY: power-units power-units-fails
+define power_units
+	python3 scripts/power_units.py --power $(1) --report $(POWER_RUN)/report.json --limits $(POWER_LIMITS) \
+	    --netlist $(FLOW_DIR)/final.v --liberty $(TYPICAL_LIB) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+	    --table $(2)_units.tsv --nets $(2)_nets.tsv --cells $(2)_cells.tsv
+endef
+
+power-units: $(FLOW_DIR)/final.odb
+	$(call power_units,$(POWER_RUN)/power/instances.tsv,$(FLOW_DIR)/power)
+
+# The bad table holds an unreadable line and an instance that the netlist lacks.
+power-units-fails: $(FLOW_DIR)/final.odb
+	! $(call power_units,tests/cases/power_units_bad.tsv,$(FLOW_DIR)/power_bad) > $(FLOW_DIR)/power_bad.log 2>&1
+	grep -q "power_units_bad.tsv:.*cannot parse" $(FLOW_DIR)/power_bad.log
+	grep -q "not in the netlist, such as u_fir.g_tap\[24\]" $(FLOW_DIR)/power_bad.log
+	@echo "power-units failed on the bad table, as it must"
+
 # CI
 # Synthesis through global placement. Placement itself stops on an untimed endpoint, an illegal
 # macro or an unconnected supply, and the logs are searched for constraints that match nothing.
@@ -401,7 +424,7 @@ checks-fail: xcheck-fails regcheck-fails check-floorplan-fails scan-sim-fails ap
 # The bad-input runs of the checks on routed databases, outside CI since they need the whole flow.
 .PHONY: routed-checks-fail
 routed-checks-fail: check-clocks-fails report-sram-capture-fails eco-scan-sim-fails eco-equivalence-fails \
-    eco-cones-fails
+    eco-cones-fails power-units-fails
 
 # EQUIVALENCE
 # The placed netlist against the RTL, in functional mode: scan_en and test_mode held low and the
@@ -785,7 +808,50 @@ lp-%:
 	$(MAKE) --no-print-directory $* $(LP_VARS)
 
 # The revision's layout takes the die and pins of the routed base revision.
-$(addprefix lp-,floorplan place cts grt route gds report-budget): $(FLOW_DIR)/final.odb
+$(addprefix lp-,floorplan place cts grt route gds report-budget report-power): $(FLOW_DIR)/final.odb
+
+# WORKLOAD POWER
+# The bench's workload run on a build's synthesized netlist gives the activity of every net that
+# synthesis named, and scripts/report_power.tcl reads it into the database of POWER_STAGE (place,
+# cts, grt or final) at the typical corner, as in make lp-report-power POWER_STAGE=place.
+POWER_DIR := $(BUILD)/power
+WORKLOAD_VCD := $(POWER_DIR)/workload.vcd
+POWER_STAGE := cts
+.PHONY: report-power
+
+$(WORKLOAD_VCD): $(NETLIST) scripts/workload_vcd.sv $(BENCH_FILES)
+	@mkdir -p $(@D)
+	$(SIMULATE) $(SIM_LIBRARIES) -v $(SRAM_MODEL) $(NETLIST) $(BENCH_FILES) scripts/workload_vcd.sv \
+	    $(SIM_TOP) wren_dce_tb $(SIM_TOP) workload_vcd +test=workload +seed=1 +period_ns=$(BENCH_PERIOD) +vcd=$@ \
+	    > $(POWER_DIR)/workload.log 2>&1 || true
+	@grep -q '$(BENCH_CLOSING)' $(POWER_DIR)/workload.log || { rm -f $@; echo "FAIL: $(POWER_DIR)/workload.log"; exit 1; }
+
+report-power: $(FLOW_DIR)/$(POWER_STAGE).odb $(WORKLOAD_VCD)
+	STAGE=$(POWER_STAGE) STAGE_DB=$< POWER_VCD=$(WORKLOAD_VCD) POWER_REPORT=$(FLOW_DIR)/$(POWER_STAGE)_power.txt \
+	    SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) $(LAYOUT) scripts/report_power.tcl > $(FLOW_DIR)/$(POWER_STAGE)_power.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/$(POWER_STAGE)_power.log; exit 1; }
+	@grep -h '^power\|^cells' $(FLOW_DIR)/$(POWER_STAGE)_power.txt
+
+# LOW-POWER SIGN-OFF
+# The revision from the RTL to the GDS and its views, then the sign-off command, whose [frozen]
+# section compares ports, pins and outline with the routed base database, and the project's own
+# checks. The checks run even where the command fails, and the target fails if any of them did.
+.PHONY: lp-signoff views-$(LP)
+
+views-$(LP):
+	$(MAKE) --no-print-directory views-base $(LP_VARS) VIEWS_NAME=$(LP) HANDOFF_DIR=$(HANDOFF_DIR)
+
+lp-signoff: $(FLOW_DIR)/final.odb
+	$(MAKE) --no-print-directory gds $(LP_VARS)
+	$(MAKE) --no-print-directory views-$(LP)
+	status=0; \
+	signoff run signoff/$(DESIGN)_$(LP).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan check-routed check-clocks check-power-sources report-sram-capture \
+	    $(LP_VARS) || status=1; \
+	$(MAKE) --no-print-directory xcheck regcheck $(LP_VARS) || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=final $(LP_VARS) || status=1; \
+	$(MAKE) --no-print-directory equivalence-routed $(LP_VARS) || status=1; \
+	exit $$status
 
 
 #######################################################################
