@@ -270,3 +270,12 @@ otherwise; a dash is a figure that the stage does not give.
      - 0
      - 0
      - DEFs as released and as in r26; 2 h 10 min
+   * - `r28 <r28_power_budget.rst>`_
+     - bc06db8, c58857f
+     - power budget of the routed base: sign-off's power check alone, summed by unit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 96.63 mW, of it 38.52 mW macros, 32.4 mW tap cells, 8.57 mW clock tree; budget -16.4 mW (-19.2 mW with the macro clock gate)
