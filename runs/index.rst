@@ -279,3 +279,12 @@ otherwise; a dash is a figure that the stage does not give.
      - -
      - -
      - 96.63 mW, of it 38.52 mW macros, 32.4 mW tap cells, 8.57 mW clock tree; budget -16.4 mW (-19.2 mW with the macro clock gate)
+   * - `r30 <r30_review_1_2.rst>`_
+     - c330193, bc06db8, 414d521
+     - review of release 1.2: DRC with the density deck on the ECO and metal-only ECO (--only drc), tool name, README length
+     - -
+     - -
+     - -
+     - -
+     - 0 / 0
+     - DEFs as released
