@@ -886,3 +886,152 @@ holds the base layers, the clock tree, ports, pins, outline, and the layers
 li1, mcon, via4 and met5 to the spare base. via3 and met4 stay open, because a
 changed net is routed again whole and some ran on met4 in the base.
 ``make mask-list`` compares the two GDS files layer by layer.
+
+Low-power revision
+==================
+
+The low-power revision has the base function, cycle schedule, clocks, ports
+and floorplan, so that the modem's top level can take it in place of the base
+revision. It spends less of the filter array's and the macros' energy on work
+that nobody reads. ``lp/design.json`` lists its RTL: the base files, with the
+revision's own copies in ``lp/rtl`` of ``dce_tap_cell``, ``dce_adder_tree``,
+``dce_fir_array``, ``dce_align_buffer`` and ``dce_sram_1024x8``. Module and
+instance names are those of the base. ``make lp-TARGET`` runs any base target
+on it, in ``build/lp``.
+
+Every change is cycle-exact. Every port stream and every tap, phase and
+loop-filter register matches the base revision in every cycle. A few internal
+registers load less often than in the base, so they may hold another value in
+cycles in which nothing reads them (listed below). No flop is added. Every new
+clock gate is a ``dce_clock_gate`` with its test enable on ``scan_en``, so
+shift clocks every register as before.
+
+Changes
+-------
+
+Operand hold. In the base the multipliers form products in every cycle, and
+those of ``ph = 2`` and ``ph = 3`` are never read. The revision keeps the
+operands of ``ph = 1`` through both cycles. The coefficient stays ``ci`` and
+the samples stay swapped (``m0`` takes ``xi``, ``m1`` takes ``xr``). In
+``ph = 3`` the lines have shifted once, so each tap takes its samples from
+``x_b[k + 1]``, which now holds the old ``x_b[k]``. This index exists for the
+last tap, because the lines are ``N + 3`` long. The multiplier inputs then
+change four times a slot instead of six.
+
+Product registers. Each tap cell clocks ``product0`` and ``product1`` (44
+flops) through one gate, which passes the edges at the end of ``ph`` 0, 1, 4
+and 5. The held operands already give the same product in ``ph`` 2 and 3, so
+the gate removes only clock energy. One gate costs far less than the clock
+pins of 44 flops for two cycles in six.
+
+Adder trees and combiner. The first-stage sums of each tree (``partial``)
+load only at the end of ``ph`` 1 and 2, which carry the filter products. The
+update products of ``ph`` 4 and 5 no longer reach the second stage and the
+combiner. The first-half sums ``first_real`` and ``first_imag`` load only at
+the end of ``ph = 2``, and ``y_i`` and ``y_q`` take a gate in place of their
+load enable (same value in every cycle, without the enable multiplexers).
+
+Update datapath. The select between the real update (add, ``wr``) and the
+imaginary one (subtract, ``wi``) is the phase bit ``sel_update`` (``ph`` 4 and
+5) instead of ``slot_ph[0]``. It gives the same choice in ``ph`` 5 and 0,
+changes twice a slot instead of six times, and is a register bit, so no
+decode enters the path from the product registers, which is the longest in
+the block. The sum of the two products then passes to the step scaling and
+accumulation only while ``upd_en`` is high in ``ph`` 5 or 0. Otherwise that
+input is zero, and the scaling, the accumulation and the saturation stay
+still. Nothing is keyed on ``upd_mu``, since ``mu = 0`` is the largest step.
+``tap_load`` keeps its priority and its start values.
+
+Macro clocks. The ``dce_sram_1024x8`` wrapper clocks its macro's ``clk0``
+through a gate that is open in the cycles with ``csb0`` low, two in three,
+and in shift. A macro reads on the rising edge that ends the read cycle,
+drives the word after the following falling edge, and drops it after the next
+rising edge. With the gate that next edge reaches the macro only when the
+cycle accesses it, so the capture register sees the word held at least as
+long as in the base. Where the cycle does access it, the edge is there as in
+the base, so the data check between each capture register and its macro
+(SRAM read capture) still holds the rule and is run again at three corners
+on the routed revision. The macro's view charges the same clock energy whether ``csb0`` is asserted or
+not, and it is a typical-corner view, so the saving of this change is an
+estimate.
+
+Gates
+-----
+
+All decodes are formed in ``dce_fir_array`` from ``slot_ph``. The slot
+counter reads 0 while it is idle, so every decode of ``ph = 0`` also holds in
+idle cycles, as in the base.
+
+===================================  ===========================  ================================
+gate (instance)                      registers                    open when
+===================================  ===========================  ================================
+``g_tap[t].u_tap.u_gate_product``    ``product0``, ``product1``   ``load_product``: ``ph`` is not
+                                                                  2 or 3, or ``scan_en``
+``u_treeN.u_gate_partial``           ``partial[0..3]``            ``load_partial``: ``ph`` is 1
+                                                                  or 2, or ``scan_en``
+``u_gate_first``                     ``first_real``,              ``load_first``: ``ph = 2``, or
+                                     ``first_imag``               ``scan_en``
+``u_gate_output``                    ``y_i``, ``y_q``             ``load_output``: ``ph = 3``,
+                                                                  or ``scan_en``
+``u_alignN.u_ramK.u_gate``           macro ``clk0``               ``csb0`` low, or ``scan_en``
+===================================  ===========================  ================================
+
+The tap cell takes these phase inputs:
+
+=================  ===============  =================================================
+input              ``ph``           use
+=================  ===============  =================================================
+``sel_update``     4, 5             error and regressor operands; real update
+``sel_second``     1, 2, 3, 5       second product pair (base: 1, 3, 5)
+``sel_shifted``    3                samples ``shifted_i``, ``shifted_q`` from
+                                    ``x_b[k + 1]``
+``load_product``   0, 1, 4, 5       product register gate
+``write_real``     5                ``wr`` load with ``upd_en``
+``write_imag``     0                ``wi`` load with ``upd_en``
+=================  ===============  =================================================
+
+Registers loaded less often
+---------------------------
+
+A register below may differ from the base only in the cycles given. In every
+other cycle, and in every cycle in which a reader takes it, both revisions
+hold the same value.
+
+=====================  ==================  ============================================
+register               may differ in       why no port or named register sees it
+=====================  ==================  ============================================
+``product0``,          ``ph`` 3 and 4      The trees use them only through the
+``product1`` of each                       ``partial`` loads at the end of ``ph`` 1 and
+tap cell                                   2. The update uses them only in ``ph`` 5 and
+                                           0, and passes zero in every other cycle.
+``partial[0..3]`` of   ``ph`` 4, 5, 0, 1   Read only by the second stage, whose sum is
+both trees             and idle cycles     registered only into ``first_real`` (end of
+                                           ``ph = 2``) and ``y`` (end of ``ph = 3``).
+``first_real``,        every cycle but     Read only by ``y``, at the end of
+``first_imag``         ``ph = 3``          ``ph = 3``.
+=====================  ==================  ============================================
+
+The tree outputs ``sum`` and ``carry`` follow ``partial`` and differ in the
+same cycles. The update datapath between the product registers and the tap
+registers is combinational. It may differ from the base only in cycles in
+which neither ``wr`` nor ``wi`` loads from it. The macros take no edge in cycles that do not
+select them. Their contents and the word at every capture are those of the
+base.
+
+Checks
+------
+
+The revision must pass the base's checks unchanged: every run of the locked
+testbench, the register comparison (every tap, phase and loop-filter register
+against the model in every cycle), the four-state check, coverage and the
+mutant runs. The unit proofs (``make lp-unit-proofs``) compare each changed
+unit with its base unit, the tap registers in every cycle and the products
+and tree outputs only in the cycles in which they are read.
+
+Other idle registers remain. The derotator's products load once a slot
+through enable multiplexers, and the monitor's ``disp_inst`` and
+``mse_inst`` load in every cycle but are read once a slot. Both could take
+clock gates in the same way. Filter and update products still share the
+product registers, so the first tree stage still switches when the update
+products load. Separate update product registers (34 flops a tap) would keep
+the trees still in ``ph`` 5 and 0.
