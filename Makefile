@@ -955,8 +955,11 @@ endif
 ECO_METAL_DIR := $(BUILD)/eco_metal
 ECO_METAL_FLOW_DIR := $(ECO_METAL_DIR)/flow
 SPARES_FLOW_DIR := $(SPARES_BUILD)/flow
-ECO_METAL_SCRIPTS := flow/eco_metal.tcl flow/eco_metal_route.tcl flow/eco_metal_final.tcl scripts/eco_cones.py \
-    scripts/def_splice.py flow/settings_spares.tcl
+ECO_METAL_SCRIPTS := flow/eco_metal.tcl flow/eco_metal_route.tcl flow/eco_metal_final.tcl flow/extract.tcl \
+    flow/eco_metal_timing.tcl scripts/eco_cones.py scripts/def_splice.py flow/settings_spares.tcl
+# The stage's timing reads parasitics that OpenROAD's extractor, as sign-off runs it, takes from the
+# final DEF. The layout tool's own extraction read 0.35 ns less setup slack than sign-off (run r29).
+EXTRACT = openroad -no_splash -exit
 ECO_METAL_ENV = OUT_DIR=$(ECO_METAL_FLOW_DIR) FLOW_SETTINGS=flow/settings_spares.tcl NETLIST=$(ECO_NETLIST)
 .PHONY: eco-metal
 
@@ -978,6 +981,11 @@ $(ECO_METAL_FLOW_DIR)/final.odb: $(ECO_METAL_FLOW_DIR)/eco.sha256
 	$(ECO_METAL_ENV) $(LAYOUT) flow/eco_metal_final.tcl > $(ECO_METAL_FLOW_DIR)/eco_final.log 2>&1 \
 	    || { tail -30 $(ECO_METAL_FLOW_DIR)/eco_final.log; exit 1; }
 	@grep -h '^eco' $(ECO_METAL_FLOW_DIR)/eco_final.log
+	$(ECO_METAL_ENV) $(EXTRACT) flow/extract.tcl > $(ECO_METAL_FLOW_DIR)/eco_extract.log 2>&1 \
+	    || { tail -30 $(ECO_METAL_FLOW_DIR)/eco_extract.log; exit 1; }
+	$(ECO_METAL_ENV) $(LAYOUT) flow/eco_metal_timing.tcl > $(ECO_METAL_FLOW_DIR)/eco_timing.log 2>&1 \
+	    || { tail -30 $(ECO_METAL_FLOW_DIR)/eco_timing.log; exit 1; }
+	@grep -h '^eco' $(ECO_METAL_FLOW_DIR)/eco_timing.log
 	cp $(SPARES_FLOW_DIR)/scan_chains.txt $(ECO_METAL_FLOW_DIR)/scan_chains.txt
 
 $(ECO_METAL_FLOW_DIR)/gds.sha256: FORCE | $(ECO_METAL_FLOW_DIR)/final.odb

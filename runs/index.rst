@@ -288,3 +288,12 @@ otherwise; a dash is a figure that the stage does not give.
      - -
      - 0 / 0
      - DEFs as released
+   * - `r29 <r29_stage_timing.rst>`_
+     - 4bd4daa
+     - metal-only ECO stage timing with sign-off's extraction; base flow against sign-off by group
+     - +0.080 (was -0.257; sign-off +0.081)
+     - 0.00
+     - +0.125 (sign-off +0.118)
+     - -
+     - 0 / 0
+     - DEF 4e2c5fa2 unchanged; base flow setup at ss 0.31 ns pessimistic, hold up to 39 ps optimistic
