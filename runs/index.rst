@@ -289,7 +289,7 @@ otherwise; a dash is a figure that the stage does not give.
      - 0 / 0
      - DEFs as released
    * - `r29 <r29_stage_timing.rst>`_
-     - 4bd4daa
+     - d7a050d
      - metal-only ECO stage timing with sign-off's extraction; base flow against sign-off by group
      - +0.080 (was -0.257; sign-off +0.081)
      - 0.00
