@@ -6,7 +6,8 @@ The plan was reviewed against the requirements by reading, with concrete cases
 worked through step by step. Each row is a case that broke the plan, how the
 plan was changed, and the test or run that shows the fix. A second round of
 cases came later; its rows start at D1. The rows of the speed grade start at G1, and those of the
-spare base and the metal-only ECO revision at M1.
+spare base and the metal-only ECO revision at M1. The rows of the review of
+release 1.2 start at F1, and those of the low-power revision at P1.
 
 .. list-table::
    :header-rows: 1
@@ -429,4 +430,36 @@ spare base and the metal-only ECO revision at M1.
        spares, met3 and met4 at full tracks, and tie nets and the nets into
        the error registers on met1 to met3.
      - r26: spare base electrical and routing pass
-
+   * - F1
+     - The ECO and metal-only ECO configurations ran DRC without the density
+       deck, although both change metal over the filled base and the other
+       three builds run it.
+     - medium
+     - ``[decks] density = true`` in both configurations.
+     - r30: sign-off's drc group alone on each routed build, 0 markers with the
+       density deck; the layouts were not rebuilt
+   * - F2
+     - The metal-only ECO stage read -0.257 ns of setup slack on the changed
+       registers where sign-off read +0.081 ns, so the stage could not steer
+       a change on thin margins.
+     - medium
+     - The layout tool's own extraction gives every net more capacitance than
+       sign-off's extractor (7.7% in total, most on short nets). The stage now
+       times SPEF files that OpenROAD's extractor takes from its final DEF, as
+       sign-off does. The base flow's final timing keeps the offset, about
+       0.3 ns pessimistic on setup at ss and up to 39 ps optimistic on hold.
+     - r29: the stage reads +0.080 ns against sign-off's +0.081 ns, with its
+       routed DEF unchanged
+   * - F3
+     - Run record r22 named the layout tool, whose name belongs in ``tools/``
+       only.
+     - low
+     - The record speaks of the layout tool.
+     - r30: a search for the four tools' names outside ``tools/`` finds none
+   * - F4
+     - The README had grown to 23,556 characters with a section per build.
+     - low
+     - One table of targets against every build, releases and open items in a
+       line or two, and the commands. Each build's tables moved to its
+       release note.
+     - r30
