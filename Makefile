@@ -403,6 +403,16 @@ regcheck:
 	    $(SIM_TOP) regcheck_tb +test=recovery +seed=2 +period_ns=$(BENCH_PERIOD) > $(SIM_DIR)/regcheck.log 2>&1 || true
 	$(call expect_pass,$(SIM_DIR)/regcheck.log)
 
+# REGISTER ACCESS
+# Every writable bit set and cleared over APB and read back, and the start values of every main-tap
+# position read back from every tap, in the outage state and after a restart while symbols flow.
+.PHONY: registers-check registers-check-fails
+registers-check:
+	@mkdir -p $(SIM_DIR)
+	$(SIMULATE) $(SIM_LIBRARIES) -v $(SRAM_MODEL) $(RTL_FILES) tests/registers_tb.sv $(SIM_TOP) registers_tb \
+	    > $(SIM_DIR)/registers.log 2>&1 || true
+	$(call expect_pass,$(SIM_DIR)/registers.log)
+
 # BAD INPUTS
 # Each check runs once on a copy of the RTL with a deliberate bug from tests/cases and must fail.
 define run_on_bad_copy
@@ -419,7 +429,24 @@ xcheck-fails:
 regcheck-fails:
 	$(call run_on_bad_copy,regcheck_bad,tests/cases/regcheck_tap_truncation.patch,regcheck)
 
-checks-fail: xcheck-fails regcheck-fails check-floorplan-fails scan-sim-fails apb-protocol-fails
+# A bad case in the low-power revision's own files needs a copy of lp/ beside that of rtl/.
+define run_on_bad_lp_copy
+	rm -rf $(SIM_DIR)/$(1) && mkdir -p $(SIM_DIR)/$(1) && cp -r rtl $(LP) $(SIM_DIR)/$(1)/
+	cd $(SIM_DIR)/$(1) && patch -s -p1 < $(CURDIR)/$(2)
+	$(MAKE) --no-print-directory $(3) RTL_FILES="$(addprefix $(SIM_DIR)/$(1)/,$(LP_RTL_FILES))" SIM_DIR=$(SIM_DIR)/$(1) \
+	    > $(SIM_DIR)/$(1).log 2>&1; test $$? -ne 0
+	@echo "$(3) on the low-power list failed on $(2), as it must"
+endef
+
+# Each bad run must also reach the bench's closing line, so that a copy that does not build is no pass.
+registers-check-fails:
+	$(call run_on_bad_copy,registers_bad_wdata,tests/cases/registers_wdata_bit2.patch,registers-check)
+	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SIM_DIR)/registers_bad_wdata/registers.log
+	$(call run_on_bad_lp_copy,registers_bad_init_main,tests/cases/registers_init_main_bit2.patch,registers-check)
+	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SIM_DIR)/registers_bad_init_main/registers.log
+
+checks-fail: xcheck-fails regcheck-fails registers-check-fails check-floorplan-fails scan-sim-fails \
+    apb-protocol-fails
 
 # The bad-input runs of the checks on routed databases, outside CI since they need the whole flow.
 .PHONY: routed-checks-fail

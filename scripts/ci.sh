@@ -35,6 +35,11 @@ step grade-function signoff run signoff/wren_dce_83mhz.toml --only lock,design,b
 step grade-checks make grade-xcheck grade-regcheck
 step grade-proofs make unit-proofs unit-proofs-fail
 
+# LOW-POWER REVISION FUNCTION
+step lp-function signoff run signoff/wren_dce_lp.toml --only lock,design,bench,coverage,mutants \
+    --out build/ci/signoff-lp-function
+step lp-checks make lp-xcheck lp-regcheck
+
 # FLOW THROUGH PLACEMENT
 step flow make flow-ci
 step equivalence make equivalence
@@ -48,6 +53,7 @@ step spares-report-fails make spares-report-spares-fails SPARES_STAGE=place
 # OWN CHECKS
 step xcheck make xcheck
 step regcheck make regcheck
+step registers make registers-check lp-registers-check
 step scan make scan-sim
 step checks-fail make checks-fail
 
