@@ -881,6 +881,32 @@ lp-signoff: $(FLOW_DIR)/final.odb
 	exit $$status
 
 
+# UNIT PROOFS OF THE REVISION
+# Each changed unit against its base unit, and the filter array's reads of the products, as
+# tests/proofs/lp_NAME.json describes them (lp-unit-proof-NAME). The -fails run proves a copy of lp/
+# with the proof's bad case applied and passes only on a counterexample. These rules take
+# precedence over lp-%, whose stem is longer.
+LP_UNIT_PROOFS := tap decode tree sram
+LP_PROOF_DIR = $(BUILD)/proofs
+.PHONY: lp-unit-proofs lp-unit-proofs-fail
+
+lp-unit-proof-%:
+	$(PROVE_UNIT) lp_$* --work $(LP_PROOF_DIR)/lp_$*
+
+lp-unit-proof-%-fails:
+	rm -rf $(LP_PROOF_DIR)/lp_$*_bad && mkdir -p $(LP_PROOF_DIR)/lp_$*_bad/root
+	cp -r lp $(LP_PROOF_DIR)/lp_$*_bad/root/
+	cd $(LP_PROOF_DIR)/lp_$*_bad/root && patch -s -p1 < $(CURDIR)/tests/cases/proof_lp_$*_bad.patch
+	$(PROVE_UNIT) lp_$* --root $(LP_PROOF_DIR)/lp_$*_bad/root --work $(LP_PROOF_DIR)/lp_$*_bad/work \
+	    > $(LP_PROOF_DIR)/lp_$*_bad/proof.log 2>&1; status=$$?; tail -1 $(LP_PROOF_DIR)/lp_$*_bad/proof.log; \
+	    test $$status -eq 1 && grep -q '^proof lp_$*: FAIL (counterexample' $(LP_PROOF_DIR)/lp_$*_bad/proof.log
+	@echo "proof lp_$* failed on its bad case, as it must"
+
+lp-unit-proofs: $(addprefix lp-unit-proof-,$(LP_UNIT_PROOFS))
+
+lp-unit-proofs-fail: $(addprefix lp-unit-proof-,$(addsuffix -fails,$(LP_UNIT_PROOFS)))
+
+
 #######################################################################
 # UNIT PROOFS
 #######################################################################

@@ -39,6 +39,7 @@ step grade-proofs make unit-proofs unit-proofs-fail
 step lp-function signoff run signoff/wren_dce_lp.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/signoff-lp-function
 step lp-checks make lp-xcheck lp-regcheck
+step lp-proofs make lp-unit-proofs
 
 # FLOW THROUGH PLACEMENT
 step flow make flow-ci
