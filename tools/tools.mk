@@ -8,6 +8,9 @@ SYNTHESIZE = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
 # part of every layout stage's stamp.
 override LAYOUT_THREADS := 8
 LAYOUT = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
+# laypnr's own commands for a revision whose layout weighs the power of the workload run, sourced
+# by the layout stages where the settings name that run's port activity.
+export LAYOUT_POWER_HOOK := tools/layout_power.tcl
 
 # LOG CHECKS
 # Messages by which laypnr reports a constraint whose object list matched nothing.
