@@ -20,6 +20,9 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 # the routed DEF of the revision it replaces, whose die and pins it takes.
 FLOW_SETTINGS :=
 DROP_IN_DEF :=
+# A revision whose layout weighs the workload's power names the layout hook that does it, so that
+# the hook is part of every layout stage's stamp.
+LAYOUT_POWER_INPUTS :=
 
 # KIT
 KIT_DIR := $(PDK_ROOT)/sky130A/libs.ref
@@ -112,7 +115,7 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 	@grep -h '^floorplan:' $(FLOW_DIR)/floorplan.log
 
 # PLACEMENT
-PLACE_INPUTS := $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/spares.tcl flow/loop_trees.tcl flow/scan.tcl flow/settings.tcl $(FLOW_SETTINGS) \
+PLACE_INPUTS := $(FLOW_DIR)/floorplan.odb $(LAYOUT_POWER_INPUTS) flow/place.tcl flow/spares.tcl flow/loop_trees.tcl flow/scan.tcl flow/settings.tcl $(FLOW_SETTINGS) \
     $(FUNC_SDC) $(SHIFT_SDC)
 
 $(FLOW_DIR)/place.sha256: FORCE | $(FLOW_DIR)/floorplan.odb
@@ -124,7 +127,7 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha256
 	@grep -h '^place:\|^scan:' $(FLOW_DIR)/place.log
 
 # CLOCK TREE
-TIMING_INPUTS := flow/settings.tcl $(FLOW_SETTINGS) flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
+TIMING_INPUTS := flow/settings.tcl $(FLOW_SETTINGS) $(LAYOUT_POWER_INPUTS) flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 $(FLOW_DIR)/cts.sha256: FORCE | $(FLOW_DIR)/place.odb
 	$(call write_stamp,$(FLOW_DIR)/place.odb flow/cts.tcl $(TIMING_INPUTS),$(LAYOUT))
@@ -301,13 +304,15 @@ check-power-sources: $(FLOW_DIR)/final.odb
 SIGNOFF_FLAGS ?=
 SPARES_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO_METAL_FLAGS ?= $(SIGNOFF_FLAGS)
+LP_FLAGS ?= $(SIGNOFF_FLAGS)
 
 # The base and ECO revisions from the RTL to the GDS, with their hand-off views, then one build
 # after the other: the base revision's sign-off and routed checks, the ECO revision's, the bad
 # inputs of the routed checks, the speed grade from the RTL to its sign-off, routed checks and
 # views, the unit proofs of the grade with their bad cases, the spare base and the metal-only ECO
-# revision with theirs. The checks run even where a command fails, and the target fails if any of
-# them did. SPARES_FLAGS and ECO_METAL_FLAGS take the place of SIGNOFF_FLAGS for the last two.
+# revision with theirs, and the low-power revision with its unit proofs and their bad cases. The
+# checks run even where a command fails, and the target fails if any of them did. SPARES_FLAGS,
+# ECO_METAL_FLAGS and LP_FLAGS take the place of SIGNOFF_FLAGS for the last three builds.
 signoff: $(FLOW_DIR)/final.gds $(BUILD)/eco/flow/final.gds views-base views-eco
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
@@ -322,6 +327,8 @@ signoff: $(FLOW_DIR)/final.gds $(BUILD)/eco/flow/final.gds views-base views-eco
 	$(MAKE) spares-signoff SIGNOFF_FLAGS="$(SPARES_FLAGS)" || status=1; \
 	$(MAKE) eco-metal-signoff SIGNOFF_FLAGS="$(ECO_METAL_FLAGS)" || status=1; \
 	$(MAKE) spares-report-spares-fails mask-list-fails || status=1; \
+	$(MAKE) lp-signoff SIGNOFF_FLAGS="$(LP_FLAGS)" || status=1; \
+	$(MAKE) lp-unit-proofs lp-unit-proofs-fail || status=1; \
 	exit $$status
 
 # POWER BY UNIT
@@ -828,7 +835,8 @@ LP_JSON := lp/design.json
 LP_BUILD := $(BUILD)/$(LP)
 LP_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LP_JSON))
 LP_VARS = BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL_FILES)" DESIGN_JSON=$(LP_JSON) \
-    FLOW_SETTINGS=flow/settings_$(LP).tcl SIGNOFF_CONFIG=signoff/$(DESIGN)_$(LP).toml \
+    FLOW_SETTINGS=flow/settings_$(LP).tcl LAYOUT_POWER_INPUTS=$(LAYOUT_POWER_HOOK) \
+    SIGNOFF_CONFIG=signoff/$(DESIGN)_$(LP).toml \
     DROP_IN_DEF=$(FLOW_DIR)/final.def ROUTE_ECO=flow/route_eco.tcl
 
 lp-%:
@@ -836,6 +844,22 @@ lp-%:
 
 # The revision's layout takes the die and pins of the routed base revision.
 $(addprefix lp-,floorplan place cts grt route gds report-budget report-power): $(FLOW_DIR)/final.odb
+
+# PORT ACTIVITY
+# The revision's placement and repairs weigh the power of the workload run, from a VCD of the
+# ports in the RTL's run (flow/settings_lp.tcl). The stage stamps hold the hook but not the file,
+# which follows from the RTL and the bench, so every layout target of the revision makes it first.
+PORTS_VCD = $(BUILD)/power/ports.vcd
+.PHONY: ports-activity
+$(addprefix lp-,floorplan place cts grt route gds report-budget report-power): lp-ports-activity
+
+ports-activity: $(PORTS_VCD)
+$(PORTS_VCD): $(RTL_FILES) $(BENCH_FILES) scripts/workload_vcd.sv
+	@mkdir -p $(@D)
+	$(SIMULATE) $(SIM_LIBRARIES) -v $(SRAM_MODEL) $(RTL_FILES) $(BENCH_FILES) scripts/workload_vcd.sv \
+	    $(SIM_TOP) wren_dce_tb $(SIM_TOP) workload_vcd +test=workload +seed=1 +period_ns=$(BENCH_PERIOD) +vcd=$@ \
+	    > $(@D)/ports.log 2>&1 || true
+	@grep -q '$(BENCH_CLOSING)' $(@D)/ports.log || { rm -f $@; echo "FAIL: $(@D)/ports.log"; exit 1; }
 
 # WORKLOAD POWER
 # The bench's workload run on a build's synthesized netlist gives the activity of every net that
@@ -869,7 +893,7 @@ views-$(LP):
 	$(MAKE) --no-print-directory views-base $(LP_VARS) VIEWS_NAME=$(LP) HANDOFF_DIR=$(HANDOFF_DIR)
 
 lp-signoff: $(FLOW_DIR)/final.odb
-	$(MAKE) --no-print-directory gds $(LP_VARS)
+	$(MAKE) --no-print-directory ports-activity gds $(LP_VARS)
 	$(MAKE) --no-print-directory views-$(LP)
 	status=0; \
 	signoff run signoff/$(DESIGN)_$(LP).toml $(SIGNOFF_FLAGS) || status=1; \

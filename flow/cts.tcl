@@ -6,17 +6,26 @@ source $flow_dir/timing.tcl
 read_views
 read_db $out_dir/place.odb
 read_timing_constraints
+if {$power_activity ne ""} { source $power_hook }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # MACRO CLOCKS
 # The tree builder would give the SRAMs a branch of their own that clocks them ahead of the
 # registers, which breaks the read capture check. Their clock pins come off the net now and go
-# onto the register tree below.
+# onto the register tree below. A macro whose clock pin has a clock gate of its own keeps the
+# gate, whose clock pin comes off instead.
 set macro_clock_pins {}
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     set pin [$inst findITerm clk0]
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} {
+            dict set macro_gates [$inst getName] [$iterm getInst]
+            set pin [[$iterm getInst] findITerm CLK]
+        }
+    }
     dict set macro_clock_pins [$inst getName] [[$pin getNet] getName]
     $pin disconnect
 }
@@ -67,6 +76,8 @@ if {$cts_gate_placement} {
 set cts_max_skew 0.3
 set cts_options [list -max_skew $cts_max_skew -apply_ndr none]
 if {[llength $cts_buffer_list]} { lappend cts_options -buf_list $cts_buffer_list }
+if {$cts_sink_cluster_size} { lappend cts_options -sink_clustering_size $cts_sink_cluster_size }
+if {$cts_sink_cluster_diameter} { lappend cts_options -sink_clustering_max_diameter $cts_sink_cluster_diameter }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis {*}$cts_options
 report_cts -out_file $out_dir/cts_tree.txt
@@ -88,6 +99,7 @@ proc late_clock_arrival {pin scene} {
     }
     return $late
 }
+set tap_leaf_drivers {}
 foreach {name clock_net} $macro_clock_pins {
     set inst [$block findInst $name]
     set latest {}
@@ -112,22 +124,54 @@ foreach {name clock_net} $macro_clock_pins {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     if {$driver eq ""} { error "$name: leaf $leaf has no driver" }
+    lappend tap_leaf_drivers $driver
     set pin [$inst findITerm clk0]
-    $pin connect $leaf_net
     set box [$pin getBBox]
+    if {[dict exists $macro_gates $name]} {
+        # The gate stands beside the delay cell, so that the wire to the macro is on the gated
+        # clock only where it is short.
+        set gate [dict get $macro_gates $name]
+        [$gate findITerm CLK] connect $leaf_net
+        $gate setLocation [expr {[$box xMin] - int(8.0 * $dbu)}] [$box yMin]
+    } else {
+        $pin connect $leaf_net
+    }
     insert_buffer -buffer_cell $sram_delay_cell -load_pins [list "$name/clk0"] \
         -location [list [expr {[$box xMin] / double($dbu) - 3.0}] [expr {[$box yMin] / double($dbu)}]] \
         -buffer_name ${name}_clock_delay -net_name ${name}_clock
-    set delay_input ""
+    set drive_load ""
     foreach iterm [[$pin getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set delay_input "[[$iterm getInst] getName]/A" }
+        if {[$iterm isOutputSignal]} { set drive_load "[[$iterm getInst] getName]/A" }
     }
+    if {[dict exists $macro_gates $name]} { set drive_load "[[dict get $macro_gates $name] getName]/CLK" }
     lassign [$driver getLocation] x y
-    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $delay_input] \
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $drive_load] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name ${name}_clock_drive -net_name ${name}_clock_wire
     puts [format "cts: %s clocked from %s, the latest of %d capture registers at %.3f ns (ff)" \
         $name $leaf $captures $arrival]
+}
+
+# A leaf with SRAM clock taps drives their buffers on top of the registers that the builder sized
+# it for. With cts_tap_leaf_upsize set, its driver takes the next size of its family, so that the
+# registers on it keep the slew of the other leaves.
+if {$cts_tap_leaf_upsize} {
+    foreach driver [lsort -unique $tap_leaf_drivers] {
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(.*_)([0-9]+)$} $master -> family size]} continue
+        set larger {}
+        foreach lib [[ord::get_db] getLibs] {
+            foreach candidate [$lib getMasters] {
+                if {[regexp "^${family}(\[0-9\]+)\$" [$candidate getName] -> candidate_size] && $candidate_size > $size} {
+                    lappend larger [list $candidate_size $candidate]
+                }
+            }
+        }
+        if {![llength $larger]} continue
+        set next [lindex [lsort -integer -index 0 $larger] 0 1]
+        $driver swapMaster $next
+        puts "cts: leaf driver [$driver getName] with SRAM clock taps from $master to [$next getName]"
+    }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

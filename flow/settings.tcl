@@ -124,6 +124,9 @@ set grt_hold_margin 0.05
 set case_port_buffers {}                        ;# ports under case analysis buffered at the tree stage
 set cts_gate_placement 0                        ;# clock gates moved to their registers first
 set cts_buffer_list {}                          ;# tree cells, empty for the tree builder's choice
+set cts_sink_cluster_size 0                     ;# registers a leaf drives at most, 0 for the builder's choice
+set cts_sink_cluster_diameter 0                 ;# um across a leaf's registers, 0 for the builder's choice
+set cts_tap_leaf_upsize 0                       ;# leaf drivers of the SRAM clock taps one size up
 
 # SPARE CELLS
 # A spare base names its clusters in its own settings (flow/settings_spares.tcl). The base and
@@ -132,6 +135,14 @@ set spare_carrier_anchors {}
 set spare_register_pattern ""
 set spare_band_rows {}
 set spare_band_columns {}
+
+# WORKLOAD POWER
+# A revision that names a VCD of its ports in the bench's workload run has placement and the
+# repairs of the clock-tree and global-route stages weigh that power, through the layout tool's own
+# commands in the hook that LAYOUT_POWER_HOOK names. The base and its other revisions name none.
+set power_activity ""
+set power_activity_scope wren_dce_tb/dut
+set power_hook [expr {[info exists ::env(LAYOUT_POWER_HOOK)] ? $::env(LAYOUT_POWER_HOOK) : ""}]
 
 # LAYOUT GUARD BAND
 # Extra setup uncertainty at the clock pins named here, for placement and repair only. Sign-off

@@ -1,0 +1,36 @@
+# LOW-POWER REVISION
+# Read after flow/settings.tcl for the low-power revision's builds (FLOW_SETTINGS). The outline,
+# pins, macro places and grid follow from the base values and the released DEF and stay as they
+# are. What changes here is the clock tree and the repairs, each with the run that justifies it.
+
+# WORKLOAD POWER
+# Placement and the repairs weigh the power of the bench's workload run, replayed from a VCD of
+# the ports (make lp-ports-activity), and give slack beyond the target back for power. On the
+# first netlist of the revision the estimate at the clock tree fell from 76.04 to 73.59 mW (clock
+# 8.10 to 7.52, combinational 20.96 to 19.11 mW). Without these settings the same netlist kept
+# one gcell edge over in its final global route even with the full met3 tracks below.
+# The base netlist laid out with these settings signed off at 91.06 mW against the released
+# 96.63 mW (combinational 29.14 against 34.09, clock 8.19 against 8.75), with setup at +0.266 ns
+# against +0.593 ns.
+set power_activity [file join [file dirname $out_dir] power ports.vcd]
+
+# CLOCK TREE
+# Leaves gather up to 30 registers within 200 um. With the builder's own clusters the leaves near
+# the SRAM rows reached a slew of 150 ps at tt at the clock tree, against sign-off's limit of 150 ps,
+# and the tree drew 7.52 mW; with these it drew 7.32 mW at 128 ps. Clusters of 80 um took 1,054
+# leaves and 8.84 mW, and a tree of clkbuf cells reached 223 ps.
+set cts_sink_cluster_size 30
+set cts_sink_cluster_diameter 200
+# The worst clock pins at tt were the align registers on the leaves that also take the SRAM clock
+# taps, three clkbuf_8 inputs that the builder did not size those leaves for (131 ps in the flow's
+# estimate of the first routed build, 124.7 ps at sign-off). Their drivers go one size up, and
+# sign-off then read 119.6 ps at the same power (72.99 against 73.05 mW). An inverter tree drew
+# 0.6 mW less at the clock tree, but its own leaves then reached 155 ps.
+set cts_tap_leaf_upsize 1
+
+# ROUTING
+# The final global route of the first routed build kept one horizontal edge in the north half of
+# the filter band, at (1552, 1090) um, one track over the held-back capacity of met3. The speed
+# grade and the spare base met the same single edges, and their detailed routes found every track
+# that the global route counted, so met3 and met4 give the router their full tracks here as well.
+set grt_layer_adjustments {met1 0.25 met2 0.15 met3 0.0 met4 0.0}
