@@ -297,3 +297,21 @@ otherwise; a dash is a figure that the stage does not give.
      - -
      - 0 / 0
      - DEF 4e2c5fa2 unchanged; base flow setup at ss 0.31 ns pessimistic, hold up to 39 ps optimistic
+   * - `r31 <r31_lp_layout.rst>`_
+     - 6ac0b3f (RTL), 9c79741
+     - low-power revision layout: ideas at the clock tree, routed trials with sign-off's power, slack and electrical checks
+     - +0.220
+     - 0.00
+     - +0.079
+     - 0
+     - -
+     - 72.99 mW (trial 2), base netlist with the same settings 91.06 mW
+   * - `r32 <r32_lp_function.rst>`_
+     - 6ac0b3f, 4147545
+     - low-power revision function: bench, register and four-state checks, coverage, mutants (two draws), unit proofs and their bad cases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 40,654 cells after synthesis; 30/30, 20/20 mutants; 4 proofs pass

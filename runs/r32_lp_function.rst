@@ -1,0 +1,118 @@
+r32: function of the low-power revision
+=======================================
+
+The low-power RTL (commit 6ac0b3f) changes the tap cell, the adder tree, the
+filter array, the alignment buffer and the SRAM wrapper, each for a class of
+the budget of run r28. The specification (Low-power revision) names every
+register that now loads less often and why nothing reads it in the cycles in
+which it may differ. This run records the checks of its function, the unit
+proofs against the base units, and the mutants.
+
+Bench and checks
+----------------
+
+All on the lp file list (``lp/design.json``), with the locked bench unchanged:
+
+=====================================================  =================================
+check                                                  result
+=====================================================  =================================
+``make lp-bench-all``                                  10 passed, 0 failed; recovery
+                                                       2,436 symbols; the ``faults`` run,
+                                                       which writes ``mu = 0``, passes
+``make lp-regcheck-all``                               10 passed, 0 failed
+``make lp-regcheck`` (every tap, phase and loop-filter  16,912 passed, 0 failed
+register against the model in every cycle)
+``make lp-xcheck``                                     704 passed, 0 failed
+``make lp-registers-check``                            29,957 passed, 0 failed
+``make lp-synth``                                      40,654 cells (base 40,873 in the
+                                                       same build), 3,711 registers, 74
+                                                       clock gates (base 44)
+sign-off ``--only design,bench,coverage``              PASS; lines 100%, branches 99.88%
+                                                       (815 of 816, the miss in
+                                                       ``rtl/dce_regs.sv``)
+=====================================================  =================================
+
+Mutants
+-------
+
+``signoff run signoff/wren_dce_lp.toml --only mutants -j 4 --out
+build/so_lp_mutants`` caught 30 of 30 mutants over all modules (one more was
+proved equivalent: ``wr`` never reset) and 20 of 20 in control logic, in 92 s.
+A second draw (``--seed 2``, ``build/so_lp_mutants_s2``) passed its bars with
+two survivors::
+
+    survivor 14 (all): rtl/dce_apb_bridge.sv:71: u_apb.req_wdata[2] inverted
+    survivor 16 (all): lp/rtl/dce_fir_array.sv:126: u_regs.init_main[2] stuck at 0 in 'init_main == 4'(k)'
+
+Both lie in logic that the base shares. The locked bench cannot change, so
+each got a test of the project's own, ``tests/registers_tb.sv`` (``make
+registers-check``): every writable APB bit set and cleared and read back, and
+every main-tap position's start values read back from every tap, in the
+outage state and after a restart while symbols flow. It passes on the base and
+lp lists (29,957 checks, 0.3 s each) and fails on both mutants,
+``tests/cases/registers_wdata_bit2.patch`` (3,289 failures) and
+``registers_init_main_bit2.patch`` (661 failures). Sign-off's mutant check
+runs the locked bench only, so it would still list both survivors if it drew
+them again.
+
+A mutant that holds an enable open restores the base's loads and changes no
+port, register or tap: we made ``load_product``, ``load_partial`` and
+``load_first`` stuck open, ``sel_shifted`` stuck off, ``sel_second`` back to
+``slot_ph[0]``, the gradient gate stuck open or without ``upd_en``, and the
+macro clock gate stuck open by hand, and each passes ``bench-all`` and
+``regcheck-all``. They are equivalent in function and cost only power.
+Sign-off's draws did not include one. A real break fails both: products not
+loaded in ph 4, or ``partial`` not loaded in ph 1.
+
+Unit proofs
+-----------
+
+``make lp-unit-proofs`` proves each changed unit against its base unit by
+k-induction in SymbiYosys, from rst_n held low for one clock and free after,
+with ``scan_en`` held low. The equivalence checker gave no answer on the tap
+cell (no relation between the registers in 1,033 s), since the gated product
+registers equal the base's only in some phases. Each proof's bad case
+(``make lp-unit-proofs-fail``) must end in a counterexample.
+
+=========  ============================================  ======  ================================  ============
+proof      compared                                      result  bad case                          result
+=========  ============================================  ======  ================================  ============
+lp_tap     base and lp tap cell on the scheduler and     PASS,   the gradient passes on the real   cex, step 3
+           their arrays' decodes: ``wr``, ``wi``,        10 s    write only
+           ``slot_ph`` every cycle, the products in ph
+           0, 1, 2 and 5
+lp_decode  two lp arrays whose free products agree only  PASS,   ``write_imag`` also in ph 3       cex, step 15
+           in ph 0, 1, 2 and 5: ``y``, every ``wr`` and  28 s
+           ``wi``, monitor and register ports every
+           cycle, tree sums in ph 2 and 3
+lp_tree    base and lp array on equal free products,     PASS,   first tree stage loads only at    cex, step 14
+           as lp_decode                                  34 s    the end of ph 1
+lp_sram    base and lp alignment buffer, each with a     PASS,   the macro gate opens on writes    cex, step 1
+           model of the macro: outputs and registers     <1 s    only
+           every cycle, and the macro's pins and an
+           edge in every selected cycle
+=========  ============================================  ======  ================================  ============
+
+``make lp-unit-proofs`` took 74 s and ``make lp-unit-proofs-fail`` 430 s on
+four CPUs. ``make unit-proofs`` of the grade still passes (139 s).
+
+What the proofs leave out, and what covers it:
+
+* lp_tap cuts the multipliers out, since each pair of products is equal
+  whenever the operands are. The multiply is the same line in both
+  revisions. The bench and the routed equivalence proof cover it.
+* lp_decode and lp_tree run at 4 taps per branch. At 10 both passed once
+  (285 s and 206 s), but their bad cases found no counterexample in 15
+  minutes, so they are not the targets. The decode, the gates and the combiner
+  do not depend on the tap count. At 10 taps the array is covered by
+  ``lp-bench-all`` and ``lp-regcheck``.
+* Shift mode (``scan_en`` high opens every gate) is covered by scan shift of
+  the routed netlist.
+* lp_sram gives both sides one free read word. Whether the word still stands
+  at the capture edge is timing, which the SRAM capture check covers at three
+  corners.
+* The chain from the tap proof through the decode proof to the tree proof (the
+  lp array fed with lp products equals the base array fed with base products)
+  is written reasoning, not a machine proof.
+* The gating cell's and the macro's models in the proofs are written from the
+  cells' behaviour and not checked against the kit's files.
