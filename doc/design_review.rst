@@ -463,3 +463,82 @@ release 1.2 start at F1, and those of the low-power revision at P1.
        line or two, and the commands. Each build's tables moved to its
        release note.
      - r30
+   * - P1
+     - Gated product registers change the tap cell's ports in cycles that
+       nobody reads, so a unit proof on all outputs fails, and the whole array
+       at 10 taps gave no answer in run r23. An enable stuck open is an
+       equivalent mutant.
+     - high
+     - Unit proofs that compare the tap registers in every cycle and the
+       products and tree sums only in the phases that read them, a separate
+       proof that the array reads free products only in those phases (at 4
+       taps per branch), and sign-off's mutant check run on the revision before
+       layout. Enables stuck open were tried by hand: they pass every bench
+       and register check and cost only power.
+     - r32: lp_tap, lp_decode, lp_tree, lp_sram pass and each fails on its bad
+       case; mutants 30/30 and 20/20
+   * - P2
+     - The macro's view charges ``clk0`` 9.389 pJ an edge whether ``csb0`` is
+       asserted or not, so 8.45 mW of the macro share ignores chip select.
+     - high
+     - Each macro's ``clk0`` through a clock gate in the SRAM wrapper, open in
+       its access cycles (two in three) and in shift, with the SRAM capture
+       check at three corners. The power is given with and without it, as an
+       estimate on the typical view.
+     - r28 budget; r31 and r33: macro power 35.66 against 38.52 mW, SRAM
+       capture at three corners passes
+   * - P3
+     - The shares of idle cycles overstate what holding and gating remove.
+     - medium
+     - Each change budgeted by the input transitions per slot that it
+       removes, less the power of the cells it adds.
+     - r28 against r31: the RTL's share estimated at 15.4 mW without the macro
+       gate, measured 15.2 mW (base netlist with the same layout settings
+       91.06 mW, lp 72.99 mW, less the macro gate's 2.86 mW)
+   * - P4
+     - ``mu = 0`` is the largest step, so holding the update on it would break
+       the ``faults`` run, which writes it.
+     - medium
+     - The update datapath is held on ``upd_en`` and the phase alone.
+     - r32: the locked bench's ``faults`` run passes on the lp RTL
+   * - P5
+     - Power cannot be summed by hierarchy alone: the tap cell has no
+       sub-modules, and the buffers that layout adds have flat names.
+     - low
+     - ``scripts/power_units.py`` splits the tap cell by netlist cones and
+       gives each added buffer to the unit of its driver, and fails unless the
+       sum equals sign-off's total.
+     - r28: the sum equals sign-off's total, internal, switching, leakage and
+       macro figures within 0.01 mW; ``make power-units-fails``
+   * - P6
+     - The clock-tree stage unhooked each macro's ``clk0`` and tied it to a
+       leaf of the register tree, which bypassed the new macro clock gate and
+       gave back its power (macro Liberty power 8.52 instead of 5.66 mW).
+     - high
+     - The stage moves the gate's clock pin instead and places the gate beside
+       its macro. The base, which has no gate, keeps its path.
+     - r31: macro power 35.66 mW at sign-off; the base rebuilds to its
+       released DEF
+   * - P7
+     - The layout hook that prices the workload's power was not part of the
+       layout stages' stamps, so a change to it would not have rerun them.
+     - medium
+     - The revision names the hook among the inputs of its placement and
+       timing stages. The base names none, so its stamps are unchanged.
+     - r33: the revision's stages reran from placement after the change
+   * - P8
+     - Two mutants survived sign-off's second draw on the revision: an
+       inverted write-data bit of the APB bridge and a stuck bit in one tap's
+       main-tap decode. Both lie in logic that the base shares.
+     - medium
+     - A register access check of the project's own, which reads back every
+       writable bit and every tap's start value for every main-tap position.
+     - r32: ``make registers-check`` passes on both lists and fails on both
+       mutants (``make registers-check-fails``)
+   * - P9
+     - ``make views`` stopped with "No rule to make target 'views-'", because
+       the grade's name was expanded before it was defined.
+     - low
+     - The views target names each build's target literally.
+     - r31: ``make views-lp`` built ``build/views/lp``
+
