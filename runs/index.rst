@@ -315,3 +315,12 @@ otherwise; a dash is a figure that the stage does not give.
      - -
      - -
      - 40,654 cells after synthesis; 30/30, 20/20 mutants; 4 proofs pass
+   * - `r33 <r33_lp_signoff.rst>`_
+     - f559e0f
+     - low-power revision: make lp-signoff --record, SIGNOFF PASS with 30 checks, power goal met
+     - +0.220
+     - 0.00
+     - +0.079
+     - 0
+     - 0
+     - 72.99 mW against 96.63 (goal 85); 40,648 cells; DEF 6a10a8fc

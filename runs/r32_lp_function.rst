@@ -20,8 +20,7 @@ check                                                  result
                                                        2,436 symbols; the ``faults`` run,
                                                        which writes ``mu = 0``, passes
 ``make lp-regcheck-all``                               10 passed, 0 failed
-``make lp-regcheck`` (every tap, phase and loop-filter  16,912 passed, 0 failed
-register against the model in every cycle)
+``make lp-regcheck``, registers against the model      16,912 passed, 0 failed
 ``make lp-xcheck``                                     704 passed, 0 failed
 ``make lp-registers-check``                            29,957 passed, 0 failed
 ``make lp-synth``                                      40,654 cells (base 40,873 in the

@@ -76,6 +76,25 @@ wren_dce_eco_metal,setup_slack_ns,0.080641
 wren_dce_eco_metal,synth_cells,40599
 wren_dce_eco_metal,timed_endpoints,19076
 wren_dce_eco_metal,wire_length_um,4.55266e+06
+wren_dce_lp,bench_cycles_per_symbol,6
+wren_dce_lp,bench_latency_cycles,12
+wren_dce_lp,bench_recovery_symbols,2436
+wren_dce_lp,cell_area_um2,449869
+wren_dce_lp,core_area_um2,3.69955e+06
+wren_dce_lp,die_area_um2,3.81031e+06
+wren_dce_lp,die_aspect,1.5741
+wren_dce_lp,excepted_endpoints,1074
+wren_dce_lp,exceptions,16
+wren_dce_lp,hold_slack_ns,0.079024
+wren_dce_lp,latency_spread_cycles,0
+wren_dce_lp,max_delays_ns,13.3
+wren_dce_lp,multicycles,-1
+wren_dce_lp,period_ns,13.333
+wren_dce_lp,power_mw,72.9941
+wren_dce_lp,setup_slack_ns,0.219695
+wren_dce_lp,synth_cells,40648
+wren_dce_lp,timed_endpoints,18904
+wren_dce_lp,wire_length_um,4.36586e+06
 wren_dce_spares,bench_cycles_per_symbol,6
 wren_dce_spares,bench_latency_cycles,12
 wren_dce_spares,bench_recovery_symbols,2436
