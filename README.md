@@ -18,32 +18,38 @@ and south edges, the filter array between them, the carrier region to the east.*
 Every build has the same ports, pin shapes and order, outline, macro places and
 power grid, so the modem's top level can take any of them in place of another.
 
-| target | specification | base | ECO | speed grade | spare base | metal-only ECO |
-|---|---|---|---|---|---|---|
-| content | | the block as frozen | one functional ECO in the carrier loop (DD1 steered by corner points only) | the base function at a faster clock | the base with 380 spare gates and flops | the ECO's change made with spares and metal only |
-| core clock `clk` | 75 MHz, 5% OCV, 0.4 ns uncertainty | 75 MHz | 75 MHz | 83.33 MHz | 75 MHz | 75 MHz |
-| sign-off, release bars | `SIGNOFF PASS` | PASS, 30 checks | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 |
-| setup, worst (ss) | not negative | +0.593 ns | +0.565 ns | +0.377 ns | +0.431 ns | +0.081 ns |
-| hold, worst (ff) | not negative | +0.102 ns | +0.102 ns | +0.106 ns | +0.118 ns | +0.118 ns |
-| paths between `clk` and `pclk` | at most one core period | +2.253 ns | +2.253 ns | +1.104 ns | +2.168 ns | +2.168 ns |
-| clock insertion and skew (ss) | | 3.60, 0.30 ns | 3.60, 0.30 ns | 3.21, 0.32 ns | 3.61, 0.25 ns | 3.61, 0.25 ns |
-| latency, throughput | at most 15 cycles, constant; 6 cycles a symbol | 12, 6 | 12, 6 | 12, 6 | 12, 6 | 12, 6 |
-| outage recovery | at most 8,000 symbols | 2,436 | 2,572 | 2,472 | 2,436 | 2,572 |
-| cells after synthesis | about 37,000 | 40,867 | 40,599 | 42,281 | 40,867 | 40,599 |
-| utilization | 46% | 46.5% | 46.6% | 47.7% | 46.5% | 46.5% |
-| die | at most 3,850,000 um2, aspect 1.5 to 1.7 | 2449.04 x 1555.84 um, 1.574 | same | same | same | same |
-| static IR drop | at most 3% | 0.49% | 0.49% | 0.54% | 0.47% | 0.47% |
-| power, workload run at tt | | 96.63 mW | 97.03 mW | 115.05 mW | 96.83 mW | 97.21 mW |
-| bench, coverage, mutants | cycle-exact against the model; 90% lines and branches | 10 runs; 100%, 99.88%; 30/30, 20/20 | same | same | same | same |
+| target | specification | base | ECO | speed grade | spare base | metal-only ECO | low-power |
+|---|---|---|---|---|---|---|---|
+| content | | the block as frozen | one functional ECO in the carrier loop (DD1 steered by corner points only) | the base function at a faster clock | the base with 380 spare gates and flops | the ECO's change made with spares and metal only | the base function in less power |
+| core clock `clk` | 75 MHz, 5% OCV, 0.4 ns uncertainty | 75 MHz | 75 MHz | 83.33 MHz | 75 MHz | 75 MHz | 75 MHz |
+| sign-off, release bars | `SIGNOFF PASS` | PASS, 30 checks | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 30, without release bars (r33) |
+| setup, worst (ss) | not negative | +0.593 ns | +0.565 ns | +0.377 ns | +0.431 ns | +0.081 ns | +0.220 ns |
+| hold, worst (ff) | not negative | +0.102 ns | +0.102 ns | +0.106 ns | +0.118 ns | +0.118 ns | +0.079 ns |
+| paths between `clk` and `pclk` | at most one core period | +2.253 ns | +2.253 ns | +1.104 ns | +2.168 ns | +2.168 ns | +0.886 ns |
+| clock insertion and skew (ss) | | 3.60, 0.30 ns | 3.60, 0.30 ns | 3.21, 0.32 ns | 3.61, 0.25 ns | 3.61, 0.25 ns | 2.56, 0.29 ns |
+| latency, throughput | at most 15 cycles, constant; 6 cycles a symbol | 12, 6 | 12, 6 | 12, 6 | 12, 6 | 12, 6 | 12, 6 |
+| outage recovery | at most 8,000 symbols | 2,436 | 2,572 | 2,472 | 2,436 | 2,572 | 2,436 |
+| cells after synthesis | about 37,000 | 40,867 | 40,599 | 42,281 | 40,867 | 40,599 | 40,648 |
+| utilization | 46% | 46.5% | 46.6% | 47.7% | 46.5% | 46.5% | 46.2% |
+| die | at most 3,850,000 um2, aspect 1.5 to 1.7 | 2449.04 x 1555.84 um, 1.574 | same | same | same | same | same |
+| static IR drop | at most 3% | 0.49% | 0.49% | 0.54% | 0.47% | 0.47% | 0.36% |
+| power, workload run at tt | low-power: at most 85 mW | 96.63 mW | 97.03 mW | 115.05 mW | 96.83 mW | 97.21 mW | 72.99 mW |
+| bench, coverage, mutants | cycle-exact against the model; 90% lines and branches | 10 runs; 100%, 99.88%; 30/30, 20/20 | same | same | same | same | same |
 
 Figures are sign-off's, from the release run r27, which rebuilt every build to
 the DEF of its recorded run (r15 for the base and ECO, r21 for the grade, r26
-for the spare base and the metal-only ECO) with the same figures. Timing,
+for the spare base and the metal-only ECO) with the same figures. The
+low-power revision's figures are those of its recorded run r33, and it has not
+yet been through a release run. Its power would be about 75.9 mW without its macro
+clock gate, whose saving rests on the macro's typical view. Sign-off counts no glitch
+power, and that revision acts where glitches are largest. Timing,
 power and IR drop through the SRAMs rest on the macro's typical view. Each
 release note gives every build's figures by target and clock.
 
 ## Releases
 
+- **1.3**, in preparation, adds the low-power revision, a drop-in for the base
+  that draws 24% less on the workload run (run r33).
 - **1.2** (tag `v1.2`, run r27) adds the spare base and the metal-only ECO, so
   that one set of base-layer masks can carry both functions. All five builds
   passed under the release bars from a fresh clone.
@@ -73,6 +79,14 @@ tape-out. No build has a `signoff/pending` row.
   margin is thin, and the flow's own timing reads -0.257 ns there (run r26).
 - The metal-only ECO's wire splice joins ends by rules of its own, and the
   spare report finds tie cells by name (run r26).
+- In the low-power revision an enable held open restores the base's loads and
+  changes nothing that a bench or proof compares. Only the power figure shows
+  it (run r32).
+- The low-power array proofs run at 4 taps per branch, and the chain from the
+  tap proof to the array proofs is written reasoning (run r32).
+- The low-power revision's setup margin is +0.220 ns against the base's +0.593
+  ns, and its hand-off Liberty, whose parasitics come from the layout tool's
+  extraction, gives a minimum period of 13.338 ns at ss (run r33).
 
 ## Repository
 
@@ -80,7 +94,7 @@ tape-out. No build has a `signoff/pending` row.
 |---|---|
 | `doc/` | specification, interface notes, integration notes, design review, release notes |
 | `rtl/`, `model/` | SystemVerilog of the base revision, one module per file, and the cycle-exact model |
-| `eco/`, `grade/` | the ECO revision's patches, and the speed grade's copies of its changed units |
+| `eco/`, `grade/`, `lp/` | the ECO revision's patches, and the speed grade's and the low-power revision's copies of their changed units |
 | `tb/`, `tests/` | self-checking testbench, register, four-state, scan and corner-point checks, unit proofs, bad-input cases |
 | `constraints/`, `flow/` | SDC per mode and build, and the layout scripts and settings |
 | `scripts/` | own checks and reports, the ECO cone matcher, CI |
@@ -98,12 +112,13 @@ which judges every result. Only its `SIGNOFF PASS` is signed off.
 |---|---|
 | `make ci` | the landing checks: function sign-off of every RTL, unit proofs, the flow through placement with its equivalence proof and early sign-off, and the bad-input cases |
 | `make place`, `make route`, `make gds` | the base flow up to a stage; a stage reruns when its inputs' content changes |
-| `make grade-TARGET`, `make spares-TARGET` | any flow or check target on the speed grade (`build/83mhz`) or the spare base (`build/spares`) |
+| `make grade-TARGET`, `make spares-TARGET`, `make lp-TARGET` | any flow or check target on the speed grade (`build/83mhz`), the spare base (`build/spares`) or the low-power revision (`build/lp`) |
 | `make eco`, `make eco-metal` | the ECO on the routed base, and the metal-only ECO on the routed spare base |
 | `make views` | hand-off views of every build in `build/views` |
-| `make eco-signoff`, `make grade-signoff`, `make spares-signoff`, `make eco-metal-signoff` | one build from the RTL with its sign-off and the project's own checks on it |
+| `make eco-signoff`, `make grade-signoff`, `make spares-signoff`, `make eco-metal-signoff`, `make lp-signoff` | one build from the RTL with its sign-off and the project's own checks on it |
 | `make mask-list` | the spare base and the metal-only ECO compared layer by layer |
-| `make unit-proofs` | the grade's changed units proved against the base units |
-| `make signoff` | every build from the RTL, with its sign-off and the project's own checks; `SIGNOFF_FLAGS=--release` or `--record` pass to each sign-off run (2 h 10 min for five builds, run r27) |
+| `make unit-proofs`, `make lp-unit-proofs` | the grade's and the low-power revision's changed units proved against the base units |
+| `make power-units` | sign-off's power of a build summed by unit |
+| `make signoff` | every build from the RTL, with its sign-off and the project's own checks; `SIGNOFF_FLAGS=--release` or `--record` pass to each sign-off run (2 h 10 min for the five builds of release 1.2, run r27) |
 
 The test command is `make ci`.
