@@ -37,6 +37,8 @@ Which build to take
 ==========================  ===============================================
 up to 75 MHz (13.333 ns)    base revision, or the ECO revision once the
                             256-QAM phase-noise qualification has passed
+up to 75 MHz, where the     low-power revision (``build/views/lp``), with
+block's power counts        the base function
 above 75 MHz, up to 83.33   speed grade (``build/views/83mhz``), signed off
 MHz (12.0 ns)               at 12.0 ns only
 ==========================  ===============================================
@@ -189,6 +191,61 @@ extra registers, most of them the tap cells' select copies, and its clock tree.
 The macros draw 39.45 mW of the grade's figure. The grid and its supply points
 are the base's, and the grade's static IR drop is 0.54% per rail against the
 base's 0.49%.
+
+Low-power revision against the base
+===================================
+
+The low-power revision has the base function cycle for cycle, the base's
+clocks, ports, pin shapes and order, outline, macro places, power grid and
+supply points. Its filter array holds its multiplier operands, product
+registers, tree stages and update datapath still in the cycles whose results
+nobody reads, and each macro's clock is gated to its access cycles
+(specification, Low-power revision). On the workload run at tt it draws 72.99
+mW against the base's 96.63 mW (runs r33 and r28):
+
+==============  ========  ========
+group (mW)      base      low-power
+==============  ========  ========
+clock           8.748     7.321
+sequential      15.272    11.422
+combinational   34.094    18.590
+macro           38.516    35.661
+leakage         0.058     0.058
+total           96.630    72.994
+==============  ========  ========
+
+The macro figure holds the specification's 5 mW per macro (30 mW) in both.
+The macro clock gate removes 2.86 mW of the macros' clock energy, on the
+macro's typical view only, so without it the revision would draw about 75.9
+mW. Sign-off counts no glitch power. The static IR drop is 0.36% per rail
+against the base's 0.49%, from the same supply points.
+
+We compared the views of the two builds with ``scripts/compare_views.py`` on
+the builds of runs r27 (base, DEF 8cf55710) and r33 (low-power, DEF
+6a10a8fc):
+
+* **Pins.** The 173 pins of the two routed DEFs are identical in net,
+  direction, use, layer, shape and place, and sign-off's frozen check
+  compares them with the routed base database on every whole run.
+* **LEF.** The same size, the same pins with the same shapes, and the same
+  obstructions on every layer. 161 pins differ in their antenna figures,
+  because other cells and wires sit behind them, so the top level's antenna
+  check must read the revision's own LEF.
+* **Supply points.** The same points at the ends of the met5 straps; the
+  project's supply-point check passes on both routed databases.
+* **Timing views.** Every arc differs, since the placement, clock tree and
+  repairs are the revision's own. The clock tree is shorter: the largest
+  clock-tree path is 4.789 ns at ss against 5.109 ns (tt 2.804 against 2.839,
+  ff 1.972 against 1.991 ns), and the project's clock report gives a mean
+  ``clk`` insertion of 2.805 ns at ss against 3.844 ns. A top level closed
+  against the base must be timed again with the revision's views.
+
+The hand-off views of every build take their parasitics from the layout
+tool's extraction, which gives more capacitance than sign-off's extractor
+(7.7% over the whole block at ss, run r29). The views are therefore
+pessimistic. The low-power revision's Liberty gives a ``minimum_period`` of
+13.338 ns at ss for ``clk``, 5 ps over the period, while sign-off's setup
+slack on the same layout is +0.220 ns (run r33).
 
 Placement and pins
 ==================
