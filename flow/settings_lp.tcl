@@ -1,12 +1,12 @@
 # LOW-POWER REVISION
 # Read after flow/settings.tcl for the low-power revision's builds (FLOW_SETTINGS). The outline,
 # pins, macro places and grid follow from the base values and the released DEF and stay as they
-# are. What changes here is the clock tree and the repairs, each with the run that justifies it.
+# are. What changes here is the clock tree and the repairs, each judged in run r31.
 
 # WORKLOAD POWER
 # Placement and the repairs weigh the power of the bench's workload run, replayed from a VCD of
 # the ports (make lp-ports-activity), and give slack beyond the target back for power. On the
-# first netlist of the revision the estimate at the clock tree fell from 76.04 to 73.59 mW (clock
+# first netlist of the revision (run r31) the estimate at the clock tree fell from 76.04 to 73.59 mW (clock
 # 8.10 to 7.52, combinational 20.96 to 19.11 mW). Without these settings the same netlist kept
 # one gcell edge over in its final global route even with the full met3 tracks below.
 # The base netlist laid out with these settings signed off at 91.06 mW against the released
