@@ -116,6 +116,20 @@ proof of the routed netlist against the lp RTL (EQUIVALENT, with ``scan_en``
 and ``test_mode`` held low). ``runs/signoff.csv`` gained the 19 rows of
 ``wren_dce_lp``, and no row of another build moved.
 
+Released builds
+---------------
+
+The revision's flow edits touch scripts that the released builds share
+(``flow/settings.tcl``, ``cts.tcl``, ``place.tcl``, ``global_route.tcl``),
+each new switch defaulting to the old behaviour. After commit 5a90632 we
+rebuilt the stages that those edits reran, and every routed DEF is byte for
+byte the released one: base 8cf55710 (rebuilt during run r31), ECO 2d8d6352
+(``make eco``), speed grade 5503054d (``make grade-route``), spare base
+ecc20eac (``make spares-route``) and metal-only ECO 4e2c5fa2 (``make
+eco-metal``). ``make lp-gds`` after the comment-only edit of the revision's
+settings in that commit gave its DEF 6a10a8fc again. No sign-off ran on these
+rebuilds.
+
 Not checked here
 ----------------
 
