@@ -54,6 +54,24 @@ lp lists (29,957 checks, 0.3 s each) and fails on both mutants,
 runs the locked bench only, so it would still list both survivors if it drew
 them again.
 
+A third draw (``--seed 3``) fails the bar over all modules on the lp RTL
+(23 of 30 caught, 76.7% against 85%, ``build/so_lp_mutants_s3``), and on the
+base RTL it gives the same result with the same survivors
+(``build/so_base_mutants_s3``), so the weakness is the locked bench's, not the
+revision's. The control draw passes on both. The survivors all lie in base
+files::
+
+    rtl/dce_scheduler.sv:33: u_sched.hunting stuck at 1 in 'hunting && ref_strobe', in the logic of u_sched.lock
+    rtl/dce_error.sv:90: u_error.zr_square[0] inverted
+    rtl/dce_derotator.sv:56: u_carrier.u_derotator.sum_q[10] stuck at 0
+    rtl/dce_loop_filter.sv:62: u_carrier.u_loop_filter.freq_sum[5] stuck at 1 in 'freq_sum < -25'sd8388608'
+    rtl/dce_sync.sv:13: u_apb.u_ack_sync.q is never reset
+    rtl/dce_error.sv:52: u_error.diff_q[7] stuck at 1 in 'value + 11'sd2'
+    rtl/dce_monitor.sv:262: u_monitor.main0[0] stuck at 1 in 'main0 > init_main'
+    rtl/dce_reset_sync.sv:23: u_apb_reset.rst_in_n stuck at 1 in 'test_mode ? rst_in_n : held' (control draw)
+
+Sign-off's own draw, which every whole run uses, passes on every build.
+
 A mutant that holds an enable open restores the base's loads and changes no
 port, register or tap: we made ``load_product``, ``load_partial`` and
 ``load_first`` stuck open, ``sel_shifted`` stuck off, ``sel_second`` back to
