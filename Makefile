@@ -420,6 +420,25 @@ registers-check:
 	    > $(SIM_DIR)/registers.log 2>&1 || true
 	$(call expect_pass,$(SIM_DIR)/registers.log)
 
+# ERROR UNIT
+# Every soft value on both axes through the error unit in every constellation and mode, against the
+# arithmetic of the specification.
+.PHONY: datapath-check datapath-check-fails
+datapath-check:
+	@mkdir -p $(SIM_DIR)
+	$(SIMULATE) $(SIM_LIBRARIES) -v $(SRAM_MODEL) $(RTL_FILES) tests/datapath_tb.sv $(SIM_TOP) datapath_tb \
+	    > $(SIM_DIR)/datapath.log 2>&1 || true
+	$(call expect_pass,$(SIM_DIR)/datapath.log)
+
+# CONTROL CHECKS
+# The slot counter's lock against strobe patterns, and the reset synchronizer in both modes.
+.PHONY: control-check control-check-fails
+control-check:
+	@mkdir -p $(SIM_DIR)
+	$(SIMULATE) $(SIM_LIBRARIES) $(RTL_FILES) tests/control_tb.sv $(SIM_TOP) control_tb \
+	    > $(SIM_DIR)/control.log 2>&1 || true
+	$(call expect_pass,$(SIM_DIR)/control.log)
+
 # BAD INPUTS
 # Each check runs once on a copy of the RTL with a deliberate bug from tests/cases and must fail.
 define run_on_bad_copy
@@ -452,8 +471,24 @@ registers-check-fails:
 	$(call run_on_bad_lp_copy,registers_bad_init_main,tests/cases/registers_init_main_bit2.patch,registers-check)
 	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SIM_DIR)/registers_bad_init_main/registers.log
 
-checks-fail: xcheck-fails regcheck-fails registers-check-fails check-floorplan-fails scan-sim-fails \
-    apb-protocol-fails
+datapath-check-fails:
+	$(call run_on_bad_copy,datapath_bad_square,tests/cases/datapath_square_bit0.patch,datapath-check)
+	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SIM_DIR)/datapath_bad_square/datapath.log
+	$(call run_on_bad_copy,datapath_bad_decision,tests/cases/datapath_decision_error_bit7.patch,datapath-check)
+	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SIM_DIR)/datapath_bad_decision/datapath.log
+
+control-check-fails:
+	$(call run_on_bad_copy,control_bad_lock,tests/cases/control_lock_while_starting.patch,control-check)
+	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SIM_DIR)/control_bad_lock/control.log
+	$(call run_on_bad_lp_copy,control_bad_lock_lp,tests/cases/control_lock_while_starting.patch,control-check)
+	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SIM_DIR)/control_bad_lock_lp/control.log
+	$(call run_on_bad_copy,control_bad_test_reset,tests/cases/control_test_mode_reset_open.patch,control-check)
+	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SIM_DIR)/control_bad_test_reset/control.log
+	$(call run_on_bad_lp_copy,control_bad_test_reset_lp,tests/cases/control_test_mode_reset_open.patch,control-check)
+	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SIM_DIR)/control_bad_test_reset_lp/control.log
+
+checks-fail: xcheck-fails regcheck-fails registers-check-fails control-check-fails datapath-check-fails \
+    check-floorplan-fails scan-sim-fails apb-protocol-fails
 
 # The bad-input runs of the checks on routed databases, outside CI since they need the whole flow.
 .PHONY: routed-checks-fail

@@ -55,6 +55,8 @@ step spares-report-fails make spares-report-spares-fails SPARES_STAGE=place
 step xcheck make xcheck
 step regcheck make regcheck
 step registers make registers-check lp-registers-check
+step control make control-check lp-control-check
+step datapath make datapath-check lp-datapath-check
 step scan make scan-sim
 step checks-fail make checks-fail
 
