@@ -541,4 +541,16 @@ release 1.2 start at F1, and those of the low-power revision at P1.
      - low
      - The views target names each build's target literally.
      - r31: ``make views-lp`` built ``build/views/lp``
+   * - P10
+     - A third draw of sign-off's mutants (``--seed 3``) caught 23 of 30 on
+       both the base and the low-power RTL, below the 85% bar. The survivors
+       lie in base files that the locked bench does not check closely.
+     - medium
+     - Project checks of the slot counter's lock, the reset synchronizer in
+       test mode and the error unit over every soft value. Four survivors
+       cannot be shown at a port within the specification and have written
+       arguments. The locked bench is unchanged, so sign-off's seed-3 draw
+       still fails.
+     - r32: ``make control-check`` and ``make datapath-check`` pass on both
+       RTLs and fail on their four mutants
 

@@ -94,7 +94,9 @@ What is open
   it.
 * A third draw of sign-off's mutants (``--seed 3``) catches 23 of 30 on the
   base and the low-power RTL alike, below the 85% bar, with eight survivors
-  in base files (run r32). Sign-off's own draw passes on every build.
+  in base files (run r32). Four now fail project checks (``make control-check``
+  and ``datapath-check``), and four cannot be shown at a port within the
+  specification. Sign-off's own draw passes on every build.
 * The low-power array proofs run at 4 taps per branch, and the chain from the
   tap proof to the array proofs is written reasoning.
 * The low-power revision's setup margin is +0.220 ns, and its hand-off

@@ -72,6 +72,56 @@ files::
 
 Sign-off's own draw, which every whole run uses, passes on every build.
 
+We looked at each survivor. Four get a test of the project's own, which
+passes on the base and lp RTL and fails on the mutant as a bad case in
+``tests/cases``:
+
+==================================  =====================================  ==============================
+survivor                            why the locked bench misses it         project test, bad case result
+==================================  =====================================  ==============================
+scheduler ``hunting`` stuck at 1    needs strobes right after a lock that  ``make control-check``: seven
+in ``lock``                         break the cadence; the bench drives a  strobe patterns, RUN start and
+                                    clean one-in-three cadence             ``slot_ph`` every cycle; 87
+                                                                           failures
+APB reset synchronizer open in      the bench never pulls ``presetn`` low  ``make control-check``: both
+test mode                           with ``test_mode`` high                modes, asynchronous assertion,
+                                                                           release on the second edge; 3
+                                                                           failures
+error unit square bit 0 inverted    shows only where the product lands on  ``make datapath-check``: every
+                                    the rounding point, at 64-QAM in       soft value in every
+                                    BLIND for z = -384 and -128            constellation and mode; 8
+                                                                           failures
+16-QAM difference bit 7 stuck at 1  the only 16-QAM run uses the smallest  ``make datapath-check``: 12,321
+                                    step, so wrong errors never reach the  failures
+                                    coefficient bits
+==================================  =====================================  ==============================
+
+The causes in the second column come from reading the bench, not from a
+trace of its runs. The other four cannot be shown at any port within the
+specification:
+
+* ``sum_q[10]`` of the derotator is read only through ``(sum_q + 2**20) >>>
+  21``, which depends on bits 40 to 20 alone. A scratch equivalence proof of
+  the module against the mutated copy proved all 382 points, and a control
+  that clears bit 20 failed.
+* Bit 5 of ``freq_sum`` cannot change ``freq_sum < -2**23`` for a 25-bit
+  value, which depends on bits 24 and 23 alone, and both branches read the
+  true sum. The scratch proof proved all 192 points, and a control on bit 23
+  failed.
+* ``main0[0]`` stuck at 1 in ``main0 > init_main`` changes the comparison
+  only where ``main0`` equals ``init_main``, and there both branches of
+  ``offset0`` give 0 (all 256 pairs checked).
+* The acknowledge synchronizer's second flop without its reset still takes
+  the reset first flop on the next ``pclk`` edge, and every reset the
+  specification allows spans at least two edges. A side-by-side run of 6,271
+  ``pclk`` cycles with random legal resets found no difference, and a 5 ns
+  ``presetn`` pulse in test mode, shorter than the specification allows,
+  found 744. No test of out-of-specification resets was written.
+
+Sign-off's mutant check runs the locked bench alone, so a run with
+``--seed 3`` still fails its bar on both RTLs.
+
+
 A mutant that holds an enable open restores the base's loads and changes no
 port, register or tap: we made ``load_product``, ``load_partial`` and
 ``load_first`` stuck open, ``sel_shifted`` stuck off, ``sel_second`` back to

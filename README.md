@@ -83,8 +83,9 @@ tape-out. No build has a `signoff/pending` row.
   changes nothing that a bench or proof compares. Only the power figure shows
   it (run r32).
 - A third draw of sign-off's mutants (`--seed 3`) catches 23 of 30 on the
-  base and the low-power RTL alike, below the 85% bar. The eight survivors lie
-  in base files that the locked bench does not check closely (run r32).
+  base and the low-power RTL alike, below the 85% bar. Four of the eight
+  survivors now fail project checks, and four cannot be shown at a port
+  within the specification (run r32).
 - The low-power array proofs run at 4 taps per branch, and the chain from the
   tap proof to the array proofs is written reasoning (run r32).
 - The low-power revision's setup margin is +0.220 ns against the base's +0.593
