@@ -40,11 +40,11 @@ Figures are sign-off's, from the release run r27, which rebuilt every build to
 the DEF of its recorded run (r15 for the base and ECO, r21 for the grade, r26
 for the spare base and the metal-only ECO) with the same figures. The
 low-power revision's figures are those of its recorded run r33, and it has not
-yet been through a release run. Its power would be about 75.9 mW without its macro
-clock gate, whose saving rests on the macro's typical view. Sign-off counts no glitch
-power, and that revision acts where glitches are largest. Timing,
-power and IR drop through the SRAMs rest on the macro's typical view. Each
-release note gives every build's figures by target and clock.
+yet been through a release run. Its power would be about 75.9 mW without its
+macro clock gate, whose saving rests on the macro's typical view. Sign-off
+counts no glitch power, and that revision acts where glitches are largest.
+Timing, power and IR drop through the SRAMs rest on the macro's typical view.
+Each release note gives every build's figures by target and clock.
 
 ## Releases
 
@@ -56,7 +56,7 @@ release note gives every build's figures by target and clock.
 - **1.1** (tag `v1.1`, run r24) adds the 83.33 MHz speed grade.
 - **1.0** (tag `v1.0`, runs r15 and r17) is the base and ECO revisions.
 
-The release notes (wren_dce release 1.0, 1.1 and 1.2) say what each closed and
+The release notes (wren_dce release 1.0, 1.1, 1.2, and 1.3 in preparation) say what each closed and
 left open. The integration notes say which build to take for which clock and
 tape-out. No build has a `signoff/pending` row.
 
@@ -76,7 +76,8 @@ tape-out. No build has a `signoff/pending` row.
   its slot-phase proof runs at 12 taps per branch (run r23).
 - Global routing is marginal at the carrier region's west edge (run r12).
 - The metal-only ECO does not hold via3 and met4 (67 via3 cuts go). Its setup
-  margin is thin, and the flow's own timing reads -0.257 ns there (run r26).
+  margin is thin, +0.081 ns, and its stage now times it as sign-off does (runs
+  r26 and r29).
 - The metal-only ECO's wire splice joins ends by rules of its own, and the
   spare report finds tie cells by name (run r26).
 - In the low-power revision an enable held open restores the base's loads and
