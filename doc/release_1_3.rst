@@ -7,9 +7,30 @@ function, cycle schedule, clocks, ports, pins, outline, macro places and
 power grid, so that the modem's top level can take it in place of the base.
 It keeps the five builds of release 1.2 as they were released.
 
-This note is in preparation. The release run, ``make signoff
-SIGNOFF_FLAGS=--release`` from a fresh clone with all six builds, has not been
-made, and the tag ``v1.3`` does not exist yet.
+The release is tagged ``v1.3``. Its release run, ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone of commit 6e252b9 with an empty
+build folder, rebuilt all six builds from synthesis and gave ``SIGNOFF PASS``
+under the release bars for each (run r34, 2 h 43 min on 8 layout threads).
+Every build's routed DEF is byte for byte that of its recorded run, and every
+figure is the same; ``runs/signoff.csv`` did not move.
+
+======================  ==========================  ===========  ==============================
+build                   configuration               flags        verdict (run r34)
+======================  ==========================  ===========  ==============================
+base                    ``wren_dce``                --release    SIGNOFF PASS, 30 passed
+ECO                     ``wren_dce_eco``            --release    SIGNOFF PASS, 31 passed
+speed grade             ``wren_dce_83mhz``          --release    SIGNOFF PASS, 31 passed
+spare base              ``wren_dce_spares``         --release    SIGNOFF PASS, 31 passed
+metal-only ECO          ``wren_dce_eco_metal``      --release    SIGNOFF PASS, 31 passed
+low-power revision      ``wren_dce_lp``             --release    SIGNOFF PASS, 31 passed
+======================  ==========================  ===========  ==============================
+
+The base counts 30 because it has no ``[frozen]`` section; each build leaves
+``rebuilt``, ``levels`` and ``faults`` not applicable.
+
+``make ci`` then passed in a clean clone of the same commit with an empty
+HOME: 21 passed, 0 failed, in 13 min 8 s, including the low-power revision's
+function sign-off, register checks and unit proofs (run r34).
 
 Builds
 ======
@@ -88,7 +109,6 @@ What is closed
 What is open
 ============
 
-* The release run of all six builds.
 * In the low-power revision an enable held open restores the base's loads and
   changes nothing that a bench or proof compares. Only the power figure shows
   it.

@@ -324,3 +324,12 @@ otherwise; a dash is a figure that the stage does not give.
      - 0
      - 0
      - 72.99 mW against 96.63 (goal 85); 40,648 cells; DEF 6a10a8fc
+   * - `r34 <r34_release_1_3.rst>`_
+     - 6e252b9
+     - release 1.3: make signoff --release from a fresh clone, SIGNOFF PASS for all six builds
+     - +0.593 / +0.565 / +0.377 / +0.431 / +0.081 / +0.220
+     - 0.00
+     - +0.102 / +0.102 / +0.106 / +0.118 / +0.118 / +0.079
+     - 0
+     - 0
+     - DEFs as in r15, r24, r21, r26 and r33; 2 h 43 min

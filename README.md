@@ -22,7 +22,7 @@ power grid, so the modem's top level can take any of them in place of another.
 |---|---|---|---|---|---|---|---|
 | content | | the block as frozen | one functional ECO in the carrier loop (DD1 steered by corner points only) | the base function at a faster clock | the base with 380 spare gates and flops | the ECO's change made with spares and metal only | the base function in less power |
 | core clock `clk` | 75 MHz, 5% OCV, 0.4 ns uncertainty | 75 MHz | 75 MHz | 83.33 MHz | 75 MHz | 75 MHz | 75 MHz |
-| sign-off, release bars | `SIGNOFF PASS` | PASS, 30 checks | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 30, without release bars (r33) |
+| sign-off, release bars | `SIGNOFF PASS` | PASS, 30 checks | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 |
 | setup, worst (ss) | not negative | +0.593 ns | +0.565 ns | +0.377 ns | +0.431 ns | +0.081 ns | +0.220 ns |
 | hold, worst (ff) | not negative | +0.102 ns | +0.102 ns | +0.106 ns | +0.118 ns | +0.118 ns | +0.079 ns |
 | paths between `clk` and `pclk` | at most one core period | +2.253 ns | +2.253 ns | +1.104 ns | +2.168 ns | +2.168 ns | +0.886 ns |
@@ -36,27 +36,27 @@ power grid, so the modem's top level can take any of them in place of another.
 | power, workload run at tt | low-power: at most 85 mW | 96.63 mW | 97.03 mW | 115.05 mW | 96.83 mW | 97.21 mW | 72.99 mW |
 | bench, coverage, mutants | cycle-exact against the model; 90% lines and branches | 10 runs; 100%, 99.88%; 30/30, 20/20 | same | same | same | same | same |
 
-Figures are sign-off's, from the release run r27, which rebuilt every build to
+Figures are sign-off's, from the release run r34, which rebuilt every build to
 the DEF of its recorded run (r15 for the base and ECO, r21 for the grade, r26
-for the spare base and the metal-only ECO) with the same figures. The
-low-power revision's figures are those of its recorded run r33, and it has not
-yet been through a release run. Its power would be about 75.9 mW without its
-macro clock gate, whose saving rests on the macro's typical view. Sign-off
+for the spare base and the metal-only ECO, r33 for the low-power revision) with
+the same figures. The low-power revision's power would be about 75.9 mW without
+its macro clock gate, whose saving rests on the macro's typical view. Sign-off
 counts no glitch power, and that revision acts where glitches are largest.
 Timing, power and IR drop through the SRAMs rest on the macro's typical view.
 Each release note gives every build's figures by target and clock.
 
 ## Releases
 
-- **1.3**, in preparation, adds the low-power revision, a drop-in for the base
-  that draws 24% less on the workload run (run r33).
+- **1.3** (tag `v1.3`, run r34) adds the low-power revision, a drop-in for the
+  base that draws 24% less on the workload run (run r33). All six builds passed
+  under the release bars from a fresh clone.
 - **1.2** (tag `v1.2`, run r27) adds the spare base and the metal-only ECO, so
   that one set of base-layer masks can carry both functions. All five builds
   passed under the release bars from a fresh clone.
 - **1.1** (tag `v1.1`, run r24) adds the 83.33 MHz speed grade.
 - **1.0** (tag `v1.0`, runs r15 and r17) is the base and ECO revisions.
 
-The release notes (wren_dce release 1.0, 1.1, 1.2, and 1.3 in preparation) say what each closed and
+The release notes (wren_dce release 1.0, 1.1, 1.2 and 1.3) say what each closed and
 left open. The integration notes say which build to take for which clock and
 tape-out. No build has a `signoff/pending` row.
 
