@@ -333,3 +333,12 @@ otherwise; a dash is a figure that the stage does not give.
      - 0
      - 0
      - DEFs as in r15, r24, r21, r26 and r33; 2 h 43 min
+   * - `r35 <r35_ci_lanes.rst>`_
+     - 05ba326
+     - landing checks in three lanes side by side: make ci 21 passed in 346 s, against 788 s in order
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -1,64 +1,97 @@
 #!/usr/bin/env bash
-# Runs the landing checks in order and ends with one closing line of passes and failures.
+# Runs the landing checks and ends with one closing line of passes and failures.
+#
+# The checks run in three lanes side by side, each lane in order: the function sign-offs, the unit
+# proofs, and the flow with the simulation checks. No two lanes write the same files: each sign-off
+# has its own output folder, the proofs work under build/proofs, and every simulation and layout
+# target stays in the third lane. Each step's result is printed in the order below once all lanes
+# have ended. A lane that stops without a result line for a step counts that step as failed.
 set -u
 cd "$(dirname "$0")/.."
+rm -rf build/ci
 mkdir -p build/ci
-passed=0
-failed=0
 
+# step LANE NAME COMMAND...: runs one check and appends its result line to the lane's file.
 step() {
-    local name=$1
-    shift
+    local lane=$1 name=$2
+    shift 2
     local started=$SECONDS
     if "$@" > "build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name ($((SECONDS - started)) s)"
+        echo "PASS  $name ($((SECONDS - started)) s)" >> "build/ci/lane_$lane.txt"
     else
-        failed=$((failed + 1))
-        echo "FAIL  $name ($((SECONDS - started)) s), last lines of build/ci/$name.log:"
-        tail -15 "build/ci/$name.log" | sed 's/^/        /'
+        {
+            echo "FAIL  $name ($((SECONDS - started)) s), last lines of build/ci/$name.log:"
+            tail -15 "build/ci/$name.log" | sed 's/^/        /'
+        } >> "build/ci/lane_$lane.txt"
     fi
 }
 
-# FUNCTION
-step function signoff run signoff/wren_dce.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
+# FUNCTION SIGN-OFF OF EACH RTL
+lane_function() {
+    step 1 function signoff run signoff/wren_dce.toml --only lock,design,bench,coverage,mutants \
+        --out build/ci/signoff-function
+    step 1 eco-sources make eco-sources
+    step 1 eco-function signoff run signoff/wren_dce_eco.toml --only lock,design,bench,coverage,mutants \
+        --out build/ci/signoff-eco-function
+    step 1 corner-points make points eco-points
+    step 1 grade-function signoff run signoff/wren_dce_83mhz.toml --only lock,design,bench,coverage,mutants \
+        --out build/ci/signoff-83mhz-function
+    step 1 lp-function signoff run signoff/wren_dce_lp.toml --only lock,design,bench,coverage,mutants \
+        --out build/ci/signoff-lp-function
+}
 
-# ECO REVISION FUNCTION
-step eco-sources make eco-sources
-step eco-function signoff run signoff/wren_dce_eco.toml --only lock,design,bench,coverage,mutants \
-    --out build/ci/signoff-eco-function
-step corner-points make points eco-points
+# UNIT PROOFS OF THE SPEED GRADE AND THE LOW-POWER REVISION
+lane_proofs() {
+    step 2 grade-proofs make unit-proofs unit-proofs-fail
+    step 2 lp-proofs make lp-unit-proofs
+}
 
-# SPEED GRADE FUNCTION
-step grade-function signoff run signoff/wren_dce_83mhz.toml --only lock,design,bench,coverage,mutants \
-    --out build/ci/signoff-83mhz-function
-step grade-checks make grade-xcheck grade-regcheck
-step grade-proofs make unit-proofs unit-proofs-fail
-
-# LOW-POWER REVISION FUNCTION
-step lp-function signoff run signoff/wren_dce_lp.toml --only lock,design,bench,coverage,mutants \
-    --out build/ci/signoff-lp-function
-step lp-checks make lp-xcheck lp-regcheck
-step lp-proofs make lp-unit-proofs
-
-# FLOW THROUGH PLACEMENT
-step flow make flow-ci
-step equivalence make equivalence
-step early signoff run signoff/wren_dce.toml --early build/flow/place.def --out build/ci/signoff-early
-
-# SPARE REPORT
-# The bad case of the spare report, on the placed spare base, which takes its die and pins from
+# FLOW THROUGH PLACEMENT, SPARE REPORT AND OWN CHECKS
+# The bad case of the spare report runs on the placed spare base, which takes its die and pins from
 # the routed base revision.
-step spares-report-fails make spares-report-spares-fails SPARES_STAGE=place
+lane_flow() {
+    step 3 flow make flow-ci
+    step 3 equivalence make equivalence
+    step 3 early signoff run signoff/wren_dce.toml --early build/flow/place.def --out build/ci/signoff-early
+    step 3 spares-report-fails make spares-report-spares-fails SPARES_STAGE=place
+    step 3 grade-checks make grade-xcheck grade-regcheck
+    step 3 lp-checks make lp-xcheck lp-regcheck
+    step 3 xcheck make xcheck
+    step 3 regcheck make regcheck
+    step 3 registers make registers-check lp-registers-check
+    step 3 control make control-check lp-control-check
+    step 3 datapath make datapath-check lp-datapath-check
+    step 3 scan make scan-sim
+    step 3 checks-fail make checks-fail
+}
 
-# OWN CHECKS
-step xcheck make xcheck
-step regcheck make regcheck
-step registers make registers-check lp-registers-check
-step control make control-check lp-control-check
-step datapath make datapath-check lp-datapath-check
-step scan make scan-sim
-step checks-fail make checks-fail
+STEPS="function eco-sources eco-function corner-points grade-function lp-function grade-proofs lp-proofs
+    flow equivalence early spares-report-fails grade-checks lp-checks xcheck regcheck registers control
+    datapath scan checks-fail"
+
+lane_function &
+lane_proofs &
+lane_flow &
+wait
+
+passed=0
+failed=0
+for name in $STEPS; do
+    line=$(cat build/ci/lane_*.txt 2>/dev/null | grep -E "^(PASS|FAIL)  $name \(" || true)
+    if [ -z "$line" ]; then
+        echo "FAIL  $name: no result"
+        failed=$((failed + 1))
+        continue
+    fi
+    cat build/ci/lane_*.txt | awk -v n="$name" '
+        $0 ~ "^(PASS|FAIL)  " n " \\(" { show = 1; print; next }
+        /^(PASS|FAIL)  / { show = 0 }
+        show { print }'
+    case $line in
+        PASS*) passed=$((passed + 1)) ;;
+        *) failed=$((failed + 1)) ;;
+    esac
+done
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

@@ -115,7 +115,7 @@ which judges every result. Only its `SIGNOFF PASS` is signed off.
 
 | command | does |
 |---|---|
-| `make ci` | the landing checks: function sign-off of every RTL, unit proofs, the flow through placement with its equivalence proof and early sign-off, and the bad-input cases |
+| `make ci` | the landing checks: function sign-off of every RTL, unit proofs, the flow through placement with its equivalence proof and early sign-off, and the bad-input cases, in three lanes side by side (6 min in a clean clone, run r35) |
 | `make place`, `make route`, `make gds` | the base flow up to a stage; a stage reruns when its inputs' content changes |
 | `make grade-TARGET`, `make spares-TARGET`, `make lp-TARGET` | any flow or check target on the speed grade (`build/83mhz`), the spare base (`build/spares`) or the low-power revision (`build/lp`) |
 | `make eco`, `make eco-metal` | the ECO on the routed base, and the metal-only ECO on the routed spare base |
@@ -124,6 +124,6 @@ which judges every result. Only its `SIGNOFF PASS` is signed off.
 | `make mask-list` | the spare base and the metal-only ECO compared layer by layer |
 | `make unit-proofs`, `make lp-unit-proofs` | the grade's and the low-power revision's changed units proved against the base units |
 | `make power-units` | sign-off's power of a build summed by unit |
-| `make signoff` | every build from the RTL, with its sign-off and the project's own checks; `SIGNOFF_FLAGS=--release` or `--record` pass to each sign-off run (2 h 10 min for the five builds of release 1.2, run r27) |
+| `make signoff` | every build from the RTL, with its sign-off and the project's own checks; `SIGNOFF_FLAGS=--release` or `--record` pass to each sign-off run (2 h 43 min for the six builds of release 1.3, run r34) |
 
 The test command is `make ci`.
