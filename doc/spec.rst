@@ -1035,3 +1035,211 @@ clock gates in the same way. Filter and update products still share the
 product registers, so the first tree stage still switches when the update
 products load. Separate update product registers (34 flops a tap) would keep
 the trees still in ``ph`` 5 and 0.
+
+Derivative with 2-kilobyte macros
+=================================
+
+The derivative ``wren_dce_sram2k`` has the base revision's function, cycle
+schedule, clocks, modes, I/O budgets, ports, pin sides and pin order, scan and
+clock gating, and every target of the requirements. It departs from the
+requirements on purpose in one point: they name three 1024 x 8 macros per
+branch, and this build holds each branch's alignment buffer in two of the
+kit's ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros (512 words of 32 bits, four
+byte write masks, 683.1 x 416.54 um). Four such macros cover 1.14 mm2 against
+the six 1 KB macros' 1.22 mm2, the block has two macros fewer to place, feed
+and clock, and its outline is the one that 46% utilization then gives. It is
+not a drop-in for the base's outline: a chip takes it where its slot is the
+smaller outline. The base and its other revisions keep the three macros per
+branch.
+
+Buffer organization
+-------------------
+
+In each branch one macro holds the I samples (``u_ram_i``) and the other the Q
+samples (``u_ram_q``), two samples to a word. Sample ``r`` (the base's 10-bit
+address) goes to word ``r[9:1]``:
+
+============  ==============  ============  ====================================
+``r[0]``      bits written    ``wmask0``    other bits of the written bytes
+============  ==============  ============  ====================================
+0 (even)      9:0             0011          15:10 written as zero
+1 (odd)       25:16           1100          31:26 written as zero
+============  ==============  ============  ====================================
+
+``din0`` carries the sample in both halves (``{6'b0, x, 6'b0, x}``), so the mask
+alone selects the half. Both macros of a branch take the same ``csb0``,
+``web0``, ``addr0`` and ``wmask0`` in every cycle, as the base's three do, so
+neither is ever left unread or unwritten while the other is accessed. Bit ``k``
+of the capture register is bit ``k`` or bit ``16 + k`` of one macro's ``dout0``,
+selected by the read select (bit 0 of the read address). On the macro these two
+pins lie 200 um apart on its bottom edge (``dout0[0]`` at 141.4 um,
+``dout0[16]`` at 341.4 um from its left edge), so a capture flop between them
+has two read-data nets of about 100 um each. With the two macros of a branch
+in depth (word ``r[8:0]`` in macro ``r[9]``), bit ``k`` of the two macros would
+lie 743 um apart and each bit would need repair buffers in the channels.
+
+The base's 24-bit word maps as follows; the buffer proof states each line as a
+claim:
+
+=========================  ===============================================
+base access                derivative access
+=========================  ===============================================
+write of word ``r``        both macros: word ``r[9:1]``, ``wmask0`` 0011
+bits 9:0 (I), 19:10 (Q)    (``r[0] = 0``) or 1100 (``r[0] = 1``); I macro
+                           bits ``16 r[0] + 9 .. 16 r[0]`` take I, Q macro
+                           the same bits take Q
+read of word ``r``         both macros: word ``r[9:1]``, read select
+                           ``r[0]``; capture I from the I macro's bits
+                           ``16 r[0] + 9 .. 16 r[0]``, Q from the Q macro's
+bits 23:20 (zero)          not stored
+=========================  ===============================================
+
+Schedule
+--------
+
+For a port strobe in cycle ``t``, as in the base (Buffers):
+
+=========  ========================================================================
+cycle      action
+=========  ========================================================================
+``t + 1``  port register holds the sample (``strobe`` high); write presented to
+           both macros: word ``a[9:1]``, mask by ``a[0]``; the write count
+           ``a`` advances and the read address becomes ``a - D`` at the end
+``t + 2``  read presented to both macros: word ``(a - D)[9:1]``, ``web0`` high;
+           the read select register takes ``(a - D)[0]`` at the end of the cycle
+``t + 3``  the macros drive the word after the falling edge; the capture register
+           takes the selected half of each macro's ``dout0`` at the end of the
+           cycle
+=========  ========================================================================
+
+The read select is loaded at the end of every cycle in which a read is pending
+(the cycle after ``strobe``), from the read address of that cycle, and holds
+through the next cycle, whose end is the capture edge. The next load can come
+no earlier than that same edge, so the select of a capture is always the one
+of the read that was presented. The kit's model drives ``dout0`` unknown just
+after every rising edge, reads included, and the read word only after the
+falling edge, so neither the word nor the select is used before the capture
+edge.
+
+Strobes that break the cadence are handled as in the base. Strobes in
+consecutive cycles make a write meet a pending read; the write goes ahead, the
+read is not presented, the capture register keeps its word, and the select
+loaded in that cycle is never used. A strobe two cycles after another reloads
+the select at the capture edge of the first read, which is the edge that uses
+the old value.
+
+Fill count, skew, reference branch, resets and outage
+-----------------------------------------------------
+
+The fill count, the filled flags and the zero read are the base's, unchanged,
+and so is every outcome at the ports:
+
+* Fill count. A read delivers zero unless the fill count during the read cycle
+  exceeds ``D``. A delivered word ``r`` was therefore written after the last
+  clear, and that write stored the half that the read selects. The other half
+  of the word may hold an older sample, or the power-up contents, and is never
+  selected.
+* ``SKEW`` write in mid-traffic, at an even or an odd skew. The fill counters
+  clear in the access cycle ``W`` and both branches read zero until each has
+  written ``D + 1`` samples; the sequencer goes to OUTAGE at the end of ``W``, as
+  in the base. The parity of ``D`` moves a read to the other half of the word,
+  which the select follows, since it is taken from the read address.
+* Change of reference branch (a ``SKEW`` write across zero). It is a ``SKEW``
+  write: ``D`` of each branch changes, the fill counters clear, and the
+  sequencer goes to OUTAGE. The ports show the base's OUTAGE and re-lock.
+* Resets. ``rst_n`` clears the port register, the addresses, the fill count,
+  the read pipeline, the read select and the capture register; the memories
+  are not cleared and are not read before they are refilled. ``presetn`` does
+  not reach the buffers.
+* OUTAGE. The buffers write and read in every state; the sequencer's state does
+  not reach them.
+* Scan shift. ``scan_en`` holds ``csb0`` of all four macros high, as in the base.
+
+Floorplan of four macros
+------------------------
+
+The derivative's floorplan follows the base's data flow from west to east,
+with the macro places found by query and turned for the four macros
+(``flow/floorplan.tcl`` with the build's settings).
+
+* Branch 0's two macros stand along the north edge at the west end, branch 1's
+  along the south edge, as the base's rows do, each turned so that its port 0
+  pins on the bottom edge face the logic band between the rows (north row R0
+  and MY, south row MX and R180).
+* In each row the I macro stands west and is mirrored about its vertical axis,
+  the Q macro stands east of it unmirrored, so that the left-edge pins of both
+  (``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``, ten a macro) face one channel
+  between them. Both macros take the same ten nets, so each net reaches both
+  pins from that channel, and no channel is needed at the west end. The
+  channel is sized for these pins alone: twenty met3 pins within 145 um of the
+  band, reached by met2 and met4 wires down the channel. At half of the met2
+  tracks (0.46 um pitch) twenty wires take 18.4 um; with a 2 um halo on each
+  macro and room for one met4 strap of 1.6 um the channel is 27.6 um, half a
+  met4 strap pitch. It carries a soft blockage that keeps logic out, as the
+  base's channels do.
+* The bottom-edge pins (``addr0[1:0]``, ``wmask0``, ``din0``, ``dout0``) face the
+  band. The capture registers and the read select belong at the ``dout0`` pins,
+  where each read-data net is about 100 um; the placer puts them there from
+  their connections.
+* The sample ports sit on the west edge of the band, branch 0 above branch 1,
+  and the rest of the floorplan (filter array, carrier region, APB along the
+  south edge east of the macro row) is the base's.
+
+Sizes. The core follows the base's rule (RTL freeze): the synthesized cells
+with their scan twins, grown by the placement growth, plus the taps and the
+macros, at 46% utilization, 1.6 times as wide as tall, snapped to whole strap
+pitches. With the base's cell area (414,000 um2 placed) and the four macros
+(1,138,000 um2) that gives a core of about 3.46 mm2, 2,374 x 1,469 um after
+the snap, a die of about 3.53 mm2 with the 10 um margins, and a band between
+the macro rows of about 636 um against the base's 630 um. The south edge east
+of the macro row is about 950 um for the 103 south pins. The run record of the
+first pass gives the measured figures.
+
+Pins. Every port keeps its edge and its order along the edge, taken from the
+routed base database. The pins of each edge are spaced again over the new
+edge's region (rx0 over the upper half of the band and rx1 over the lower half
+on the west edge, the symbol ports over the carrier region's share of the band
+on the east edge, and the south pins from the macro row's east end to the
+core's east edge) by placing each pin at the same fraction of its region as in
+the base, on the nearest free track of its layer.
+
+Power. The base's grid: met1 rails, met4 vertical straps, met5 horizontal
+straps fed at both ends on the east and west edges. The 2 KB macro has 143 met4
+obstructions, one over its whole height, and met4 signal pins on its bottom
+edge, so the core's met4 straps stop at each macro's halo. Each macro's met4
+ring (``vccd1`` at 4.8 and 676.6 um, ``vssd1`` at 1.4 and 680.0 um from its
+left edge) joins the met5 straps that cross it, eight or nine pairs a macro.
+The supply points are written from the routed database as for every build,
+and the static IR drop is analysed with 5 mW a macro.
+
+Expected figures
+----------------
+
+====================  ==========================================================
+figure                expected
+====================  ==========================================================
+macros                4 x 683.1 x 416.54 um = 1.14 mm2 (base 1.22 mm2)
+core                  about 2,374 x 1,469 um (3.49 mm2), 1.6:1
+die                   about 3.53 mm2 (limit 3.70 mm2, aspect 1.5 to 1.7)
+utilization           46% (cells, taps and macros over the core)
+macro power           4 x 5 mW = 20 mW (base 30 mW); the block about 87 mW
+                      against the base's 96.6 mW at sign-off
+IR drop               below the base's, since the macros draw a third less and
+                      the grid and its feed points are the base's
+====================  ==========================================================
+
+Checks
+------
+
+The derivative runs the base's checks with the base's bench and model,
+unchanged: every run of the locked testbench, the register comparison, the
+four-state check, the control and datapath checks, coverage and sign-off's
+mutant draws. ``make sram2k-buffer-proof`` proves the new alignment buffer
+cycle-exact against the base's at every output and in every cycle, from reset,
+with each macro's port 0 modelled with one edge a cycle and the access mapping
+as claims, and proves on its own, with one symbolic address tracked through a
+memory, that a mapped read returns the bits that the mapped write stored.
+``make sram2k-compare`` drives the base and the derivative side by side with
+strobes that break the cadence, ``SKEW`` writes in mid-traffic at even and odd
+skews, a change of reference branch and a reset of each domain, and compares
+every port in every cycle.
