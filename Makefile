@@ -20,6 +20,8 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 # the routed DEF of the revision it replaces, whose die and pins it takes.
 FLOW_SETTINGS :=
 DROP_IN_DEF :=
+# A build with an outline of its own may name a routed DEF whose pin edges and order it keeps.
+PIN_ORDER_DEF :=
 # A revision whose layout weighs the workload's power names the layout hook that does it, so that
 # the hook is part of every layout stage's stamp.
 LAYOUT_POWER_INPUTS :=
@@ -28,6 +30,7 @@ LAYOUT_POWER_INPUTS :=
 KIT_DIR := $(PDK_ROOT)/sky130A/libs.ref
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 SRAM := sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_COUNT := 6
 SLOW_LIB := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 TYPICAL_LIB := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 FAST_LIB := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -50,7 +53,7 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 # The synthesis script and the layout scripts take their inputs from the environment.
 export SLOW_LIB TYPICAL_LIB FAST_LIB TECH_LEF CELL_LEF SRAM_LEF SRAM_LIB PLATFORM_DIR NETLIST FUNC_SDC SHIFT_SDC
-export FLOW_SETTINGS DROP_IN_DEF
+export FLOW_SETTINGS DROP_IN_DEF PIN_ORDER_DEF SRAM SRAM_COUNT
 export THREADS := $(LAYOUT_THREADS)
 export OUT_DIR := $(FLOW_DIR)
 
@@ -89,11 +92,20 @@ $(SRAM_LIB): $(SRAM_KIT_LIB)
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
+# CONSTRAINTS OF ANOTHER MACRO
+# A build with another SRAM macro takes the base constraints with the macro's name replaced, so that
+# the derates, the read data checks and their hold multicycle find its macros.
+BASE_SRAM := sky130_sram_1kbyte_1rw1r_8x1024_8
+$(BUILD)/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	@grep -q '$(BASE_SRAM)' $< || { echo "FAIL: $< does not name $(BASE_SRAM)"; exit 1; }
+	sed 's/$(BASE_SRAM)/$(SRAM)/g' $< > $@
+
 # SYNTHESIS
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SLOW_LIB) $(SRAM_LIB) \
     $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 
-$(SYNTH_DIR)/inputs.sha256: FORCE | $(SRAM_LEF) $(SRAM_LIB)
+$(SYNTH_DIR)/inputs.sha256: FORCE | $(SRAM_LEF) $(SRAM_LIB) $(FUNC_SDC) $(SHIFT_SDC)
 	$(call write_stamp,$(SYNTH_INPUTS),$(SYNTHESIZE))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
@@ -103,7 +115,8 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log || true
 
 # FLOORPLAN
-FLOORPLAN_INPUTS := $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/settings.tcl $(FLOW_SETTINGS) $(DROP_IN_DEF) scripts/def_pins.py \
+FLOORPLAN_INPUTS := $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/settings.tcl $(FLOW_SETTINGS) $(DROP_IN_DEF) \
+    $(PIN_ORDER_DEF) scripts/def_pins.py \
     $(SRAM_LEF) $(SRAM_LIB)
 
 $(FLOW_DIR)/floorplan.sha256: FORCE | $(NETLIST)
@@ -269,6 +282,7 @@ CAPTURE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CAPTURE_REPORT ?= $(FLOW_DIR)/sram_capture.txt
 CAPTURE_FAILS_REPORT ?= $(FLOW_DIR)/sram_capture_fails.txt
 CAPTURE_CASE := tests/cases/sram_capture_leaf_delayed.tcl
+export CAPTURE_CASE_MACRO := u_align1.u_ram0.u_macro
 .PHONY: report-sram-capture report-sram-capture-fails
 
 define capture_report
@@ -280,8 +294,8 @@ define capture_report
 	    CAPTURE_CORNER=$$corner CHECK_CASE=$(2) $(LAYOUT) scripts/report_sram_capture.tcl > $$log 2>&1 || status=1; \
 	    grep '^case:\|^capture' $$log >> $(1); \
 	    macros=$$(grep -Ec "^capture $$corner [^ ]+: [0-9]+ registers, .*: PASS$$" $$log); \
-	    if [ "$$macros" != 6 ] || ! grep -Eq "^capture $$corner: 6 macros, .*: PASS$$" $$log; then \
-	        echo "capture $$corner: $$macros of 6 macros pass" >> $(1); status=1; fi; \
+	    if [ "$$macros" != $(SRAM_COUNT) ] || ! grep -Eq "^capture $$corner: $(SRAM_COUNT) macros, .*: PASS$$" $$log; then \
+	        echo "capture $$corner: $$macros of $(SRAM_COUNT) macros pass" >> $(1); status=1; fi; \
 	done; \
 	cat $(1); test $$status -eq 0
 endef
@@ -292,7 +306,7 @@ report-sram-capture: $(FLOW_DIR)/final.odb
 # The check must fail where one capture register's leaf runs through four delay cells.
 report-sram-capture-fails: $(FLOW_DIR)/final.odb
 	@! { $(call capture_report,$(CAPTURE_FAILS_REPORT),$(CAPTURE_CASE)); }
-	grep -q '^capture ff_n40C_1v95 u_align1.u_ram0.u_macro: .* FAIL$$' $(CAPTURE_FAILS_REPORT)
+	grep -q '^capture ff_n40C_1v95 $(CAPTURE_CASE_MACRO): .* FAIL$$' $(CAPTURE_FAILS_REPORT)
 	@echo "report-sram-capture failed on the bad case, as it must"
 
 check-power-sources: $(FLOW_DIR)/final.odb
@@ -964,6 +978,128 @@ lp-unit-proof-%-fails:
 lp-unit-proofs: $(addprefix lp-unit-proof-,$(LP_UNIT_PROOFS))
 
 lp-unit-proofs-fail: $(addprefix lp-unit-proof-,$(addsuffix -fails,$(LP_UNIT_PROOFS)))
+
+
+#######################################################################
+# 2-KILOBYTE SRAM DERIVATIVE
+#######################################################################
+
+# The base function with each branch's buffer in two 512 x 32 macros, four in all, and an outline
+# of its own. Its RTL list is sram2k/design.json, the base files with the build's own buffer and
+# macro wrapper. SRAM and SRAM_COUNT name the macro and their number once, for the constraints, the
+# flow and the checks. The pins keep the edges and order of the routed base revision.
+# sram2k-TARGET runs any flow or check target of the base on it, such as sram2k-place.
+SRAM2K := sram2k
+SRAM2K_JSON := sram2k/design.json
+SRAM2K_BUILD := $(BUILD)/$(SRAM2K)
+SRAM2K_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SRAM2K_JSON))
+SRAM2K_VARS = BUILD=$(SRAM2K_BUILD) RTL_FILES="$(SRAM2K_RTL_FILES)" DESIGN_JSON=$(SRAM2K_JSON) \
+    FLOW_SETTINGS=flow/settings_$(SRAM2K).tcl SIGNOFF_CONFIG=signoff/$(DESIGN)_$(SRAM2K).toml \
+    SRAM=sky130_sram_2kbyte_1rw1r_32x512_8 SRAM_COUNT=4 CAPTURE_CASE_MACRO=u_align1.u_ram_i.u_macro \
+    FUNC_SDC=$(SRAM2K_BUILD)/constraints/$(DESIGN)_func.sdc SHIFT_SDC=$(SRAM2K_BUILD)/constraints/$(DESIGN)_shift.sdc \
+    PIN_ORDER_DEF=$(FLOW_DIR)/final.def
+
+sram2k-%:
+	$(MAKE) --no-print-directory $* $(SRAM2K_VARS)
+
+$(addprefix sram2k-,floorplan place cts grt route gds flow-ci check-floorplan equivalence signoff-early \
+    report-budget report-power): $(FLOW_DIR)/final.odb
+
+# SIGN-OFF
+# The derivative from the RTL to the GDS and its views, then the sign-off command, whose [frozen]
+# section compares the ports and the pin order with the routed base database, and the project's
+# own checks. The checks run even where the command fails, and the target fails if any of them did.
+.PHONY: sram2k-signoff views-$(SRAM2K)
+
+views-$(SRAM2K):
+	$(MAKE) --no-print-directory views-base $(SRAM2K_VARS) VIEWS_NAME=$(SRAM2K) HANDOFF_DIR=$(HANDOFF_DIR)
+
+sram2k-signoff: $(FLOW_DIR)/final.odb
+	$(MAKE) --no-print-directory gds $(SRAM2K_VARS)
+	$(MAKE) --no-print-directory views-$(SRAM2K)
+	status=0; \
+	signoff run signoff/$(DESIGN)_$(SRAM2K).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan check-routed check-clocks check-power-sources report-sram-capture \
+	    $(SRAM2K_VARS) || status=1; \
+	$(MAKE) --no-print-directory xcheck regcheck $(SRAM2K_VARS) || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=final $(SRAM2K_VARS) || status=1; \
+	$(MAKE) --no-print-directory equivalence-routed $(SRAM2K_VARS) || status=1; \
+	exit $$status
+
+
+# BUFFER PROOFS
+# The derivative's alignment buffer against the base's, from reset, with the access mapping as claims
+# (tests/proofs/sram2k_buffer.json). The read link that it assumes is proved first and on its own,
+# with one tracked sample through both memories (tests/proofs/sram2k_memory.json). Each -fails run
+# proves a patched copy and passes only on a counterexample: the buffer proof on swapped byte masks
+# and on a read select loaded one cycle late, the memory proof on a macro without byte masks.
+SRAM2K_PROOF_DIR = $(BUILD)/proofs
+SRAM2K_BUFFER_BAD := buffer select
+.PHONY: sram2k-buffer-proof sram2k-buffer-proof-fails sram2k-memory-proof sram2k-memory-proof-fails
+
+sram2k-memory-proof:
+	$(PROVE_UNIT) sram2k_memory --work $(SRAM2K_PROOF_DIR)/sram2k_memory
+
+sram2k-buffer-proof: sram2k-memory-proof
+	$(PROVE_UNIT) sram2k_buffer --work $(SRAM2K_PROOF_DIR)/sram2k_buffer
+
+sram2k-memory-proof-fails:
+	rm -rf $(SRAM2K_PROOF_DIR)/sram2k_memory_bad && mkdir -p $(SRAM2K_PROOF_DIR)/sram2k_memory_bad/root/tests/proofs
+	cp tests/proofs/sram2k_memory.sv $(SRAM2K_PROOF_DIR)/sram2k_memory_bad/root/tests/proofs/
+	cd $(SRAM2K_PROOF_DIR)/sram2k_memory_bad/root && patch -s -p1 < $(CURDIR)/tests/cases/proof_sram2k_memory_bad.patch
+	$(PROVE_UNIT) sram2k_memory --root $(SRAM2K_PROOF_DIR)/sram2k_memory_bad/root \
+	    --work $(SRAM2K_PROOF_DIR)/sram2k_memory_bad/work > $(SRAM2K_PROOF_DIR)/sram2k_memory_bad/proof.log 2>&1; \
+	    status=$$?; tail -1 $(SRAM2K_PROOF_DIR)/sram2k_memory_bad/proof.log; \
+	    test $$status -eq 1 && grep -q '^proof sram2k_memory: FAIL (counterexample' $(SRAM2K_PROOF_DIR)/sram2k_memory_bad/proof.log
+	@echo "proof sram2k_memory failed on its bad case, as it must"
+
+sram2k-buffer-proof-fails: sram2k-memory-proof-fails
+	status=0; for bad in $(SRAM2K_BUFFER_BAD); do \
+	    folder=$(SRAM2K_PROOF_DIR)/sram2k_$${bad}_bad; \
+	    rm -rf $$folder && mkdir -p $$folder/root && cp -r sram2k $$folder/root/ && \
+	    (cd $$folder/root && patch -s -p1 < $(CURDIR)/tests/cases/proof_sram2k_$${bad}_bad.patch) && \
+	    $(PROVE_UNIT) sram2k_buffer --root $$folder/root --work $$folder/work > $$folder/proof.log 2>&1; \
+	    result=$$?; tail -1 $$folder/proof.log; \
+	    if test $$result -eq 1 && grep -q '^proof sram2k_buffer: FAIL (counterexample' $$folder/proof.log; then \
+	        echo "proof sram2k_buffer failed on proof_sram2k_$${bad}_bad.patch, as it must"; \
+	    else \
+	        status=1; \
+	    fi; \
+	done; exit $$status
+
+# COMPARISON WITH THE BASE
+# The base and the 2-kilobyte derivative side by side on the same stimulus, with every output port
+# compared in every cycle. Both tops are wren_dce, so the derivative's top and its own files run as
+# renamed copies (scripts/sram2k_compare_sources.py). SRAM2K_ROOT holds the rtl/ and sram2k/ folders
+# that the copies and the base files are read from.
+SRAM2K_BASE_MODEL := $(KIT_DIR)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v
+SRAM2K_MODEL := $(KIT_DIR)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SRAM2K_ROOT := .
+SRAM2K_COMPARE_DIR = $(SIM_DIR)/sram2k_compare
+.PHONY: sram2k-compare sram2k-compare-fails
+
+sram2k-compare:
+	@mkdir -p $(SRAM2K_COMPARE_DIR)
+	python3 scripts/sram2k_compare_sources.py --root $(SRAM2K_ROOT) --out $(SRAM2K_COMPARE_DIR) \
+	    > $(SRAM2K_COMPARE_DIR)/files.f
+	$(SIMULATE) $(SIM_LIBRARIES) -v $(SRAM2K_BASE_MODEL) -v $(SRAM2K_MODEL) -f $(SRAM2K_COMPARE_DIR)/files.f \
+	    tests/sram2k_compare_tb.sv $(SIM_TOP) sram2k_compare_tb > $(SRAM2K_COMPARE_DIR)/compare.log 2>&1 || true
+	@grep -Ei '^(skew writes|cadence|stretches|branch . strobe|reads across|resets|APB|compared|sym_valid|port )' \
+	    $(SRAM2K_COMPARE_DIR)/compare.log || true
+	$(call expect_pass,$(SRAM2K_COMPARE_DIR)/compare.log)
+
+# The comparison must fail on a copy of rtl/ and sram2k/ whose read select loads one cycle late,
+# and reach its closing line.
+sram2k-compare-fails:
+	rm -rf $(SIM_DIR)/sram2k_compare_bad && mkdir -p $(SIM_DIR)/sram2k_compare_bad && \
+	    cp -r rtl sram2k $(SIM_DIR)/sram2k_compare_bad/
+	cd $(SIM_DIR)/sram2k_compare_bad && patch -s -p1 < $(CURDIR)/tests/cases/sram2k_read_select_late.patch
+	$(MAKE) --no-print-directory sram2k-compare SRAM2K_ROOT=$(SIM_DIR)/sram2k_compare_bad \
+	    SRAM2K_COMPARE_DIR=$(SIM_DIR)/sram2k_compare_bad/run > $(SIM_DIR)/sram2k_compare_bad.log 2>&1; \
+	    test $$? -ne 0
+	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SIM_DIR)/sram2k_compare_bad/run/compare.log
+	@grep -E '^port |^[0-9]+ passed' $(SIM_DIR)/sram2k_compare_bad/run/compare.log
+	@echo "sram2k-compare failed on tests/cases/sram2k_read_select_late.patch, as it must"
 
 
 #######################################################################

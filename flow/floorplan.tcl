@@ -127,13 +127,17 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     }
 }
 set macro_row_east $core_left
+set mirrored [dict create R0 MY MX R180]
 foreach side {north south} orient {R0 MX} {
     set y [expr {$side eq "north" ? $core_top - $macro_height : $core_bottom}]
     set x [expr {$core_left + $macro_channel}]
+    set position 0
     foreach inst [dict get $rows_of_macros $side] {
         set x [snap_up $x $site_width]
+        set inst_orient [expr {$macro_facing_pairs && $position % 2 == 0 ? [dict get $mirrored $orient] : $orient}]
+        incr position
         place_macro -macro_name [$inst getName] -location [list $x [snap $y $manufacturing_grid]] \
-            -orientation $orient -exact
+            -orientation $inst_orient -exact
         $inst setPlacementStatus FIRM
         set x [expr {$x + $macro_width + $macro_channel}]
     }
@@ -168,7 +172,66 @@ set_io_pin_constraint -pin_names [get_ports {sym_*}] \
     -region [format "right:%.2f-%.2f" [expr {$band_middle - $region_half}] [expr {$band_middle + $region_half}]]
 set south_pins [get_ports {paddr* psel penable pwrite pwdata* prdata* pready pslverr scan_* test_mode clk rst_n pclk presetn}]
 set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.2f-%.2f" $macro_row_east $core_right]
-if {$drop_in_def eq ""} {
+if {$drop_in_def eq "" && $pin_order_def ne ""} {
+    # Each group of pins keeps its edge and its order along the edge from the named layout, and is
+    # spaced evenly over its region here, each pin on the track of its layer nearest to its place.
+    exec python3 scripts/def_pins.py $pin_order_def > $out_dir/pin_order.tcl
+    source $out_dir/pin_order.tcl
+    if {$drop_in_units != $dbu} { error "floorplan: $pin_order_def has $drop_in_units units a micron, the database $dbu" }
+    set tech [$db getTech]
+    set die_box [$block getDieArea]
+    set corner_dbu [expr {round($pin_corner_avoidance * $dbu)}]
+    set groups [list \
+        rx0 left [list $band_middle $band_top] \
+        rx1 left [list $band_bottom $band_middle] \
+        sym right [list [expr {$band_middle - $region_half}] [expr {$band_middle + $region_half}]] \
+        south bottom [list $macro_row_east $core_right]]
+    set placed 0
+    foreach {group edge region} $groups {
+        set members {}
+        foreach pin $drop_in_pins {
+            lassign $pin name layer_name x0 y0 x1 y1
+            set pin_group [expr {[string match rx0_* $name] ? "rx0" : [string match rx1_* $name] ? "rx1" : \
+                [string match sym_* $name] ? "sym" : "south"}]
+            if {$pin_group ne $group} continue
+            set along [expr {$edge eq "bottom" ? $x0 + $x1 : $y0 + $y1}]
+            lappend members [list $along $name $layer_name [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        }
+        set members [lsort -integer -index 0 $members]
+        lassign $region low high
+        set low [expr {max(round($low * $dbu), ($edge eq "bottom" ? [$die_box xMin] : [$die_box yMin]) + $corner_dbu)}]
+        set high [expr {min(round($high * $dbu), ($edge eq "bottom" ? [$die_box xMax] : [$die_box yMax]) - $corner_dbu)}]
+        set pitch [expr {double($high - $low) / [llength $members]}]
+        set index 0
+        foreach member $members {
+            lassign $member along name layer_name width height
+            set layer [$tech findLayer $layer_name]
+            set tracks [expr {$edge eq "bottom" ? [[$block findTrackGrid $layer] getGridX] : [[$block findTrackGrid $layer] getGridY]}]
+            set target [expr {$low + ($index + 0.5) * $pitch}]
+            set track [lindex $tracks 0]
+            foreach candidate $tracks { if {abs($candidate - $target) < abs($track - $target)} { set track $candidate } }
+            set half [expr {($edge eq "bottom" ? $width : $height) / 2}]
+            switch $edge {
+                left   { set box [list [$die_box xMin] [expr {$track - $half}] [expr {[$die_box xMin] + $width}] [expr {$track + $half}]] }
+                right  { set box [list [expr {[$die_box xMax] - $width}] [expr {$track - $half}] [$die_box xMax] [expr {$track + $half}]] }
+                bottom { set box [list [expr {$track - $half}] [$die_box yMin] [expr {$track + $half}] [expr {[$die_box yMin] + $height}]] }
+            }
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} { error "floorplan: port $name of $pin_order_def is missing" }
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $layer {*}$box
+            $bpin setPlacementStatus PLACED
+            incr index
+            incr placed
+        }
+        puts [format "floorplan: %d %s pins on the %s edge, %.2f um apart" [llength $members] $group $edge [expr {$pitch / $dbu}]]
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![llength [$bterm getBPins]]} { error "floorplan: port [$bterm getName] has no pin in $pin_order_def" }
+    }
+    puts "floorplan: $placed pins in the order of $pin_order_def"
+} elseif {$drop_in_def eq ""} {
     place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
         -corner_avoidance $pin_corner_avoidance -min_distance $pin_spacing_tracks -min_distance_in_tracks
 } else {

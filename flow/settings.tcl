@@ -1,6 +1,8 @@
 # DESIGN
 set design wren_dce
-set sram_master sky130_sram_1kbyte_1rw1r_8x1024_8
+# The build names its SRAM macro and their number once, in SRAM and SRAM_COUNT (Makefile).
+set sram_master $::env(SRAM)
+set sram_count $::env(SRAM_COUNT)
 set netlist $::env(NETLIST)
 set func_sdc $::env(FUNC_SDC)
 set shift_sdc $::env(SHIFT_SDC)
@@ -27,6 +29,9 @@ set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14.0                           ;# the kit's 15 um rule, with room for the legalizer
 set macro_channel 60.0                          ;# between macros and at the west end of each row
 set macro_halo 2.0                              ;# rows kept clear around each macro
+# With facing pairs, the first macro of each pair in a row is mirrored so that the left-edge pins of
+# both face the channel between them. The base's rows are not paired.
+set macro_facing_pairs 0
 # Macro rows route cleanly at their pin edge with the top edge 0.8 um above a multiple of 6.9 um,
 # while offsets of 2.5 and 3.6 um overflow there.
 set macro_edge_grid 6.9
@@ -34,8 +39,10 @@ set macro_edge_offset 0.8
 set manufacturing_grid 0.005
 
 # PINS
-# A drop-in revision names the released routed DEF in DROP_IN_DEF and takes its die and pins.
+# A drop-in revision names the released routed DEF in DROP_IN_DEF and takes its die and pins. A
+# build with its own outline may name one in PIN_ORDER_DEF, whose edges and order its pins keep.
 set drop_in_def [expr {[info exists ::env(DROP_IN_DEF)] ? $::env(DROP_IN_DEF) : ""}]
+set pin_order_def [expr {[info exists ::env(PIN_ORDER_DEF)] ? $::env(PIN_ORDER_DEF) : ""}]
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set pin_corner_avoidance 20.0

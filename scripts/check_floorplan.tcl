@@ -60,7 +60,8 @@ foreach macro $macros {
         lappend south $macro
     }
 }
-report macro_rows [expr {[llength $north] == 3 && [llength $south] == 3}] \
+set row_length [expr {$sram_count / 2}]
+report macro_rows [expr {[llength $north] == $row_length && [llength $south] == $row_length}] \
     "[llength $north] flush north, [llength $south] flush south of [llength $macros]"
 
 # The port 0 pins must face the logic band, which lies between the rows.

@@ -118,7 +118,7 @@ puts [format "capture %s: without the hold multicycle the checks read %.3f to %.
 if {!$ok} { incr failures }
 
 # SUMMARY
-set expected_macros 6
+set expected_macros $sram_count
 if {[llength $macros] != $expected_macros} {
     puts "capture $corner: [llength $macros] macros found, $expected_macros expected"
     incr failures

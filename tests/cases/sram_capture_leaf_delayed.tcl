@@ -1,6 +1,7 @@
-# The clock leaf of one read-data capture register of u_align1.u_ram0 runs through four delay
-# cells, while the macro keeps its own tap on the tree, so its registers clock after clk0.
-set sram [get_cells u_align1.u_ram0.u_macro]
+# The clock leaf of one read-data capture register of the macro that CAPTURE_CASE_MACRO names runs
+# through four delay cells, while the macro keeps its own tap on the tree, so its registers clock
+# after clk0.
+set sram [get_cells $::env(CAPTURE_CASE_MACRO)]
 set read_data [get_pins -of_objects $sram -filter "lib_pin_name =~ dout0*"]
 foreach capture [get_fanout -from $read_data -endpoints_only -only_cells] {
     if {[llength [get_pins -quiet -of_objects $capture -filter "lib_pin_name == CLK"]]} break

@@ -1,0 +1,20 @@
+# Read after flow/settings.tcl for the 2-kilobyte SRAM derivative (FLOW_SETTINGS). The macro and
+# their number come from SRAM and SRAM_COUNT. The outline follows from the base's rule, and the pins
+# keep the edges and order of the routed base revision (PIN_ORDER_DEF).
+
+# FLOORPLAN
+# Each row holds one branch's I and Q macros. The I macro is mirrored, so that the left-edge pins of
+# both (clk0, csb0, web0, addr0[8:2], which both macros share) face one channel between them.
+# Twenty wires at half of the met2 tracks take 18.4 um; with a 2 um halo on each side and one met4
+# strap the channel is 27.6 um, half a strap pitch. The west end keeps the same width for the I
+# macro's tied port 1 pins, and rows of that width still take taps.
+set macro_facing_pairs 1
+set macro_channel 27.6
+
+# ROUTING
+# The first global route of the derivative kept five gcell edges over the held-back capacity in the
+# middle of the band, at (1325-1339, 607-669) um, where the register file's nets cross the west
+# end of the filter array; each edge had free tracks. The speed grade, the spare base and the
+# low-power revision met such edges too, and their detailed routes found every track that the
+# global route counted, so met3 and met4 give the router their full tracks here as well.
+set grt_layer_adjustments {met1 0.25 met2 0.15 met3 0.0 met4 0.0}
