@@ -232,8 +232,10 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.odb flow/picture.py
 	python3 flow/picture.py --def $(FLOW_DIR)/final.def --out $@ $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEF))
 
 # HAND-OFF VIEWS
-# Each revision gets its own folder. Liberty, parasitics and the timing report come from one
-# session for each corner.
+# Each revision gets its own folder. For each corner, OpenROAD's extractor writes the parasitics
+# from the final DEF with the kit's rules for that corner, as sign-off does, and one layout session
+# reads them for the Liberty model and the timing report. The layout tool's own extraction read
+# 7.7% more capacitance than sign-off (run r29).
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_DIR := $(BUILD)/views
 VIEWS_NAME := base
@@ -245,8 +247,12 @@ define write_views
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(2)/
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(2)/$(DESIGN)_func_views.sdc
 	for corner in $(VIEW_CORNERS); do \
-	    OUT_DIR=$(1) VIEW_CORNER=$$corner VIEWS_DIR=$(2) VIEW_SDC=$(2)/$(DESIGN)_func_views.sdc \
-	        $(LAYOUT) flow/views.tcl > $(2)/views_$$corner.log 2>&1 \
+	    export OUT_DIR=$(1) VIEW_CORNER=$$corner VIEWS_DIR=$(2) VIEW_SDC=$(2)/$(DESIGN)_func_views.sdc \
+	        VIEW_SPEF=$(2)/$(DESIGN)_$$corner.spef; \
+	    rm -f $$VIEW_SPEF; \
+	    $(EXTRACT) flow/extract_views.tcl > $(2)/extract_$$corner.log 2>&1 \
+	        || { tail -30 $(2)/extract_$$corner.log; exit 1; }; \
+	    $(LAYOUT) flow/views.tcl > $(2)/views_$$corner.log 2>&1 \
 	        || { tail -30 $(2)/views_$$corner.log; exit 1; }; \
 	done
 endef

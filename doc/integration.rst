@@ -56,7 +56,8 @@ file                                    content
 ``wren_dce.gds``                        layout, with fill
 ``wren_dce.lef``                        abstract, pins and obstructions
 ``wren_dce_<corner>.lib``               timing model, one session per corner
-``wren_dce_<corner>.spef``              parasitics of the routed block
+``wren_dce_<corner>.spef``              parasitics of the routed block, as
+                                        sign-off extracts them
 ``wren_dce.v``                          routed netlist, scan included
 ``wren_dce_func.sdc``,                  constraints of each mode
 ``wren_dce_shift.sdc``
@@ -118,9 +119,9 @@ via3 (70/44), met4 (71/20)             differ, over 2.7 and 403 um2: 67 via3
 
 No cell is added, moved, removed or resized between the two. The LEF of the
 metal-only ECO is that of the spare base, antenna figures included, and its
-timing views differ from the spare base's by at most 3 ps per arc, except the
-minimum period at ss (13.590 against 13.212 ns), which follows the changed
-paths.
+timing views differ from the spare base's by at most 5 ps per arc, except the
+minimum period at ss (13.253 against 12.902 ns) and at tt (6.811 against 6.686
+ns), which follows the changed paths (run r36).
 
 The spare base against the 1.0 base:
 
@@ -240,12 +241,21 @@ the builds of runs r27 (base, DEF 8cf55710) and r33 (low-power, DEF
   ``clk`` insertion of 2.805 ns at ss against 3.844 ns. A top level closed
   against the base must be timed again with the revision's views.
 
-The hand-off views of every build take their parasitics from the layout
-tool's extraction, which gives more capacitance than sign-off's extractor
-(7.7% over the whole block at ss, run r29). The views are therefore
-pessimistic. The low-power revision's Liberty gives a ``minimum_period`` of
-13.338 ns at ss for ``clk``, 5 ps over the period, while sign-off's setup
-slack on the same layout is +0.220 ns (run r33).
+The hand-off views of every build take their parasitics from OpenRCX with
+the kit's rules for each corner, extracted from the final DEF as sign-off
+extracts them, and every SPEF equals sign-off's (run r36). Until run r36 they
+came from the layout tool's own extraction, which gives 7.7% more capacitance
+at ss (run r29), and the low-power revision's Liberty gave a
+``minimum_period`` of 13.338 ns at ss for ``clk``, over the period. It now
+gives 13.116 ns. In every build the period less the minimum period at ss
+equals sign-off's setup slack within 3 ps (low-power: +0.217 against +0.220
+ns), and the minimum period includes the block's own 0.4 ns setup
+uncertainty. At tt and ff the minimum period does not describe the SRAM read paths, which have
+half a period. Sign-off and the views' timing reports give them more than 3.4
+ns of slack in every build. The port arcs start at the pin without a driver,
+so the top level times the ports with its own drivers. The comparisons of
+views between builds in these notes were made on the views before run r36,
+except the metal-only ECO's minimum periods above, and were not repeated.
 
 Placement and pins
 ==================

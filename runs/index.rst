@@ -342,3 +342,12 @@ otherwise; a dash is a figure that the stage does not give.
      - -
      - -
      - -
+   * - `r36 <r36_views_extraction.rst>`_
+     - ee22808 (working tree)
+     - hand-off views of all six builds from sign-off's extraction: every SPEF equals sign-off's, lp minimum_period at ss 13.116 ns (was 13.338)
+     - +0.593 / +0.564 / +0.376 / +0.431 / +0.080 / +0.217 (period less minimum_period at ss; sign-off within 3 ps)
+     - -
+     - -
+     - -
+     - -
+     - DEFs of r34 only read; views folders of the six builds rewritten
