@@ -257,7 +257,7 @@ define write_views
 	done
 endef
 
-views: views-base views-eco views-83mhz views-spares views-eco-metal views-lp
+views: views-base views-eco views-83mhz views-spares views-eco-metal views-lp views-sram2k
 
 views-base: $(FLOW_DIR)/final.gds flow/views.tcl
 	$(call write_views,$(FLOW_DIR),$(HANDOFF_DIR)/$(VIEWS_NAME))
@@ -325,14 +325,17 @@ SIGNOFF_FLAGS ?=
 SPARES_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO_METAL_FLAGS ?= $(SIGNOFF_FLAGS)
 LP_FLAGS ?= $(SIGNOFF_FLAGS)
+SRAM2K_FLAGS ?= $(SIGNOFF_FLAGS)
 
 # The base and ECO revisions from the RTL to the GDS, with their hand-off views, then one build
 # after the other: the base revision's sign-off and routed checks, the ECO revision's, the bad
 # inputs of the routed checks, the speed grade from the RTL to its sign-off, routed checks and
 # views, the unit proofs of the grade with their bad cases, the spare base and the metal-only ECO
-# revision with theirs, and the low-power revision with its unit proofs and their bad cases. The
+# revision with theirs, the low-power revision with its unit proofs and their bad cases, and the
+# 2 KB derivative with its buffer proofs, its comparison with the base and their bad cases. The
 # checks run even where a command fails, and the target fails if any of them did. SPARES_FLAGS,
-# ECO_METAL_FLAGS and LP_FLAGS take the place of SIGNOFF_FLAGS for the last three builds.
+# ECO_METAL_FLAGS, LP_FLAGS and SRAM2K_FLAGS take the place of SIGNOFF_FLAGS for the last four
+# builds.
 signoff: $(FLOW_DIR)/final.gds $(BUILD)/eco/flow/final.gds views-base views-eco
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
@@ -349,6 +352,9 @@ signoff: $(FLOW_DIR)/final.gds $(BUILD)/eco/flow/final.gds views-base views-eco
 	$(MAKE) spares-report-spares-fails mask-list-fails || status=1; \
 	$(MAKE) lp-signoff SIGNOFF_FLAGS="$(LP_FLAGS)" || status=1; \
 	$(MAKE) lp-unit-proofs lp-unit-proofs-fail || status=1; \
+	$(MAKE) sram2k-signoff SIGNOFF_FLAGS="$(SRAM2K_FLAGS)" || status=1; \
+	$(MAKE) sram2k-report-sram-capture-fails || status=1; \
+	$(MAKE) sram2k-buffer-proof sram2k-buffer-proof-fails sram2k-compare sram2k-compare-fails || status=1; \
 	exit $$status
 
 # POWER BY UNIT

@@ -2,7 +2,7 @@
 # Runs the landing checks and ends with one closing line of passes and failures.
 #
 # The checks run in three lanes side by side, each lane in order: the function sign-offs, the unit
-# proofs, and the flow with the simulation checks. No two lanes write the same files: each sign-off
+# proofs, and the flows with the simulation checks. No two lanes write the same files: each sign-off
 # has its own output folder, the proofs work under build/proofs, and every simulation and layout
 # target stays in the third lane. Each step's result is printed in the order below once all lanes
 # have ended. A lane that stops without a result line for a step counts that step as failed.
@@ -38,12 +38,15 @@ lane_function() {
         --out build/ci/signoff-83mhz-function
     step 1 lp-function signoff run signoff/wren_dce_lp.toml --only lock,design,bench,coverage,mutants \
         --out build/ci/signoff-lp-function
+    step 1 sram2k-function signoff run signoff/wren_dce_sram2k.toml --only lock,design,bench,coverage,mutants \
+        --out build/ci/signoff-sram2k-function
 }
 
-# UNIT PROOFS OF THE SPEED GRADE AND THE LOW-POWER REVISION
+# UNIT PROOFS OF THE SPEED GRADE, THE LOW-POWER REVISION AND THE 2 KB DERIVATIVE
 lane_proofs() {
     step 2 grade-proofs make unit-proofs unit-proofs-fail
     step 2 lp-proofs make lp-unit-proofs
+    step 2 sram2k-proofs make sram2k-buffer-proof sram2k-buffer-proof-fails
 }
 
 # FLOW THROUGH PLACEMENT, SPARE REPORT AND OWN CHECKS
@@ -63,11 +66,19 @@ lane_flow() {
     step 3 datapath make datapath-check lp-datapath-check
     step 3 scan make scan-sim
     step 3 checks-fail make checks-fail
+    step 3 sram2k-checks make sram2k-xcheck sram2k-regcheck sram2k-registers-check sram2k-control-check \
+        sram2k-datapath-check
+    step 3 sram2k-compare make sram2k-compare sram2k-compare-fails
+    step 3 sram2k-flow make sram2k-flow-ci
+    step 3 sram2k-equivalence make sram2k-equivalence
+    step 3 sram2k-early signoff run signoff/wren_dce_sram2k.toml --early build/sram2k/flow/place.def \
+        --out build/ci/signoff-sram2k-early
 }
 
-STEPS="function eco-sources eco-function corner-points grade-function lp-function grade-proofs lp-proofs
-    flow equivalence early spares-report-fails grade-checks lp-checks xcheck regcheck registers control
-    datapath scan checks-fail"
+STEPS="function eco-sources eco-function corner-points grade-function lp-function sram2k-function grade-proofs
+    lp-proofs sram2k-proofs flow equivalence early spares-report-fails grade-checks lp-checks xcheck regcheck
+    registers control datapath scan checks-fail sram2k-checks sram2k-compare sram2k-flow sram2k-equivalence
+    sram2k-early"
 
 lane_function &
 lane_proofs &

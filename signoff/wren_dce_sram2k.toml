@@ -47,6 +47,12 @@ output_ns = [0.0, 12.0]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/sram2k/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
+# The [frozen] start is the routed base, whose buffers hold the 1 KB macro, so its view is read too.
+# It is not placed in this build.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
 [[timing.macro_pin]]
 name = ["u_align*/addr0*", "u_align*/wmask0*"]
 reason = "the SRAM view limits address and mask slew to 0.04 ns, below what any sky130hd cell drives; the constraints hold these pins to the cells' own 1.5 ns"
@@ -57,69 +63,67 @@ density = true
 
 # POWER
 # The chip's grid feeds the block at both ends of each met5 strap, on the east and west edges.
-# The points are written by scripts/power_sources.tcl from the routed database, and make signoff
-# fails where they disagree with it.
+# The points are written by scripts/power_sources.tcl from the routed database, and make
+# sram2k-signoff fails where they disagree with it.
 [power]
 sources.VDD = [
-    ["met5", 0.80, 70.72], ["met5", 2448.24, 70.72],
-    ["met5", 0.80, 125.12], ["met5", 2448.24, 125.12],
-    ["met5", 0.80, 179.52], ["met5", 2448.24, 179.52],
-    ["met5", 0.80, 233.92], ["met5", 2448.24, 233.92],
-    ["met5", 0.80, 288.32], ["met5", 2448.24, 288.32],
-    ["met5", 0.80, 342.72], ["met5", 2448.24, 342.72],
-    ["met5", 0.80, 397.12], ["met5", 2448.24, 397.12],
-    ["met5", 0.80, 451.52], ["met5", 2448.24, 451.52],
-    ["met5", 0.80, 505.92], ["met5", 2448.24, 505.92],
-    ["met5", 0.80, 560.32], ["met5", 2448.24, 560.32],
-    ["met5", 0.80, 614.72], ["met5", 2448.24, 614.72],
-    ["met5", 0.80, 669.12], ["met5", 2448.24, 669.12],
-    ["met5", 0.80, 723.52], ["met5", 2448.24, 723.52],
-    ["met5", 0.80, 777.92], ["met5", 2448.24, 777.92],
-    ["met5", 0.80, 832.32], ["met5", 2448.24, 832.32],
-    ["met5", 0.80, 886.72], ["met5", 2448.24, 886.72],
-    ["met5", 0.80, 941.12], ["met5", 2448.24, 941.12],
-    ["met5", 0.80, 995.52], ["met5", 2448.24, 995.52],
-    ["met5", 0.80, 1049.92], ["met5", 2448.24, 1049.92],
-    ["met5", 0.80, 1104.32], ["met5", 2448.24, 1104.32],
-    ["met5", 0.80, 1158.72], ["met5", 2448.24, 1158.72],
-    ["met5", 0.80, 1213.12], ["met5", 2448.24, 1213.12],
-    ["met5", 0.80, 1267.52], ["met5", 2448.24, 1267.52],
-    ["met5", 0.80, 1321.92], ["met5", 2448.24, 1321.92],
-    ["met5", 0.80, 1376.32], ["met5", 2448.24, 1376.32],
-    ["met5", 0.80, 1430.72], ["met5", 2448.24, 1430.72],
-    ["met5", 0.80, 1485.12], ["met5", 2448.24, 1485.12],
-    ["met5", 0.80, 1539.52], ["met5", 2448.24, 1539.52],
+    ["met5", 0.80, 73.44], ["met5", 2393.04, 73.44],
+    ["met5", 0.80, 127.84], ["met5", 2393.04, 127.84],
+    ["met5", 0.80, 182.24], ["met5", 2393.04, 182.24],
+    ["met5", 0.80, 236.64], ["met5", 2393.04, 236.64],
+    ["met5", 0.80, 291.04], ["met5", 2393.04, 291.04],
+    ["met5", 0.80, 345.44], ["met5", 2393.04, 345.44],
+    ["met5", 0.80, 399.84], ["met5", 2393.04, 399.84],
+    ["met5", 0.80, 454.24], ["met5", 2393.04, 454.24],
+    ["met5", 0.80, 508.64], ["met5", 2393.04, 508.64],
+    ["met5", 0.80, 563.04], ["met5", 2393.04, 563.04],
+    ["met5", 0.80, 617.44], ["met5", 2393.04, 617.44],
+    ["met5", 0.80, 671.84], ["met5", 2393.04, 671.84],
+    ["met5", 0.80, 726.24], ["met5", 2393.04, 726.24],
+    ["met5", 0.80, 780.64], ["met5", 2393.04, 780.64],
+    ["met5", 0.80, 835.04], ["met5", 2393.04, 835.04],
+    ["met5", 0.80, 889.44], ["met5", 2393.04, 889.44],
+    ["met5", 0.80, 943.84], ["met5", 2393.04, 943.84],
+    ["met5", 0.80, 998.24], ["met5", 2393.04, 998.24],
+    ["met5", 0.80, 1052.64], ["met5", 2393.04, 1052.64],
+    ["met5", 0.80, 1107.04], ["met5", 2393.04, 1107.04],
+    ["met5", 0.80, 1161.44], ["met5", 2393.04, 1161.44],
+    ["met5", 0.80, 1215.84], ["met5", 2393.04, 1215.84],
+    ["met5", 0.80, 1270.24], ["met5", 2393.04, 1270.24],
+    ["met5", 0.80, 1324.64], ["met5", 2393.04, 1324.64],
+    ["met5", 0.80, 1379.04], ["met5", 2393.04, 1379.04],
+    ["met5", 0.80, 1433.44], ["met5", 2393.04, 1433.44],
 ]
 sources.VSS = [
-    ["met5", 0.80, 43.52], ["met5", 2448.24, 43.52],
-    ["met5", 0.80, 97.92], ["met5", 2448.24, 97.92],
-    ["met5", 0.80, 152.32], ["met5", 2448.24, 152.32],
-    ["met5", 0.80, 206.72], ["met5", 2448.24, 206.72],
-    ["met5", 0.80, 261.12], ["met5", 2448.24, 261.12],
-    ["met5", 0.80, 315.52], ["met5", 2448.24, 315.52],
-    ["met5", 0.80, 369.92], ["met5", 2448.24, 369.92],
-    ["met5", 0.80, 424.32], ["met5", 2448.24, 424.32],
-    ["met5", 0.80, 478.72], ["met5", 2448.24, 478.72],
-    ["met5", 0.80, 533.12], ["met5", 2448.24, 533.12],
-    ["met5", 0.80, 587.52], ["met5", 2448.24, 587.52],
-    ["met5", 0.80, 641.92], ["met5", 2448.24, 641.92],
-    ["met5", 0.80, 696.32], ["met5", 2448.24, 696.32],
-    ["met5", 0.80, 750.72], ["met5", 2448.24, 750.72],
-    ["met5", 0.80, 805.12], ["met5", 2448.24, 805.12],
-    ["met5", 0.80, 859.52], ["met5", 2448.24, 859.52],
-    ["met5", 0.80, 913.92], ["met5", 2448.24, 913.92],
-    ["met5", 0.80, 968.32], ["met5", 2448.24, 968.32],
-    ["met5", 0.80, 1022.72], ["met5", 2448.24, 1022.72],
-    ["met5", 0.80, 1077.12], ["met5", 2448.24, 1077.12],
-    ["met5", 0.80, 1131.52], ["met5", 2448.24, 1131.52],
-    ["met5", 0.80, 1185.92], ["met5", 2448.24, 1185.92],
-    ["met5", 0.80, 1240.32], ["met5", 2448.24, 1240.32],
-    ["met5", 0.80, 1294.72], ["met5", 2448.24, 1294.72],
-    ["met5", 0.80, 1349.12], ["met5", 2448.24, 1349.12],
-    ["met5", 0.80, 1403.52], ["met5", 2448.24, 1403.52],
-    ["met5", 0.80, 1457.92], ["met5", 2448.24, 1457.92],
-    ["met5", 0.80, 1512.32], ["met5", 2448.24, 1512.32],
+    ["met5", 0.80, 46.24], ["met5", 2393.04, 46.24],
+    ["met5", 0.80, 100.64], ["met5", 2393.04, 100.64],
+    ["met5", 0.80, 155.04], ["met5", 2393.04, 155.04],
+    ["met5", 0.80, 209.44], ["met5", 2393.04, 209.44],
+    ["met5", 0.80, 263.84], ["met5", 2393.04, 263.84],
+    ["met5", 0.80, 318.24], ["met5", 2393.04, 318.24],
+    ["met5", 0.80, 372.64], ["met5", 2393.04, 372.64],
+    ["met5", 0.80, 427.04], ["met5", 2393.04, 427.04],
+    ["met5", 0.80, 481.44], ["met5", 2393.04, 481.44],
+    ["met5", 0.80, 535.84], ["met5", 2393.04, 535.84],
+    ["met5", 0.80, 590.24], ["met5", 2393.04, 590.24],
+    ["met5", 0.80, 644.64], ["met5", 2393.04, 644.64],
+    ["met5", 0.80, 699.04], ["met5", 2393.04, 699.04],
+    ["met5", 0.80, 753.44], ["met5", 2393.04, 753.44],
+    ["met5", 0.80, 807.84], ["met5", 2393.04, 807.84],
+    ["met5", 0.80, 862.24], ["met5", 2393.04, 862.24],
+    ["met5", 0.80, 916.64], ["met5", 2393.04, 916.64],
+    ["met5", 0.80, 971.04], ["met5", 2393.04, 971.04],
+    ["met5", 0.80, 1025.44], ["met5", 2393.04, 1025.44],
+    ["met5", 0.80, 1079.84], ["met5", 2393.04, 1079.84],
+    ["met5", 0.80, 1134.24], ["met5", 2393.04, 1134.24],
+    ["met5", 0.80, 1188.64], ["met5", 2393.04, 1188.64],
+    ["met5", 0.80, 1243.04], ["met5", 2393.04, 1243.04],
+    ["met5", 0.80, 1297.44], ["met5", 2393.04, 1297.44],
+    ["met5", 0.80, 1351.84], ["met5", 2393.04, 1351.84],
+    ["met5", 0.80, 1406.24], ["met5", 2393.04, 1406.24],
+    ["met5", 0.80, 1460.64], ["met5", 2393.04, 1460.64],
 ]
+
 
 # CROSSINGS
 [[crossing]]
