@@ -7,7 +7,9 @@ worked through step by step. Each row is a case that broke the plan, how the
 plan was changed, and the test or run that shows the fix. A second round of
 cases came later; its rows start at D1. The rows of the speed grade start at G1, and those of the
 spare base and the metal-only ECO revision at M1. The rows of the review of
-release 1.2 start at F1, and those of the low-power revision at P1.
+release 1.2 start at F1, and those of the low-power revision at P1. The rows of
+the 2-kilobyte SRAM derivative's plan start at S1 (its review's cases D1 to D5, in
+that order), and the row of the review of release 1.3 is Q1.
 
 .. list-table::
    :header-rows: 1
@@ -553,4 +555,64 @@ release 1.2 start at F1, and those of the low-power revision at P1.
        still fails.
      - r32: ``make control-check`` and ``make datapath-check`` pass on both
        RTLs and fail on their four mutants
+   * - S1
+     - Read-data nets across two macros. With the two macros of a branch in
+       depth (word ``r[8:0]`` in macro ``r[9]``), bit ``k`` of the two macros'
+       ``dout0`` pins lies 743 um apart, so one read-data net per bit is over
+       370 um and about 67 fF against the pin's 27.56 fF limit: twenty repair
+       buffers a branch, and logic in a channel that must stay clear.
+     - medium
+     - The I samples in one macro and the Q samples in the other, two samples
+       a word by byte mask, so that each capture bit comes from one macro's
+       bits ``k`` and ``16 + k``, 200 um apart, and the capture register sits
+       between them.
+     - r38: sign-off's electrical check passes on the routed build; the
+       longest read-data net is 74 um, and the SRAM capture check passes at
+       three corners (worst +0.231 ns at ff)
+   * - S2
+     - The buffer proof. The low-power proof pairs macros with one free read
+       word, the kit's model drives ``dout0`` from two edges with delays, and a
+       proof with real memories must reach a read 1,023 samples after its
+       write.
+     - medium
+     - A model of each macro's port 0 with one edge a cycle, the access
+       mapping as claims, and the read link, assumed in the buffer proof,
+       proved on its own with one tracked sample through both memories.
+     - r37: ``make sram2k-buffer-proof`` proves both by induction, and
+       ``make sram2k-buffer-proof-fails`` gives a counterexample on swapped
+       byte masks, on a read select loaded one cycle late and on a macro model
+       without byte masks
+   * - S3
+     - The macro's name in the constraints and the flow. Left as they were,
+       the new macros would take only 5% OCV, lose their data check and hold
+       multicycle, get no ``clk0`` tap from the clock tree, and the capture
+       check would expect six macros.
+     - medium
+     - ``SRAM`` and ``SRAM_COUNT`` name the macro and their number once for a
+       build. The flow, the capture, power and floorplan checks take them, and
+       the build's constraints are the base's with the macro's name replaced.
+     - r38: the derived constraints derate, check and multicycle the four 2 KB
+       macros, no constraint matches nothing, the clock tree taps all four
+       ``clk0`` pins, and the capture check times four macros and 40 registers
+       at each corner, each check reading exactly one period more without the
+       multicycle; the base rebuilds to its released DEF
+   * - S4
+     - The landing checks ran the flow through placement for the base alone,
+       so a grid or a constraint left on the old macro name would show only in
+       the release run.
+     - medium
+     - ``make ci`` runs the derivative's function sign-off, buffer proofs,
+       four-state, register, control, datapath and comparison checks, its flow
+       through placement with the floorplan check for four macros, its
+       equivalence proof and ``signoff run --early`` on its placed DEF.
+     - r38: ``make ci`` in a clean clone with an empty HOME
+   * - S5
+     - met4 straps over the macros. The 2 KB macro has 143 met4 obstructions,
+       one over its whole height, and met4 pins on its bottom edge, so core
+       met4 straps cannot cross it.
+     - low
+     - The core's met4 straps stop at each macro's halo, and the macro's met4
+       ring joins the met5 straps that cross it.
+     - r38: sign-off's grid and IR checks, and the supply-point check against
+       the routed database
 

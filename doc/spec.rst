@@ -1188,29 +1188,46 @@ with the macro places found by query and turned for the four macros
 Sizes. The core follows the base's rule (RTL freeze): the synthesized cells
 with their scan twins, grown by the placement growth, plus the taps and the
 macros, at 46% utilization, 1.6 times as wide as tall, snapped to whole strap
-pitches. With the base's cell area (414,000 um2 placed) and the four macros
-(1,138,000 um2) that gives a core of about 3.46 mm2, 2,374 x 1,469 um after
-the snap, a die of about 3.53 mm2 with the 10 um margins, and a band between
-the macro rows of about 636 um against the base's 630 um. The south edge east
-of the macro row is about 950 um for the 103 south pins. The run record of the
-first pass gives the measured figures.
+pitches. With the derivative's cells (386,100 um2 with scan, 415,100 um2 grown)
+and the four macros (1,138,200 um2) the first pass (run r38) gave:
+
+====================  ====================================
+figure                value
+====================  ====================================
+core                  2373.60 x 1457.92 um (3.46 mm2), 1.63:1
+die                   2393.84 x 1496.00 um (3.58 mm2)
+macros                1.14 mm2 (four 683.1 x 416.54 um)
+band between rows     624.84 um (base 630 um)
+south pin region      1431.52 to 2373.84 um, 942 um
+utilization           46.1% placed, 47.4% routed
+====================  ====================================
+
+The core's aspect is 1.63 rather than 1.60 because the height is snapped to
+whole met5 pitches and the width to whole met4 pitches. The routed utilization
+lies higher than the base's 46.5% because the clock tree and repair add about
+the same cell area to a core that is 6% smaller.
 
 Pins. Every port keeps its edge and its order along the edge, taken from the
-routed base database. The pins of each edge are spaced again over the new
-edge's region (rx0 over the upper half of the band and rx1 over the lower half
-on the west edge, the symbol ports over the carrier region's share of the band
-on the east edge, and the south pins from the macro row's east end to the
-core's east edge) by placing each pin at the same fraction of its region as in
-the base, on the nearest free track of its layer.
+routed base database. Each group is spaced again, evenly, over its region of
+the new edges, in that order, and each pin goes to the track of its layer
+nearest to its place, in the base's shape. The regions are the base's: rx0
+over the upper half of the band and rx1 over the lower half on the west edge,
+the symbol ports over the carrier region's share of the band on the east edge,
+and the south pins from the macro row's east end to the core's east edge, each
+kept 20 um from the die corners. The pins then lie 14.88 um apart on the west
+edge, 14.42 um on the east edge and 9.15 um on the south edge (run r38), where
+the base's pin placer had gathered them in groups at four tracks.
 
 Power. The base's grid: met1 rails, met4 vertical straps, met5 horizontal
 straps fed at both ends on the east and west edges. The 2 KB macro has 143 met4
 obstructions, one over its whole height, and met4 signal pins on its bottom
 edge, so the core's met4 straps stop at each macro's halo. Each macro's met4
 ring (``vccd1`` at 4.8 and 676.6 um, ``vssd1`` at 1.4 and 680.0 um from its
-left edge) joins the met5 straps that cross it, eight or nine pairs a macro.
-The supply points are written from the routed database as for every build,
-and the static IR drop is analysed with 5 mW a macro.
+left edge) joins the met5 straps that cross it: seven VDD and eight VSS straps
+a macro, each joined at both sides of the ring (run r38).
+The supply points are written from the routed database as for every build
+(52 VDD and 54 VSS points at the ends of the met5 straps), and the static IR
+drop is analysed with 5 mW a macro.
 
 Expected figures
 ----------------

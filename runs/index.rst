@@ -343,7 +343,7 @@ otherwise; a dash is a figure that the stage does not give.
      - -
      - -
    * - `r36 <r36_views_extraction.rst>`_
-     - ee22808 (working tree)
+     - 7415783
      - hand-off views of all six builds from sign-off's extraction: every SPEF equals sign-off's, lp minimum_period at ss 13.116 ns (was 13.338)
      - +0.593 / +0.564 / +0.376 / +0.431 / +0.080 / +0.217 (period less minimum_period at ss; sign-off within 3 ps)
      - -
@@ -351,3 +351,12 @@ otherwise; a dash is a figure that the stage does not give.
      - -
      - -
      - DEFs of r34 only read; views folders of the six builds rewritten
+   * - `r37 <r37_sram2k_function.rst>`_
+     - a55359c
+     - 2 KB derivative RTL: function sign-off PASS, mutants 30/30 (seed 2 pass, seed 3 23/30 as on the base), buffer proofs by induction, 0 port mismatches against the base
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 40,946 cells
