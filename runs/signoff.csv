@@ -114,3 +114,22 @@ wren_dce_spares,setup_slack_ns,0.431452
 wren_dce_spares,synth_cells,40867
 wren_dce_spares,timed_endpoints,19076
 wren_dce_spares,wire_length_um,4.5497e+06
+wren_dce_sram2k,bench_cycles_per_symbol,6
+wren_dce_sram2k,bench_latency_cycles,12
+wren_dce_sram2k,bench_recovery_symbols,2436
+wren_dce_sram2k,cell_area_um2,463585
+wren_dce_sram2k,core_area_um2,3.46052e+06
+wren_dce_sram2k,die_area_um2,3.58118e+06
+wren_dce_sram2k,die_aspect,1.60016
+wren_dce_sram2k,excepted_endpoints,1072
+wren_dce_sram2k,exceptions,16
+wren_dce_sram2k,hold_slack_ns,0.036227
+wren_dce_sram2k,latency_spread_cycles,0
+wren_dce_sram2k,max_delays_ns,13.3
+wren_dce_sram2k,multicycles,-1
+wren_dce_sram2k,period_ns,13.333
+wren_dce_sram2k,power_mw,89.4994
+wren_dce_sram2k,setup_slack_ns,0.402837
+wren_dce_sram2k,synth_cells,40942
+wren_dce_sram2k,timed_endpoints,19024
+wren_dce_sram2k,wire_length_um,4.59005e+06
