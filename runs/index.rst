@@ -360,3 +360,12 @@ otherwise; a dash is a figure that the stage does not give.
      - -
      - -
      - 40,946 cells
+   * - `r38 <r38_sram2k_signoff.rst>`_
+     - 4159656
+     - 2 KB derivative routed and signed off: SIGNOFF PASS recorded, die 3.581 mm2, 89.50 mW, project checks pass
+     - +0.403
+     - 0.00
+     - +0.036
+     - 0
+     - 0
+     - 40,942 cells, 47.4% utilization

@@ -13,28 +13,37 @@ block at 75 MHz with an APB register interface at 40 MHz.
 *Routed base revision (run r15, `make picture`): SRAM buffers along the north
 and south edges, the filter array between them, the carrier region to the east.*
 
+![Routed 2 KB derivative](doc/layout_sram2k.png)
+
+*Routed 2-kilobyte SRAM derivative (run r38, `make sram2k-picture`): each
+branch's I and Q macros face one channel, in a 6% smaller outline.*
+
 ## Builds and results
 
-Every build has the same ports, pin shapes and order, outline, macro places and
-power grid, so the modem's top level can take any of them in place of another.
+The first six builds have the same ports, pin shapes and order, outline, macro
+places and power grid, so the modem's top level can take any of them in place
+of another. The 2 KB derivative keeps the ports and the order of the pins on
+every edge, but holds its buffers in four 2-kilobyte macros and has an outline
+of its own, for a slot of that size.
 
-| target | specification | base | ECO | speed grade | spare base | metal-only ECO | low-power |
-|---|---|---|---|---|---|---|---|
-| content | | the block as frozen | one functional ECO in the carrier loop (DD1 steered by corner points only) | the base function at a faster clock | the base with 380 spare gates and flops | the ECO's change made with spares and metal only | the base function in less power |
-| core clock `clk` | 75 MHz, 5% OCV, 0.4 ns uncertainty | 75 MHz | 75 MHz | 83.33 MHz | 75 MHz | 75 MHz | 75 MHz |
-| sign-off, release bars | `SIGNOFF PASS` | PASS, 30 checks | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 |
-| setup, worst (ss) | not negative | +0.593 ns | +0.565 ns | +0.377 ns | +0.431 ns | +0.081 ns | +0.220 ns |
-| hold, worst (ff) | not negative | +0.102 ns | +0.102 ns | +0.106 ns | +0.118 ns | +0.118 ns | +0.079 ns |
-| paths between `clk` and `pclk` | at most one core period | +2.253 ns | +2.253 ns | +1.104 ns | +2.168 ns | +2.168 ns | +0.886 ns |
-| clock insertion and skew (ss) | | 3.60, 0.30 ns | 3.60, 0.30 ns | 3.21, 0.32 ns | 3.61, 0.25 ns | 3.61, 0.25 ns | 2.56, 0.29 ns |
-| latency, throughput | at most 15 cycles, constant; 6 cycles a symbol | 12, 6 | 12, 6 | 12, 6 | 12, 6 | 12, 6 | 12, 6 |
-| outage recovery | at most 8,000 symbols | 2,436 | 2,572 | 2,472 | 2,436 | 2,572 | 2,436 |
-| cells after synthesis | about 37,000 | 40,867 | 40,599 | 42,281 | 40,867 | 40,599 | 40,648 |
-| utilization | 46% | 46.5% | 46.6% | 47.7% | 46.5% | 46.5% | 46.2% |
-| die | at most 3,850,000 um2, aspect 1.5 to 1.7 | 2449.04 x 1555.84 um, 1.574 | same | same | same | same | same |
-| static IR drop | at most 3% | 0.49% | 0.49% | 0.54% | 0.47% | 0.47% | 0.36% |
-| power, workload run at tt | low-power: at most 85 mW | 96.63 mW | 97.03 mW | 115.05 mW | 96.83 mW | 97.21 mW | 72.99 mW |
-| bench, coverage, mutants | cycle-exact against the model; 90% lines and branches | 10 runs; 100%, 99.88%; 30/30, 20/20 | same | same | same | same | same |
+| target | specification | base | ECO | speed grade | spare base | metal-only ECO | low-power | 2 KB derivative |
+|---|---|---|---|---|---|---|---|---|
+| content | | the block as frozen | one functional ECO in the carrier loop (DD1 steered by corner points only) | the base function at a faster clock | the base with 380 spare gates and flops | the ECO's change made with spares and metal only | the base function in less power | the base function in four 2 KB SRAM macros and a smaller outline |
+| core clock `clk` | 75 MHz, 5% OCV, 0.4 ns uncertainty | 75 MHz | 75 MHz | 83.33 MHz | 75 MHz | 75 MHz | 75 MHz | 75 MHz |
+| sign-off, release bars | `SIGNOFF PASS` | PASS, 30 checks | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 30 (r38, recorded run) |
+| setup, worst (ss) | not negative | +0.593 ns | +0.565 ns | +0.377 ns | +0.431 ns | +0.081 ns | +0.220 ns | +0.403 ns |
+| hold, worst (ff) | not negative | +0.102 ns | +0.102 ns | +0.106 ns | +0.118 ns | +0.118 ns | +0.079 ns | +0.036 ns |
+| paths between `clk` and `pclk` | at most one core period | +2.253 ns | +2.253 ns | +1.104 ns | +2.168 ns | +2.168 ns | +0.886 ns | +2.190 ns |
+| clock insertion and skew (ss) | | 3.60, 0.30 ns | 3.60, 0.30 ns | 3.21, 0.32 ns | 3.61, 0.25 ns | 3.61, 0.25 ns | 2.56, 0.29 ns | 4.00, 0.24 ns |
+| latency, throughput | at most 15 cycles, constant; 6 cycles a symbol | 12, 6 | 12, 6 | 12, 6 | 12, 6 | 12, 6 | 12, 6 | 12, 6 |
+| outage recovery | at most 8,000 symbols | 2,436 | 2,572 | 2,472 | 2,436 | 2,572 | 2,436 | 2,436 |
+| cells after synthesis | about 37,000 | 40,867 | 40,599 | 42,281 | 40,867 | 40,599 | 40,648 | 40,942 |
+| utilization | 46% | 46.5% | 46.6% | 47.7% | 46.5% | 46.5% | 46.2% | 47.4% |
+| die | at most 3,850,000 um2 (derivative 3,700,000), aspect 1.5 to 1.7 | 2449.04 x 1555.84 um (3.81 mm2), 1.574 | same | same | same | same | same | 2393.84 x 1496.00 um (3.58 mm2), 1.600 |
+| SRAM macros | three 1024 x 8 a branch; derivative: its own plan | 6 x 1 KB, 1.22 mm2 | same | same | same | same | same | 4 x 2 KB, 1.14 mm2 |
+| static IR drop | at most 3% | 0.49% | 0.49% | 0.54% | 0.47% | 0.47% | 0.36% | 0.47% |
+| power, workload run at tt | low-power: at most 85 mW | 96.63 mW | 97.03 mW | 115.05 mW | 96.83 mW | 97.21 mW | 72.99 mW | 89.50 mW |
+| bench, coverage, mutants | cycle-exact against the model; 90% lines and branches | 10 runs; 100%, 99.88%; 30/30, 20/20 | same | same | same | same | same | same |
 
 Figures are sign-off's, from the release run r34, which rebuilt every build to
 the DEF of its recorded run (r15 for the base and ECO, r21 for the grade, r26
@@ -90,8 +99,18 @@ tape-out. No build has a `signoff/pending` row.
 - The low-power array proofs run at 4 taps per branch, and the chain from the
   tap proof to the array proofs is written reasoning (run r32).
 - The low-power revision's setup margin is +0.220 ns against the base's +0.593
-  ns, and its hand-off Liberty, whose parasitics come from the layout tool's
-  extraction, gives a minimum period of 13.338 ns at ss (run r33).
+  ns (run r33). Its hand-off Liberty gave a minimum period of 13.338 ns at ss
+  while the views took the layout tool's own parasitics; with sign-off's
+  extraction it gives 13.116 ns (run r36).
+- The 2 KB derivative's hold margin at ff is +0.036 ns, at the ``rx1_i`` sample
+  inputs, against the base's +0.102 ns (run r38).
+- The derivative's buffer proof rests on the argument that the skew delay
+  changes only with a ``SKEW`` write, which it states but does not check, and
+  its comparison with the base keeps every symbol in BLIND mode (run r37).
+  Its seed-3 mutant draw fails as the base's does, with no survivor in its own
+  files.
+- The comparisons of views between builds in the integration notes were made
+  on the views before run r36 and were not repeated.
 
 ## Repository
 
@@ -99,7 +118,7 @@ tape-out. No build has a `signoff/pending` row.
 |---|---|
 | `doc/` | specification, interface notes, integration notes, design review, release notes |
 | `rtl/`, `model/` | SystemVerilog of the base revision, one module per file, and the cycle-exact model |
-| `eco/`, `grade/`, `lp/` | the ECO revision's patches, and the speed grade's and the low-power revision's copies of their changed units |
+| `eco/`, `grade/`, `lp/`, `sram2k/` | the ECO revision's patches, and the speed grade's, the low-power revision's and the 2 KB derivative's copies of their changed units |
 | `tb/`, `tests/` | self-checking testbench, register, four-state, scan and corner-point checks, unit proofs, bad-input cases |
 | `constraints/`, `flow/` | SDC per mode and build, and the layout scripts and settings |
 | `scripts/` | own checks and reports, the ECO cone matcher, CI |
@@ -115,14 +134,15 @@ which judges every result. Only its `SIGNOFF PASS` is signed off.
 
 | command | does |
 |---|---|
-| `make ci` | the landing checks: function sign-off of every RTL, unit proofs, the flow through placement with its equivalence proof and early sign-off, and the bad-input cases, in three lanes side by side (6 min in a clean clone, run r35) |
+| `make ci` | the landing checks: function sign-off of every RTL, unit proofs, the flow through placement with its equivalence proof and early sign-off, and the bad-input cases, in three lanes side by side (11 min in a clean clone, run r38) |
 | `make place`, `make route`, `make gds` | the base flow up to a stage; a stage reruns when its inputs' content changes |
-| `make grade-TARGET`, `make spares-TARGET`, `make lp-TARGET` | any flow or check target on the speed grade (`build/83mhz`), the spare base (`build/spares`) or the low-power revision (`build/lp`) |
+| `make grade-TARGET`, `make spares-TARGET`, `make lp-TARGET`, `make sram2k-TARGET` | any flow or check target on the speed grade (`build/83mhz`), the spare base (`build/spares`), the low-power revision (`build/lp`) or the 2 KB derivative (`build/sram2k`) |
 | `make eco`, `make eco-metal` | the ECO on the routed base, and the metal-only ECO on the routed spare base |
 | `make views` | hand-off views of every build in `build/views` |
-| `make eco-signoff`, `make grade-signoff`, `make spares-signoff`, `make eco-metal-signoff`, `make lp-signoff` | one build from the RTL with its sign-off and the project's own checks on it |
+| `make eco-signoff`, `make grade-signoff`, `make spares-signoff`, `make eco-metal-signoff`, `make lp-signoff`, `make sram2k-signoff` | one build from the RTL with its sign-off and the project's own checks on it |
 | `make mask-list` | the spare base and the metal-only ECO compared layer by layer |
 | `make unit-proofs`, `make lp-unit-proofs` | the grade's and the low-power revision's changed units proved against the base units |
+| `make sram2k-buffer-proof`, `make sram2k-compare` | the derivative's alignment buffer proved cycle-exact against the base's, and both blocks compared at every port in every cycle |
 | `make power-units` | sign-off's power of a build summed by unit |
 | `make signoff` | every build from the RTL, with its sign-off and the project's own checks; `SIGNOFF_FLAGS=--release` or `--record` pass to each sign-off run (2 h 43 min for the six builds of release 1.3, run r34) |
 
