@@ -41,6 +41,8 @@ up to 75 MHz, where the     low-power revision (``build/views/lp``), with
 block's power counts        the base function
 above 75 MHz, up to 83.33   speed grade (``build/views/83mhz``), signed off
 MHz (12.0 ns)               at 12.0 ns only
+up to 75 MHz, in a slot of  2 KB derivative (``build/views/sram2k``), with
+the smaller outline         the base function; not a drop-in for the others
 ==========================  ===============================================
 
 The grade is not signed off at 13.333 ns, and at 75 MHz it would cost power
@@ -256,6 +258,54 @@ ns of slack in every build. The port arcs start at the pin without a driver,
 so the top level times the ports with its own drivers. The comparisons of
 views between builds in these notes were made on the views before run r36,
 except the metal-only ECO's minimum periods above, and were not repeated.
+
+2 KB derivative against the base
+================================
+
+The derivative has the base function cycle for cycle, the base's clocks,
+modes, port budgets, ports, pin sides and pin order, scan and clock gating. It
+holds each branch's alignment buffer in two 2-kilobyte macros in place of
+three 1 KB macros, and has an outline of its own (specification, Derivative
+with 2-kilobyte macros). A top level takes it only where its slot has that
+outline. Sign-off's frozen check compares its ports and the order of the pins
+on every edge with the routed base on every whole run (run r38).
+
+=====================  ===============================  ===============================
+item                   base                             2 KB derivative
+=====================  ===============================  ===============================
+die                    2449.04 x 1555.84 um, 3.81 mm2   2393.84 x 1496.00 um, 3.58 mm2
+core                   2428.80 x 1523.20 um             2373.60 x 1457.92 um
+SRAM macros            6 x ``sky130_sram_1kbyte_1rw1r_  4 x ``sky130_sram_2kbyte_1rw1r_
+                       8x1024_8``, 1.22 mm2             32x512_8``, 1.14 mm2
+macro places           three along the north edge and   two along each edge, the I
+                       three along the south, west end  macro mirrored so that both
+                                                        face one 27.6 um channel
+pins                   grouped by the pin placer        the base's order on every edge,
+                                                        evenly spaced: 14.88 um (west),
+                                                        14.42 um (east), 9.15 um (south)
+supply points          56 VDD, 56 VSS at the met5       52 VDD, 54 VSS at the met5
+                       strap ends, x 0.80 and 2448.24   strap ends, x 0.80 and 2393.04
+power, workload at tt  96.63 mW                         89.50 mW
+static IR drop         0.49%                            0.47%
+setup (ss), hold (ff)  +0.593, +0.102 ns                +0.403, +0.036 ns
+=====================  ===============================  ===============================
+
+* **LEF.** Its own size, pin shapes and places, and obstructions over the four
+  macros. The pin layers are the base's (met2 on the south edge, met3 on the
+  west and east edges), each pin in the base's shape.
+* **Supply points.** ``signoff/wren_dce_sram2k.toml`` lists them, and the
+  project's supply-point check compares them with the routed database. The
+  grid pitches are the base's, so the straps lie 54.4 um apart as in the base,
+  at other heights.
+* **Timing views.** Its own, from sign-off's extraction (run r36's flow). The
+  Liberty's minimum period at ss is 12.930 ns, so +0.403 ns against the
+  13.333 ns period, sign-off's setup slack. A top level must time it with
+  these views.
+* **Test.** The same eight scan chains on the same ports, 519 to 84 flops, and
+  the same test modes. ``scan_en`` holds ``csb0`` of the four macros high.
+* **Power.** The specification's 5 mW a macro gives 20 mW against 30 mW.
+  Sign-off's figure counts 8.37 mW more of macro clock energy from the typical
+  Liberty view, against 8.52 mW in the base.
 
 Placement and pins
 ==================
