@@ -87,6 +87,33 @@ scan shift of the routed netlist            2,495 passed, 0 failed
 routed netlist against ``sram2k/`` RTL      EQUIVALENT (4 macros as boxes)
 ==========================================  ===================================
 
+Macro constraints and clock taps
+--------------------------------
+
+The build's constraints are the base's with the macro's name replaced
+(``build/sram2k/constraints``). Sign-off's effective constraints at ss show
+them applied to the four 2 KB macros: the 0.90 and 1.10 derates on
+``sky130_sram_2kbyte_1rw1r_32x512_8``, 40 data checks (one per capture
+register), and the hold multicycle of -1 to the four ``clk0`` pins::
+
+    set_timing_derate -cell_delay -early 0.900000 [get_lib_cells {.../sky130_sram_2kbyte_1rw1r_32x512_8}]
+    set_timing_derate -cell_delay -late 1.100000 [get_lib_cells {.../sky130_sram_2kbyte_1rw1r_32x512_8}]
+    set_multicycle_path -hold -to [list u_align0.u_ram_i.u_macro/clk0 u_align0.u_ram_q.u_macro/clk0
+        u_align1.u_ram_i.u_macro/clk0 u_align1.u_ram_q.u_macro/clk0] -1
+
+No constraint in the layout logs matches nothing. The clock-tree stage gave
+each of the four ``clk0`` pins its tap behind the leaf of its latest capture
+register::
+
+    cts: u_align0.u_ram_i.u_macro clocked from clknet_leaf_290_clk, the latest of 20 capture registers at 1.471 ns (ff)
+    cts: u_align0.u_ram_q.u_macro clocked from clknet_leaf_289_clk, the latest of 20 capture registers at 1.468 ns (ff)
+    cts: u_align1.u_ram_i.u_macro clocked from clknet_leaf_256_clk, the latest of 20 capture registers at 1.453 ns (ff)
+    cts: u_align1.u_ram_q.u_macro clocked from clknet_leaf_256_clk, the latest of 20 capture registers at 1.458 ns (ff)
+
+The stage counts a capture register once for each ``dout0`` pin that reaches
+it, and each of the ten capture registers of a macro reads two pins, so it
+prints 20; the capture check counts each register once.
+
 Timing with sign-off's parasitics
 ---------------------------------
 
