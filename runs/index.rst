@@ -369,3 +369,12 @@ otherwise; a dash is a figure that the stage does not give.
      - 0
      - 0
      - 40,942 cells, 47.4% utilization
+   * - `r39 <r39_release_1_4.rst>`_
+     - ce6682c
+     - release run of 1.4: all seven builds SIGNOFF PASS under --release from a fresh clone, DEFs as recorded
+     - +0.081 (metal-only ECO) to +0.593
+     - 0.00
+     - +0.036 (2 KB derivative) to +0.118
+     - 0
+     - 0
+     - DEFs as in r15, r21, r26, r33 and r38; 3 h 30 min

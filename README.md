@@ -30,7 +30,7 @@ of its own, for a slot of that size.
 |---|---|---|---|---|---|---|---|---|
 | content | | the block as frozen | one functional ECO in the carrier loop (DD1 steered by corner points only) | the base function at a faster clock | the base with 380 spare gates and flops | the ECO's change made with spares and metal only | the base function in less power | the base function in four 2 KB SRAM macros and a smaller outline |
 | core clock `clk` | 75 MHz, 5% OCV, 0.4 ns uncertainty | 75 MHz | 75 MHz | 83.33 MHz | 75 MHz | 75 MHz | 75 MHz | 75 MHz |
-| sign-off, release bars | `SIGNOFF PASS` | PASS, 30 checks | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 30 (r38, recorded run) |
+| sign-off, release bars | `SIGNOFF PASS` | PASS, 30 checks | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 |
 | setup, worst (ss) | not negative | +0.593 ns | +0.565 ns | +0.377 ns | +0.431 ns | +0.081 ns | +0.220 ns | +0.403 ns |
 | hold, worst (ff) | not negative | +0.102 ns | +0.102 ns | +0.106 ns | +0.118 ns | +0.118 ns | +0.079 ns | +0.036 ns |
 | paths between `clk` and `pclk` | at most one core period | +2.253 ns | +2.253 ns | +1.104 ns | +2.168 ns | +2.168 ns | +0.886 ns | +2.190 ns |
@@ -45,10 +45,10 @@ of its own, for a slot of that size.
 | power, workload run at tt | low-power: at most 85 mW | 96.63 mW | 97.03 mW | 115.05 mW | 96.83 mW | 97.21 mW | 72.99 mW | 89.50 mW |
 | bench, coverage, mutants | cycle-exact against the model; 90% lines and branches | 10 runs; 100%, 99.88%; 30/30, 20/20 | same | same | same | same | same | same |
 
-Figures are sign-off's, from the release run r34, which rebuilt every build to
+Figures are sign-off's, from the release run r39, which rebuilt every build to
 the DEF of its recorded run (r15 for the base and ECO, r21 for the grade, r26
-for the spare base and the metal-only ECO, r33 for the low-power revision) with
-the same figures. The low-power revision's power would be about 75.9 mW without
+for the spare base and the metal-only ECO, r33 for the low-power revision, r38
+for the 2 KB derivative) with the same figures. The low-power revision's power would be about 75.9 mW without
 its macro clock gate, whose saving rests on the macro's typical view. Sign-off
 counts no glitch power, and that revision acts where glitches are largest.
 Timing, power and IR drop through the SRAMs rest on the macro's typical view.
@@ -56,6 +56,10 @@ Each release note gives every build's figures by target and clock.
 
 ## Releases
 
+- **1.4** (tag `v1.4`, run r39) adds the 2 KB SRAM derivative, the base
+  function in four macros and a 6% smaller outline (run r38), and rewrites
+  every build's hand-off views from sign-off's extraction (run r36). All seven
+  builds passed under the release bars from a fresh clone.
 - **1.3** (tag `v1.3`, run r34) adds the low-power revision, a drop-in for the
   base that draws 24% less on the workload run (run r33). All six builds passed
   under the release bars from a fresh clone.
@@ -65,7 +69,7 @@ Each release note gives every build's figures by target and clock.
 - **1.1** (tag `v1.1`, run r24) adds the 83.33 MHz speed grade.
 - **1.0** (tag `v1.0`, runs r15 and r17) is the base and ECO revisions.
 
-The release notes (wren_dce release 1.0, 1.1, 1.2 and 1.3) say what each closed and
+The release notes (wren_dce release 1.0 to 1.4) say what each closed and
 left open. The integration notes say which build to take for which clock and
 tape-out. No build has a `signoff/pending` row.
 
@@ -144,6 +148,6 @@ which judges every result. Only its `SIGNOFF PASS` is signed off.
 | `make unit-proofs`, `make lp-unit-proofs` | the grade's and the low-power revision's changed units proved against the base units |
 | `make sram2k-buffer-proof`, `make sram2k-compare` | the derivative's alignment buffer proved cycle-exact against the base's, and both blocks compared at every port in every cycle |
 | `make power-units` | sign-off's power of a build summed by unit |
-| `make signoff` | every build from the RTL, with its sign-off and the project's own checks; `SIGNOFF_FLAGS=--release` or `--record` pass to each sign-off run (2 h 43 min for the six builds of release 1.3, run r34) |
+| `make signoff` | every build from the RTL, with its sign-off and the project's own checks; `SIGNOFF_FLAGS=--release` or `--record` pass to each sign-off run (3 h 30 min for the seven builds of release 1.4, run r39) |
 
 The test command is `make ci`.
