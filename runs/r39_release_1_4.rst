@@ -49,5 +49,8 @@ The run wrote the hand-off views of all seven builds, each from sign-off's
 extraction as in run r36: the base and ECO revisions in ``make signoff``'s
 first step, the others in their sign-off targets.
 
+``make ci`` then passed in a clean clone of 5082912 (tag ``v1.4``) with an
+empty HOME and an empty build folder: 28 passed, 0 failed, in 6 min 51 s.
+
 Log: the whole make output was kept outside the repository. Not run: Magic's
 DRC, and any top-level timing with the new views.
