@@ -1041,18 +1041,26 @@ sram2k-signoff: $(FLOW_DIR)/final.odb
 
 # BUFFER PROOFS
 # The derivative's alignment buffer against the base's, from reset, with the access mapping as claims
-# (tests/proofs/sram2k_buffer.json). The read link that it assumes is proved first and on its own,
-# with one tracked sample through both memories (tests/proofs/sram2k_memory.json). Each -fails run
-# proves a patched copy and passes only on a counterexample: the buffer proof on swapped byte masks
-# and on a read select loaded one cycle late, the memory proof on a macro without byte masks.
+# (tests/proofs/sram2k_buffer.json). Its two assumptions are proved first and on their own: the read
+# link with one tracked sample through both memories (tests/proofs/sram2k_memory.json), and that in
+# the whole block each buffer's delay changes only after its fill clear, which is the SKEW write
+# (tests/proofs/sram2k_delay.json). Each -fails run proves a patched copy and passes only on a
+# counterexample: the buffer proof on swapped byte masks and on a read select loaded one cycle late,
+# the memory proof on a macro without byte masks, the delay proof on a SKEW register decoded from
+# four address bits and on a fill clear one cycle late.
 SRAM2K_PROOF_DIR = $(BUILD)/proofs
 SRAM2K_BUFFER_BAD := buffer select
-.PHONY: sram2k-buffer-proof sram2k-buffer-proof-fails sram2k-memory-proof sram2k-memory-proof-fails
+SRAM2K_DELAY_BAD := decode clear
+.PHONY: sram2k-buffer-proof sram2k-buffer-proof-fails sram2k-memory-proof sram2k-memory-proof-fails \
+    sram2k-delay-proof sram2k-delay-proof-fails
 
 sram2k-memory-proof:
 	$(PROVE_UNIT) sram2k_memory --work $(SRAM2K_PROOF_DIR)/sram2k_memory
 
-sram2k-buffer-proof: sram2k-memory-proof
+sram2k-delay-proof:
+	$(PROVE_UNIT) sram2k_delay --work $(SRAM2K_PROOF_DIR)/sram2k_delay
+
+sram2k-buffer-proof: sram2k-memory-proof sram2k-delay-proof
 	$(PROVE_UNIT) sram2k_buffer --work $(SRAM2K_PROOF_DIR)/sram2k_buffer
 
 sram2k-memory-proof-fails:
@@ -1065,7 +1073,22 @@ sram2k-memory-proof-fails:
 	    test $$status -eq 1 && grep -q '^proof sram2k_memory: FAIL (counterexample' $(SRAM2K_PROOF_DIR)/sram2k_memory_bad/proof.log
 	@echo "proof sram2k_memory failed on its bad case, as it must"
 
-sram2k-buffer-proof-fails: sram2k-memory-proof-fails
+# The delay proof reads the base files, so each bad case patches a copy of rtl/ as well.
+sram2k-delay-proof-fails:
+	status=0; for bad in $(SRAM2K_DELAY_BAD); do \
+	    folder=$(SRAM2K_PROOF_DIR)/sram2k_delay_$${bad}_bad; \
+	    rm -rf $$folder && mkdir -p $$folder/root && cp -r rtl sram2k $$folder/root/ && \
+	    (cd $$folder/root && patch -s -p1 < $(CURDIR)/tests/cases/proof_sram2k_delay_$${bad}_bad.patch) && \
+	    $(PROVE_UNIT) sram2k_delay --root $$folder/root --work $$folder/work > $$folder/proof.log 2>&1; \
+	    result=$$?; tail -1 $$folder/proof.log; \
+	    if test $$result -eq 1 && grep -q '^proof sram2k_delay: FAIL (counterexample' $$folder/proof.log; then \
+	        echo "proof sram2k_delay failed on proof_sram2k_delay_$${bad}_bad.patch, as it must"; \
+	    else \
+	        status=1; \
+	    fi; \
+	done; exit $$status
+
+sram2k-buffer-proof-fails: sram2k-memory-proof-fails sram2k-delay-proof-fails
 	status=0; for bad in $(SRAM2K_BUFFER_BAD); do \
 	    folder=$(SRAM2K_PROOF_DIR)/sram2k_$${bad}_bad; \
 	    rm -rf $$folder && mkdir -p $$folder/root && cp -r sram2k $$folder/root/ && \
@@ -1081,9 +1104,11 @@ sram2k-buffer-proof-fails: sram2k-memory-proof-fails
 
 # COMPARISON WITH THE BASE
 # The base and the 2-kilobyte derivative side by side on the same stimulus, with every output port
-# compared in every cycle. Both tops are wren_dce, so the derivative's top and its own files run as
-# renamed copies (scripts/sram2k_compare_sources.py). SRAM2K_ROOT holds the rtl/ and sram2k/ folders
-# that the copies and the base files are read from.
+# compared in every cycle. The stimulus ends with the bench's channel model and recovery settings,
+# so that symbols also run in DD1 and DD2, and the run fails below 3,000 symbols in each. Both tops
+# are wren_dce, so the derivative's top and its own files run as renamed copies
+# (scripts/sram2k_compare_sources.py). SRAM2K_ROOT holds the rtl/ and sram2k/ folders that the
+# copies and the base files are read from.
 SRAM2K_BASE_MODEL := $(KIT_DIR)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v
 SRAM2K_MODEL := $(KIT_DIR)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 SRAM2K_ROOT := .
@@ -1095,8 +1120,8 @@ sram2k-compare:
 	python3 scripts/sram2k_compare_sources.py --root $(SRAM2K_ROOT) --out $(SRAM2K_COMPARE_DIR) \
 	    > $(SRAM2K_COMPARE_DIR)/files.f
 	$(SIMULATE) $(SIM_LIBRARIES) -v $(SRAM2K_BASE_MODEL) -v $(SRAM2K_MODEL) -f $(SRAM2K_COMPARE_DIR)/files.f \
-	    tests/sram2k_compare_tb.sv $(SIM_TOP) sram2k_compare_tb > $(SRAM2K_COMPARE_DIR)/compare.log 2>&1 || true
-	@grep -Ei '^(skew writes|cadence|stretches|branch . strobe|reads across|resets|APB|compared|sym_valid|port )' \
+	    tb/dce_channel_pkg.sv tests/sram2k_compare_tb.sv $(SIM_TOP) sram2k_compare_tb > $(SRAM2K_COMPARE_DIR)/compare.log 2>&1 || true
+	@grep -Ei '^(skew writes|cadence|stretches|branch . strobe|reads across|resets|APB|compared|sym_valid|mode|port )' \
 	    $(SRAM2K_COMPARE_DIR)/compare.log || true
 	$(call expect_pass,$(SRAM2K_COMPARE_DIR)/compare.log)
 

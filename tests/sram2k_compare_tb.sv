@@ -1,10 +1,22 @@
 `timescale 1ns/1ps
 module sram2k_compare_tb;
+  import dce_channel_pkg::*;
 
   // REGISTER MAP
+  localparam logic [11:0] CTRL     = 12'h004;
   localparam logic [11:0] SKEW     = 12'h008;
+  localparam logic [11:0] STEP     = 12'h00C;
+  localparam logic [11:0] LOOP     = 12'h010;
+  localparam logic [11:0] INIT     = 12'h014;
+  localparam logic [11:0] HANDOVER = 12'h018;
+  localparam logic [11:0] LOCK     = 12'h01C;
   localparam logic [11:0] STATUS   = 12'h040;
   localparam logic [11:0] TAP_BASE = 12'h100;
+
+  localparam int OUTAGE = 0;
+  localparam int BLIND  = 1;
+  localparam int DD1    = 2;
+  localparam int DD2    = 3;
 
   localparam int TAPS = 20;
 
@@ -13,6 +25,7 @@ module sram2k_compare_tb;
                                 12'h060, 12'h008, 12'h100};
 
   localparam int MIN_SYMBOLS = 10000;  // sym_valid cycles over the whole run
+  localparam int MIN_DD_SYMBOLS = 3000;  // in each of DD1 and DD2
 
   logic        clk = 1'b0;
   logic        pclk = 1'b0;
@@ -209,7 +222,19 @@ module sram2k_compare_tb;
     return 10'($urandom_range(0, 510) - 255);
   endfunction
 
+  // CHANNEL SAMPLES
+  // In the decision-directed stretch each strobe carries the bench's two-path channel instead of
+  // random values. The sample index counts strobe slots of three cycles from the first strobe after
+  // the links return, and each branch runs ahead by the base's delay for it, so the buffers pair
+  // equal indices.
+  dce_channel channel;
+  bit         channel_on = 1'b0;
+  bit         align_pending = 1'b0;
+  int         sample_origin = 0;
+
   logic strobe [2];
+  logic [9:0] value_i [2];
+  logic [9:0] value_q [2];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -224,12 +249,34 @@ module sram2k_compare_tb;
         end
       end
     end
+
+    // The reference branch's first sample index is made even, as in the bench's recovery start,
+    // so that the peak of the pulse sits in tap INIT.main at the first symbol.
+    if (channel_on) begin
+      channel.lead[0] = int'(u_base.delay0);
+      channel.lead[1] = int'(u_base.delay1);
+      if (align_pending && (strobe[0] || strobe[1])) begin
+        sample_origin = cycle;
+        if ((channel.lead[u_base.ref_branch] + channel.base) % 2 != 0)
+          channel.base++;
+        align_pending = 1'b0;
+      end
+    end
+    for (int b = 0; b < 2; b++) begin
+      if (channel_on && strobe[b]) begin
+        channel.sample(b, longint'((cycle - sample_origin) / 3), value_i[b], value_q[b]);
+      end else begin
+        value_i[b] = sample();
+        value_q[b] = sample();
+      end
+    end
+
     rx0_valid <= strobe[0];
     rx1_valid <= strobe[1];
-    rx0_i <= sample();
-    rx0_q <= sample();
-    rx1_i <= sample();
-    rx1_q <= sample();
+    rx0_i <= value_i[0];
+    rx0_q <= value_q[0];
+    rx1_i <= value_i[1];
+    rx1_q <= value_q[1];
   end
 
   // Both branches on the cadence, with branch 0's next strobe in `first` cycles and branch 1's in `second`.
@@ -299,6 +346,34 @@ module sram2k_compare_tb;
       cadence_errors++;
     if (u_base.skew_write === 1'b1)
       skew_writes++;
+  end
+
+  // MODES
+  // Core cycles by the base's sequencer state and soft symbols by their mode, over the whole run
+  // and over the decision-directed stretch, and the changes of state.
+  string mode_name [4] = '{"OUTAGE", "BLIND", "DD1", "DD2"};
+  int    state_cycles [4];
+  int    mode_symbols [4];
+  int    stretch_cycles [4];
+  int    stretch_symbols [4];
+  int    moves [4][4];
+  bit    in_stretch = 1'b0;
+  int    last_state = -1;
+
+  always @(posedge clk) begin
+    if (rst_n && !$isunknown(u_base.state)) begin
+      state_cycles[u_base.state]++;
+      if (in_stretch)
+        stretch_cycles[u_base.state]++;
+      if (last_state >= 0 && last_state != int'(u_base.state))
+        moves[last_state][u_base.state]++;
+      last_state = int'(u_base.state);
+    end
+    if (base_sym_valid === 1'b1 && !$isunknown(base_sym_mode)) begin
+      mode_symbols[base_sym_mode]++;
+      if (in_stretch)
+        stretch_symbols[base_sym_mode]++;
+    end
   end
 
   // A delayed read that reaches back across address 0 reads a word written before the write count
@@ -493,8 +568,119 @@ module sram2k_compare_tb;
              round, value, cycle - first_cycle, sym_cycles - first_symbol, cadence_errors, core_resets, apb_resets);
   endtask
 
+  // DECISION-DIRECTED STRETCH
+  // The bench's recovery channel and settings: 256-QAM over two echoes with a small carrier offset,
+  // start coefficient 1228 at tap 5, handover after 1,000 symbols below DISP 13,500 and lock after
+  // 1,000 symbols below MSE 2,400.
+  task automatic recovery_channel();
+    channel.qam = 3;
+    channel.rms = 120.0;
+    channel.noise_rms = 1.5;
+    channel.cfo = 1.0e-5;
+    channel.echo_re[0] = 0.15;
+    channel.echo_im[0] = -0.075;
+    channel.echo_lag[0] = 3;
+    channel.echo_re[1] = -0.10;
+    channel.echo_im[1] = 0.125;
+    channel.echo_lag[1] = 4;
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data);
+    logic [31:0] read_data;
+    logic        error;
+    apb_transfer(address, 1'b1, data, read_data, error);
+  endtask
+
+  task automatic recovery_registers();
+    write_register(STEP, {20'b0, 4'd7, 4'b0, 4'd6});
+    write_register(LOOP, {3'b0, 5'd12, 3'b0, 5'd5, 3'b0, 5'd10, 3'b0, 5'd3});
+    write_register(HANDOVER, {16'd1000, 16'd13500});
+    write_register(LOCK, {16'd12000, 16'd2400});
+    write_register(INIT, {4'h0, 12'd1228, 12'h000, 4'd5});
+    write_register(CTRL, 32'(channel.qam));
+  endtask
+
+  // Both links drop, the skew and the settings are written, and the links return together on the
+  // cadence with the sample index aligned, as a commissioning would do it.
+  task automatic recommission(int value, string what);
+    samples_on = 1'b0;
+    clocks(12);
+    write_skew(value, what);
+    recovery_registers();
+    clocks(30);
+    align_pending = 1'b1;
+    samples_on = 1'b1;
+    cadence(1, 1);
+  endtask
+
+  // Reads over the bus until the base's sequencer is in `state`, within `limit` symbols.
+  task automatic until_state(int state, int limit, string what);
+    int first_symbol = sym_cycles;
+    int first_cycle = cycle;
+    while (u_base.state !== 2'(state) && sym_cycles - first_symbol < limit
+           && cycle - first_cycle < 6 * limit + 6000)
+      read_watched();
+    if (u_base.state !== 2'(state))
+      fail($sformatf("%s: no %s within %0d symbols (state %0d)", what, mode_name[state], limit, u_base.state));
+    else
+      $display("cycle %0d: %s, %s after %0d symbols", cycle, what, mode_name[state], sym_cycles - first_symbol);
+  endtask
+
+  task automatic decision_directed();
+    quiet = 1'b0;
+    in_stretch = 1'b1;
+    full_scale = 1'b0;
+    recovery_channel();
+    channel_on = 1'b1;
+
+    // Blind start at zero skew after a core reset
+    samples_on = 1'b0;
+    core_reset("decision-directed stretch");
+    recommission(0, "zero, blind start");
+    until_state(DD1, 8000, "zero skew");
+    until_state(DD2, 8000, "zero skew");
+    symbols(1500, 12000, "zero skew in DD2");
+
+    // SKEW writes while DD2 symbols flow, then a new start at that skew
+    write_skew(-300, "even, branch 1 delayed, written in DD2");
+    symbols(300, 6000, "skew -300 after the write in DD2");
+    recommission(-300, "even, branch 1 delayed, blind start");
+    until_state(DD2, 8000, "skew -300");
+    symbols(1000, 8000, "skew -300 in DD2");
+    write_skew(301, "odd, branch 0 delayed, written in DD2");
+    symbols(300, 6000, "skew 301 after the write in DD2");
+    recommission(301, "odd, branch 0 delayed, blind start");
+    until_state(DD2, 8000, "skew 301");
+    symbols(1000, 8000, "skew 301 in DD2");
+
+    // Noise that opens the slicer error, then the channel again
+    channel.noise_rms = 40.0;
+    symbols(400, 4000, "noise burst in DD2");
+    channel.noise_rms = 1.5;
+    symbols(600, 6000, "after the noise burst");
+
+    // CTRL.restart, a cadence break and a reset of each domain in decision-directed symbols
+    recommission(301, "odd, branch 0 delayed, blind start");
+    until_state(DD2, 8000, "skew 301 before the restart");
+    write_register(CTRL, {27'b0, 1'b1, 2'b0, 2'(channel.qam)});
+    symbols(300, 4000, "CTRL.restart in DD2");
+    recommission(-7, "odd, branch 1 delayed, blind start");
+    until_state(DD1, 8000, "skew -7");
+    cadence_break(1, CONSECUTIVE, 4, "consecutive strobes on the delayed branch in DD1");
+    recommission(-7, "odd, branch 1 delayed, blind start");
+    until_state(DD2, 8000, "skew -7 before the resets");
+    apb_reset(STATUS, 1'b0, 32'd0, 2, "during a STATUS read in DD2");
+    symbols(100, 1000, "after presetn in DD2");
+    core_reset("DD2 symbols flowing");
+    symbols(100, 2000, "after rst_n in DD2");
+
+    channel_on = 1'b0;
+    in_stretch = 1'b0;
+  endtask
+
   // SEQUENCE
   initial begin
+    channel = new(11);
     repeat (12) @(posedge clk);
     rst_n = 1'b1;
     presetn = 1'b1;
@@ -600,6 +786,8 @@ module sram2k_compare_tb;
     for (int round = 0; round < ROUNDS; round++)
       random_round(round);
 
+    decision_directed();
+
     samples_on = 1'b0;
     clocks(40);
 
@@ -619,6 +807,12 @@ module sram2k_compare_tb;
     $display("APB transfers: %0d, %0d with pslverr, %0d ended by presetn", apb_transfers, apb_errors, apb_aborted);
     $display("compared: %0d clk cycles, %0d pclk cycles", clk_compares, pclk_compares);
     $display("sym_valid cycles: %0d, %0d of them with a nonzero soft symbol", sym_cycles, sym_nonzero);
+    for (int m = 0; m < 4; m++)
+      $display("mode %s: %0d clk cycles, %0d soft symbols, of them %0d cycles and %0d symbols in the decision-directed stretch",
+               mode_name[m], state_cycles[m], mode_symbols[m], stretch_cycles[m], stretch_symbols[m]);
+    $display("mode changes: BLIND to DD1 %0d, DD1 to DD2 %0d, DD1 to BLIND %0d, DD2 to BLIND %0d, DD1 to OUTAGE %0d, DD2 to OUTAGE %0d",
+             moves[BLIND][DD1], moves[DD1][DD2], moves[DD1][BLIND], moves[DD2][BLIND], moves[DD1][OUTAGE],
+             moves[DD2][OUTAGE]);
     for (int p = 0; p < PORTS; p++)
       if (port_mismatches[p] != 0)
         $display("port %s: %0d mismatching cycles", port_name[p], port_mismatches[p]);
@@ -630,6 +824,9 @@ module sram2k_compare_tb;
       fail("no read across the wrap on a branch");
     if (cadence_errors == 0)
       fail("no cadence error");
+    if (mode_symbols[DD1] < MIN_DD_SYMBOLS || mode_symbols[DD2] < MIN_DD_SYMBOLS)
+      fail($sformatf("only %0d DD1 and %0d DD2 symbols, expected at least %0d each", mode_symbols[DD1],
+                     mode_symbols[DD2], MIN_DD_SYMBOLS));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)

@@ -119,14 +119,28 @@ module sram2k_buffer_claims (
     end
   end
 
+  // DELAY CHANGES
+  // The delay may differ from the cycle before only after a fill clear, or while rst_n is low. The
+  // sram2k_delay proof shows this at both buffers of the block.
+  logic [9:0] delay_last;
+  logic       fill_clear_last;
+
+  always_ff @(posedge clk) begin
+    delay_last      <= dce_align_buffer_miter.delay;
+    fill_clear_last <= dce_align_buffer_miter.fill_clear;
+  end
+
+  always_comb begin
+    if (started && dce_align_buffer_miter.rst_n && (dce_align_buffer_miter.delay != delay_last)) begin
+      assume (fill_clear_last);
+    end
+  end
+
   // WRITTEN WORDS
   // One address, picked freely in the reset cycle, is tracked from power-up. Every read that the
-  // capture register takes is of a word written since then, provided the delay holds from the
-  // write cycle to the read cycle. The block's delay comes from the SKEW register, which changes
-  // only at the end of a SKEW write, whose fill clear makes the following read deliver zero.
+  // capture register takes is of a word written since then.
   logic [9:0] tracked;
   logic       tracked_written = 1'b0;
-  logic [9:0] delay_last;
   logic [9:0] tracked_age;  // writes since the tracked address, less one
 
   always_ff @(posedge clk) begin
@@ -136,7 +150,6 @@ module sram2k_buffer_claims (
     if (base_write && (base_addr == tracked)) begin
       tracked_written <= 1'b1;
     end
-    delay_last <= dce_align_buffer_miter.delay;
   end
 
   assign tracked_age = dce_align_buffer_miter.base.write_addr - 10'd1 - tracked;
@@ -146,8 +159,7 @@ module sram2k_buffer_claims (
       if ({1'b0, tracked_age} < dce_align_buffer_miter.base.fill) begin
         assert (tracked_written);
       end
-      if (base_read && (base_addr == tracked) && dce_align_buffer_miter.base.filled
-          && (dce_align_buffer_miter.delay == delay_last)) begin
+      if (base_read && (base_addr == tracked) && dce_align_buffer_miter.base.filled) begin
         assert (tracked_written);
       end
     end
