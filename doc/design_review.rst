@@ -9,7 +9,9 @@ cases came later; its rows start at D1. The rows of the speed grade start at G1,
 spare base and the metal-only ECO revision at M1. The rows of the review of
 release 1.2 start at F1, and those of the low-power revision at P1. The rows of
 the 2-kilobyte SRAM derivative's plan start at S1 (its review's cases D1 to D5, in
-that order), and the row of the review of release 1.3 is Q1.
+that order), and the row of the review of release 1.3 is Q1. The rows of the
+review of release 1.4 start at B1, and those of the area-recovery revision's
+plan at A1.
 
 .. list-table::
    :header-rows: 1
@@ -615,4 +617,47 @@ that order), and the row of the review of release 1.3 is Q1.
        ring joins the met5 straps that cross it.
      - r38: sign-off's grid and IR checks, and the supply-point check against
        the routed database
-
+   * - Q1
+     - The hand-off views took the layout tool's own parasitics, with 7.7% more
+       capacitance at ss than sign-off's extraction, so the low-power
+       revision's Liberty gave a minimum period over the clock period.
+     - medium
+     - Each corner's SPEF comes from the open extractor with the kit's rules,
+       from the final DEF, as sign-off extracts it, and the views read it.
+     - r36: all 18 SPEFs equal sign-off's, and the period less the minimum
+       period equals sign-off's setup slack within 3 ps in every build
+   * - B1
+     - The integration notes compared the builds' views as they were before
+       run r36, and said so.
+     - low
+     - Every comparison repeated on release 1.4's views and DEFs, the figures
+       replaced.
+     - r42: six pairwise comparisons, DEFs as recorded in r39, every
+       conclusion unchanged
+   * - B2
+     - The derivative's buffer proof stated, but did not check, that the skew
+       delay changes only with a ``SKEW`` write.
+     - medium
+     - A proof on both whole tops that each buffer's delay changes only after
+       an accepted ``SKEW`` write or in reset, assumed by the buffer proof.
+     - r42: ``make sram2k-delay-proof`` passes, and its two bad cases (a wrong
+       address decode, a late fill clear) give counterexamples
+   * - B3
+     - The comparison of the derivative with the base kept every symbol in
+       BLIND.
+     - medium
+     - The comparison ends on the bench's channel through DD1 and DD2, with
+       skew writes, resets and restarts there, and fails below 3,000 symbols
+       in each mode.
+     - r42: 7,487 symbols in DD1 and 3,713 in DD2, 0 mismatches; the late
+       read select still fails it
+   * - B4
+     - The derivative held +0.036 ns at ff on ``rx1_i`` against the base's
+       +0.102 ns, with no cause recorded.
+     - low
+     - Cause: the branch-1 sample registers sit late in the tree, and the
+       global-route repair kept 0.05 ns in hand, of which routing and
+       extraction took 0.043 ns. The area-recovery revision repairs hold
+       there with a margin of 0.10 ns.
+     - r42 for the cause; the area-recovery revision's sign-off run for the
+       margin

@@ -20,10 +20,10 @@ The ECO revision is meant for the modem only once the 256-QAM phase-noise
 qualification has been passed; until then the base revision is the one to
 take. Both are pin- and footprint-compatible, so the top level can swap them
 without a change to its floorplan, power or clock plan. The timing models
-differ by at most 33 ps at ss_100C_1v60 and 2 ps at ff_n40C_1v95, value by
-value over every table, because the ECO rerouted 155 nets around the phase
-detector; a top level closed against one revision should be timed again with
-the other's views.
+differ by at most 28 ps at ss_100C_1v60 and 1 ps at ff_n40C_1v95, value by
+value over every table (run r42), because the ECO rerouted 155 nets around
+the phase detector; a top level closed against one revision should be timed
+again with the other's views.
 
 A third layout, the 83.33 MHz speed grade of the base revision, has the base
 function cycle for cycle with ``clk`` at 12.0 ns. It drops into the same
@@ -123,20 +123,21 @@ No cell is added, moved, removed or resized between the two. The LEF of the
 metal-only ECO is that of the spare base, antenna figures included, and its
 timing views differ from the spare base's by at most 5 ps per arc, except the
 minimum period at ss (13.253 against 12.902 ns) and at tt (6.811 against 6.686
-ns), which follows the changed paths (run r36).
+ns), which follows the changed paths (run r42).
 
-The spare base against the 1.0 base:
+The spare base against the 1.0 base, compared with ``scripts/compare_views.py``
+in run r42:
 
 * **LEF and pins.** The same size, the same 173 pins with the same shapes,
   the same obstructions; 133 pins differ in their antenna figures only. The
   routed pins are identical in net, direction, use, layer, shape and place,
   and sign-off's frozen check compares them with the routed base database.
 * **Timing views.** The placement is the spare base's own, so the port arcs
-  differ: the worst input setup arc at ss is 4.266 ns against 5.359 ns, with
-  changes per arc from -2.09 to +1.30 ns at ss, and the worst output arc
-  10.145 against 10.489 ns. The clock-tree path is 3.726 to 5.129 ns at ss
-  against 3.682 to 5.109 ns, and 1.552 to 1.978 ns at ff against 1.526 to
-  1.991 ns. A top level closed against the 1.0 base must be timed again
+  differ: the worst input setup arc at ss is 4.311 ns against 5.231 ns, with
+  changes per arc from -1.96 to +1.33 ns at ss, and the worst output arc
+  10.232 against 10.557 ns. The clock-tree path is 3.800 to 5.230 ns at ss
+  against 3.759 to 5.201 ns, and 1.584 to 2.033 ns at ff against 1.560 to
+  2.039 ns. A top level closed against the 1.0 base must be timed again
   with the spare base's views. The mean ``clk`` insertion to the registers is
   3.827 ns (ss) and 1.351 ns (ff) against 3.844 and 1.376 ns.
 * **Power.** 96.83 mW on the workload run at tt against 96.63 mW (runs r26
@@ -149,8 +150,9 @@ Speed grade against the base
 
 The grade keeps the base revision's ports, pin shapes and order, outline,
 macro places, power grid and supply points. We compared the views of the two
-builds with ``scripts/compare_views.py`` on the builds of run r22, whose routed
-DEFs are byte for byte those of runs r17 (base) and r21 (grade):
+builds with ``scripts/compare_views.py`` in run r42, on the views of release
+run r39, whose routed DEFs are byte for byte those of runs r17 (base) and r21
+(grade):
 
 * **LEF.** The same size, the same 173 pins with the same shapes on the same
   layers, and the same obstructions on every layer. The files differ only in
@@ -174,12 +176,12 @@ grade's views at the grade's period. The clock latency that the views give
 corner          ``clk``, base          ``clk``, grade         ``pclk``, base and
                                                               grade
 ==============  =====================  =====================  ===================
-ss_100C_1v60    4.293 to 5.109 ns      4.208 to 5.062 ns      1.123 to 1.723,
-                                                              0.730 to 1.435 ns
-tt_025C_1v80    2.367 to 2.839 ns      2.321 to 2.933 ns      0.625 to 1.098,
-                                                              0.418 to 0.977 ns
-ff_n40C_1v95    1.585 to 1.991 ns      1.546 to 2.035 ns      0.367 to 0.825,
-                                                              0.279 to 0.734 ns
+ss_100C_1v60    4.353 to 5.201 ns      4.248 to 5.152 ns      1.145 to 1.746,
+                                                              0.759 to 1.495 ns
+tt_025C_1v80    2.430 to 2.903 ns      2.381 to 3.013 ns      0.644 to 1.119,
+                                                              0.443 to 1.016 ns
+ff_n40C_1v95    1.632 to 2.039 ns      1.591 to 2.093 ns      0.386 to 0.840,
+                                                              0.293 to 0.769 ns
 ==============  =====================  =====================  ===================
 
 The project's clock report on the routed databases gives the mean insertion to
@@ -223,8 +225,8 @@ macro's typical view only, so without it the revision would draw about 75.9
 mW. Sign-off counts no glitch power. The static IR drop is 0.36% per rail
 against the base's 0.49%, from the same supply points.
 
-We compared the views of the two builds with ``scripts/compare_views.py`` on
-the builds of runs r27 (base, DEF 8cf55710) and r33 (low-power, DEF
+We compared the views of the two builds with ``scripts/compare_views.py`` in
+run r42, on the views of release run r39 (base DEF 8cf55710, low-power DEF
 6a10a8fc):
 
 * **Pins.** The 173 pins of the two routed DEFs are identical in net,
@@ -238,8 +240,8 @@ the builds of runs r27 (base, DEF 8cf55710) and r33 (low-power, DEF
   project's supply-point check passes on both routed databases.
 * **Timing views.** Every arc differs, since the placement, clock tree and
   repairs are the revision's own. The clock tree is shorter: the largest
-  clock-tree path is 4.789 ns at ss against 5.109 ns (tt 2.804 against 2.839,
-  ff 1.972 against 1.991 ns), and the project's clock report gives a mean
+  clock-tree path is 4.863 ns at ss against 5.201 ns (tt 2.886 against 2.903,
+  ff 2.033 against 2.039 ns), and the project's clock report gives a mean
   ``clk`` insertion of 2.805 ns at ss against 3.844 ns. A top level closed
   against the base must be timed again with the revision's views.
 
@@ -255,9 +257,12 @@ ns), and the minimum period includes the block's own 0.4 ns setup
 uncertainty. At tt and ff the minimum period does not describe the SRAM read paths, which have
 half a period. Sign-off and the views' timing reports give them more than 3.4
 ns of slack in every build. The port arcs start at the pin without a driver,
-so the top level times the ports with its own drivers. The comparisons of
-views between builds in these notes were made on the views before run r36,
-except the metal-only ECO's minimum periods above, and were not repeated.
+so the top level times the ports with its own drivers. Run r42 repeated every
+comparison of views between builds in these notes on the views and routed DEFs
+of release run r39, which take their parasitics from sign-off's extraction,
+and the figures above are its own. It also compared the views of all seven
+builds with their sign-off of run r39, which gave the minimum periods and
+setup slacks above.
 
 2 KB derivative against the base
 ================================
@@ -292,7 +297,7 @@ setup (ss), hold (ff)  +0.593, +0.102 ns                +0.403, +0.036 ns
 
 * **LEF.** Its own size, pin shapes and places, and obstructions over the four
   macros. The pin layers are the base's (met2 on the south edge, met3 on the
-  west and east edges), each pin in the base's shape.
+  west and east edges), each pin in the base's shape (run r42).
 * **Supply points.** ``signoff/wren_dce_sram2k.toml`` lists them, and the
   project's supply-point check compares them with the routed database. The
   grid pitches are the base's, so the straps lie 54.4 um apart as in the base,

@@ -1256,7 +1256,11 @@ cycle-exact against the base's at every output and in every cycle, from reset,
 with each macro's port 0 modelled with one edge a cycle and the access mapping
 as claims, and proves on its own, with one symbolic address tracked through a
 memory, that a mapped read returns the bits that the mapped write stored.
+``make sram2k-delay-proof`` proves on both whole tops that each buffer's delay
+changes only in the cycle after an accepted ``SKEW`` write or in reset, which
+the buffer proof assumes.
 ``make sram2k-compare`` drives the base and the derivative side by side with
 strobes that break the cadence, ``SKEW`` writes in mid-traffic at even and odd
-skews, a change of reference branch and a reset of each domain, and compares
-every port in every cycle.
+skews, a change of reference branch and a reset of each domain, then on the
+bench's channel through BLIND, DD1 and DD2, and compares every port in every
+cycle. It fails with fewer than 3,000 symbols in DD1 or in DD2.

@@ -378,3 +378,12 @@ otherwise; a dash is a figure that the stage does not give.
      - 0
      - 0
      - DEFs as in r15, r21, r26, r33 and r38; 3 h 30 min
+   * - `r42 <r42_review_1_4.rst>`_
+     - 5cf6cc9
+     - review of release 1.4: views compared again on r39's views, skew delay proof, DD1 and DD2 in the comparison, cause of the derivative's hold margin
+     - -
+     - -
+     - +0.036 (2 KB derivative, cause found)
+     - -
+     - -
+     - views of r39

@@ -106,15 +106,18 @@ tape-out. No build has a `signoff/pending` row.
   ns (run r33). Its hand-off Liberty gave a minimum period of 13.338 ns at ss
   while the views took the layout tool's own parasitics; with sign-off's
   extraction it gives 13.116 ns (run r36).
-- The 2 KB derivative's hold margin at ff is +0.036 ns, at the ``rx1_i`` sample
-  inputs, against the base's +0.102 ns (run r38).
-- The derivative's buffer proof rests on the argument that the skew delay
-  changes only with a ``SKEW`` write, which it states but does not check, and
-  its comparison with the base keeps every symbol in BLIND mode (run r37).
-  Its seed-3 mutant draw fails as the base's does, with no survivor in its own
-  files.
-- The comparisons of views between builds in the integration notes were made
-  on the views before run r36 and were not repeated.
+- The 2 KB derivative's hold margin at ff is +0.036 ns because the branch-1
+  sample registers sit late in the clock tree and the global-route repair
+  keeps only 0.05 ns of hold in hand (run r42). The released build is not
+  rebuilt.
+- The derivative's delay proof replaces the APB bridge by wires and models the
+  clock gates as open, and its comparison with the base does not cover scan
+  shift, macro timing or a fall from DD1 to BLIND (run r42). Its seed-3 mutant
+  draw fails as the base's does, with no survivor in its own files.
+- ``scripts/compare_views.py`` reads the first row of two-dimensional tables
+  only, so the worst output arcs in the integration notes are those at a sharp
+  clock edge. The views' clock-tree paths grew by up to 0.1 ns after run r36
+  for a reason not examined (run r42).
 
 ## Repository
 
