@@ -387,3 +387,12 @@ otherwise; a dash is a figure that the stage does not give.
      - -
      - -
      - views of r39
+   * - `r40 <r40_area_outline.rst>`_
+     - 3093672
+     - outline trials of the area-recovery revision on the base netlist to global route; c7 chosen (2283.44 x 1466.08 um, facing macro pairs, carrier region at 0.8 of the band)
+     - +0.738 (c7, global route)
+     - 0.00
+     - +0.105 (c7, routed)
+     - 0 (c7)
+     - 0 (c7)
+     - 476,871 um2 (base netlist, base repair settings)

@@ -1,0 +1,27 @@
+# FLOORPLAN
+set target_utilization 0.51
+# The core snaps to strap pitches and the macro edge grid, so for any netlist near this size the die
+# stays 1,466 or 1,480 um tall, and a lower aspect only narrows it. At 1.52 a netlist a fifth
+# smaller would come out below an aspect of 1.5.
+set aspect_ratio 1.6
+# The first and second macro of each row face each other across one channel, as in the 2-kilobyte
+# derivative. Each macro has ten left-edge pins (clk0, csb0, web0, addr0[9:3]), so a channel
+# carries twenty wires, which 27.6 um holds, and the rows end 97 um further west than with 60 um
+# channels. The third macro is mirrored too, and its left-edge pins face the open east end of the
+# band.
+set macro_facing_pairs 1
+set macro_channel 27.6
+
+# PLACEMENT
+# The carrier region takes 0.8 of the band height in place of 0.6, so that it is narrower and its
+# west edge lies about 250 um east of the macro rows. At 0.6 it began where the rows end, the
+# filter's last taps were placed above and below it, and their nets back into the band overflowed
+# the band between the macro rows there.
+set carrier_band_share 0.8
+
+# ROUTING
+# With 5 % of met3 and met4 held back, the global route of this outline on the base netlist kept
+# three gcell edges one track over, two in the filter band and one beside the third north macro,
+# and every one had free tracks. As in the 2-kilobyte derivative and the speed grade, met3 and met4
+# give the router their full tracks, and the detailed route then had no violation (run r40).
+set grt_layer_adjustments {met1 0.25 met2 0.15 met3 0.0 met4 0.0}
