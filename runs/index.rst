@@ -396,3 +396,12 @@ otherwise; a dash is a figure that the stage does not give.
      - 0 (c7)
      - 0 (c7)
      - 476,871 um2 (base netlist, base repair settings)
+   * - `r41 <r41_area_budget.rst>`_
+     - d87b687
+     - area budget: base area by unit and flow step, layout and synthesis settings and RTL ideas measured on the base netlist and the revision's RTL to global route
+     - +0.230 (r10, global route)
+     - 0.00
+     - +0.101 (r10)
+     - 0 (r10)
+     - -
+     - 422,191 um2 (r10); synthesized 1,565,876 um2 with macros
