@@ -1264,3 +1264,201 @@ strobes that break the cadence, ``SKEW`` writes in mid-traffic at even and odd
 skews, a change of reference branch and a reset of each domain, then on the
 bench's channel through BLIND, DD1 and DD2, and compares every port in every
 cycle. It fails with fewer than 3,000 symbols in DD1 or in DD2.
+
+Area-recovery revision
+======================
+
+The area-recovery revision ``wren_dce_area`` has the base revision's function,
+cycle schedule, clocks, modes, I/O budgets, ports, pin sides and pin order,
+six 1 KB macros, scan and clock gating, in at most 95% of the base's routed
+cell area (438,000 um2) and in an outline of at most 90% of the base's die
+(3,430,000 um2), at the base's power (97.0 mW on the workload run). It is not
+a drop-in for the base's outline: a chip takes it where its slot is the
+smaller outline. ``area/design.json`` lists its RTL, the base files with the
+revision's own copies in ``area/rtl`` of ``dce_derotator``, ``dce_carrier``,
+``dce_error``, ``dce_adder_tree``, ``dce_fir_array``, ``dce_monitor`` and
+``wren_dce``. Module and instance names are those of the base. ``make
+area-TARGET`` runs any base target on it, in ``build/area``.
+
+Every port stream and every tap, phase and loop-filter register matches the
+base revision in every cycle. No APB register, field, flag or monitor output
+changes, no word at a unit's interface narrows, and scan and the clock gates
+are those of the base. The revision has fewer internal pipeline registers:
+those listed below hold other values than the base's, or are gone.
+
+Budget
+------
+
+Run r41 gives the budget. The base's routed cells cover 461,379 um2, of which
+layout added about 77,000 um2 to the synthesized cells and their scan twins
+(timing-driven placement 22,000, the repair after the clock tree 18,000, the
+repair on global routes 16,000, the tree and port buffers the rest). Placement
+misses the clock by 2.5 ns before the tree, on the tap cells' select,
+multiplier and product-register paths, and the repairs then size up some
+20,000 cells. The layout recovers area in three ways, all in the hook that
+the settings name (``tools/``): setup repair and timed placement give slack
+beyond their target back for area, the price of period against area far from
+the target drops from 1.2% to 0.5% of area for 1% of period, and the repairs
+run more rounds of sizing. On the base netlist these took the routed cells
+from 476,900 um2 (the revision's outline, base settings) to 442,200 um2 (run
+r41). The RTL changes below remove 15,800 um2 of synthesized cells and 285
+flops.
+
+Changes
+-------
+
+Derotation. The base registers the four 40-bit products at the end of ``P +
+4`` (160 flops) and sums, rounds and saturates them in ``P + 5``. The revision
+forms ``yr * cs + yi * sn + 2**20`` and ``yi * cs - yr * sn + 2**20`` in one
+adder tree each in ``P + 4`` and registers bits 40 to 21 of each, the rounded
+sums (40 flops). ``z`` loads at the end of ``P + 5`` from the saturated sums,
+as in the base. The sums are exact in 41 bits, and zero products round to
+zero, the reset value of both registers.
+
+Error rotation. The base error unit rotates the chosen error back with four
+11 x 12 multipliers of its own in ``P + 8`` (``ph = 2``), while the
+derotator's four 28 x 12 multipliers work only in ``P + 4`` (``ph = 4``). The
+revision rotates the error on the derotator's multipliers. The error unit
+passes the chosen error (``chosen_i``, ``chosen_q``: ``emma`` in BLIND,
+``edd`` otherwise) to the derotator, which takes ``chosen_q`` in place of
+``yr`` and ``chosen_i`` in place of ``yi``, sign-extended, and leaves out the
+rounding constant. Its sums are then ``e_q * cs + e_i * sn`` and ``e_i * cs -
+e_q * sn``, the base's ``ei_full`` and ``er_full``, exact in 24 bits, and the
+error unit registers bits 23 to 10 of each at the end of ``ph = 2`` as
+before. A flop of the derotator (``rotating``), loaded from the decode of
+``ph`` 1 and 2, selects the error in ``ph`` 2 and 3, so that no slot-phase
+decode enters the multiplier inputs and the filter output reaches them once a
+slot, in ``ph = 4``. ``(cs, sn)`` are those of ``ph = 2``, as in the base.
+
+=========  ================================  ==================================
+``ph``     derotator multipliers (base)      derotator multipliers (revision)
+=========  ================================  ==================================
+0, 1, 5    idle                              ``y``, not read
+2          idle                              chosen error, rotation registered
+3          idle                              chosen error, not read
+4          ``y``, products registered        ``y``, rounded sums registered
+=========  ================================  ==================================
+
+Adder trees. Each tree of the base registers four part sums of five
+terms each (``partial``) in every cycle, and a carry-save row turns them into
+the tree's ``sum`` and ``carry``, which the combiner adds. The revision
+registers two part sums, one per branch (ten taps, 26 bits), each the sum of
+the base's two group sums, and hands them to the combiner as ``sum`` and
+``carry``. The combiner adds the pair as before, so ``sum + carry`` is the
+same in every cycle. A trial with one register per tree (a further 3,700 um2
+in synthesis) drew every tap's product nets to one place, stretched the tap
+cells across the band, and overflowed global routing (run r41).
+
+Combiner. The base registers the first-half sums in ``first_real`` and
+``first_imag`` at the end of ``ph = 2`` and forms ``y`` at the end of ``ph =
+3``. The revision loads ``y_i`` and ``y_q`` with the first-half sums at the end
+of ``ph = 2`` and adds the second half at the end of ``ph = 3``. Nothing reads
+``y`` in ``ph = 3``: the derotator takes it in ``ph = 4`` only.
+
+Monitor. The base registers ``mse_inst`` in every cycle and reads it once a
+slot. The revision forms ``mse_inst`` from ``edd`` where ``mse`` reads it, in
+the same cycle and from the same values, so its 14 flops go. ``disp_inst``
+stays, because it must keep the ``qam`` of ``P + 7``. The monitor and the error
+unit square the same ``z``; synthesis already shares those squares in the
+base, so the revision leaves them.
+
+Registers that differ
+---------------------
+
+=========================  ==============================================  ==============================
+register                   revision                                        why no port or named register
+                                                                           sees it
+=========================  ==============================================  ==============================
+``yr_cos``, ``yi_sin``,    gone; ``rounded_i``, ``rounded_q`` (20 bits)    ``z`` takes the same value at
+``yi_cos``, ``yr_sin``     and ``rotating`` in their place                 the end of ``P + 5``
+``partial[0..3]`` of       ``partial[0..1]``, one per branch               ``sum + carry`` of the tree is
+both trees                                                                 the same in every cycle
+``first_real``,            gone; ``y`` holds the first half in ``ph = 3``  ``y`` is read in ``ph = 4``
+``first_imag``                                                             only
+``mse_inst``               gone                                            ``mse`` takes the same sum
+=========================  ==============================================  ==============================
+
+Outline and floorplan
+---------------------
+
+The die must shrink by 10%. The base's cells, taps and macros fill 46.5% of a
+3.70 mm2 core. The same contents with 5% less cell area in 90% of that core
+fill 51%, so the revision's floorplan sizes its core at a utilization of 51%,
+where the base uses 46%, and ``make area-check-floorplan`` holds the routed
+revision to that target within 2 points. With the base's rules for rows, strap
+pitches and the macro edge grid, the synthesized netlist gives a core of
+2263.20 x 1433.44 um (527 rows) and a die of 2283.44 x 1466.08 um, 3.348 mm2
+(2.4% under the limit) and 1.558 times as wide as tall. The die height stays
+at 1,466 or 1,480 um for any netlist near this size, so the aspect setting of
+1.6 only sets the width.
+
+Run r40 compared outlines on the base netlist:
+
+* The macro pairs face each other as in the 2 KB derivative. In each row the
+  first macro is mirrored, so that the ten left-edge pins of the first two
+  macros face one 27.6 um channel (twenty wires at half the met2 tracks, the
+  halos and one met4 strap). The rows end 97 um further west than with 60 um
+  channels. The third macro keeps the row's orientation and its pins face the
+  channel to the second; mirrored, it put them at the row's end, where the
+  revision's netlist overflowed met1 (run r43).
+* The carrier region takes 0.8 of the band height in place of 0.6, so it is
+  narrower and begins about 250 um east of the macro rows. With the base's
+  0.6 it began where the rows end, the filter's last taps were placed above
+  and below it, and their nets back into the band overflowed 38 gcell edges
+  there.
+* Units placed in the core corners east of the macro rows (the monitor and the
+  register file in regions of their own) overflowed hundreds of gcell edges at
+  the macro corners, as in run r20, so the corners keep the base's 10%.
+* Global routing gives met3 and met4 their full tracks, as in the speed grade,
+  the low-power revision and the 2 KB derivative.
+* Placement aims at a density of 0.42 and the carrier region at 0.35, against
+  the base's 0.44 and 0.40. With the base's figures the revision's global
+  routes kept single met1 edges one track over, in a new place in each run
+  (run r43). The smaller cells leave the room for it.
+
+Pins keep the base's edges and order, spaced evenly along each edge
+(``PIN_ORDER_DEF``). The grid is the base's, met4 and met5 straps at the
+base's pitches, fed at both ends of each met5 strap on the east and west
+edges; the static IR drop is computed with 5 mW per macro. The global-route
+repair keeps 0.10 ns of hold in hand where the base keeps 0.05 ns (run r42,
+B4).
+
+Expected figures
+----------------
+
+Cell area about 420,000 um2 routed (about 91% of the base's), utilization
+near 51%, setup at ss above +0.15 ns and hold at ff above +0.10 ns, and power
+at or below the base's, since the same work runs on smaller cells and fewer
+registers.
+
+Checks
+------
+
+The revision must pass the base's checks unchanged: every run of the locked
+testbench, the register comparison (every tap, phase and loop-filter register
+against the model in every cycle), the four-state check, the control, register
+and datapath checks (the datapath bench wires the error unit to the derotator
+for this build), coverage and sign-off's mutant draws (seeds 1 to 3). ``make
+area-unit-proofs`` proves each changed unit against its base unit:
+
+==============  =============================================================
+proof           states
+==============  =============================================================
+``derotation``  the carrier block (derotator) and the error unit together
+                against the base's: ``z``, ``edd``, ``emma`` and the rotated
+                error in every cycle, with the products cut as free values
+                equal on both sides where the operands are equal
+``tree``        each adder tree against the base's at full size (20 terms):
+                ``sum + carry`` in every cycle
+``array``       the filter array at 4 taps per branch: the tap registers in
+                every cycle and ``y`` in every phase but ``ph = 3``
+``monitor``     the monitor against the base's: every output in every cycle
+==============  =============================================================
+
+Each proof has a bad case that must fail (``make area-unit-proofs-fail``). No
+multiplier or squarer is rewritten: every product in the revision is the
+source's ``*`` on the same operands as in the base, sign-extended where the
+rotation shares the derotator's, so no exhaustive check of a multiplier
+applies. On the routed revision the project runs the floorplan check against
+51%, the clock, supply-point and SRAM capture checks, scan shift of the routed
+netlist and the equivalence proof of the routed netlist against ``area/``.
