@@ -25,6 +25,8 @@ PIN_ORDER_DEF :=
 # A revision whose layout weighs the workload's power names the layout hook that does it, so that
 # the hook is part of every layout stage's stamp.
 LAYOUT_POWER_INPUTS :=
+# A revision that recovers area names the layout hook that trades its spare slack for area.
+LAYOUT_AREA_INPUTS :=
 
 # KIT
 KIT_DIR := $(PDK_ROOT)/sky130A/libs.ref
@@ -128,7 +130,7 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 	@grep -h '^floorplan:' $(FLOW_DIR)/floorplan.log
 
 # PLACEMENT
-PLACE_INPUTS := $(FLOW_DIR)/floorplan.odb $(LAYOUT_POWER_INPUTS) flow/place.tcl flow/spares.tcl flow/loop_trees.tcl flow/scan.tcl flow/settings.tcl $(FLOW_SETTINGS) \
+PLACE_INPUTS := $(FLOW_DIR)/floorplan.odb $(LAYOUT_POWER_INPUTS) $(LAYOUT_AREA_INPUTS) flow/place.tcl flow/spares.tcl flow/loop_trees.tcl flow/scan.tcl flow/settings.tcl $(FLOW_SETTINGS) \
     $(FUNC_SDC) $(SHIFT_SDC)
 
 $(FLOW_DIR)/place.sha256: FORCE | $(FLOW_DIR)/floorplan.odb
@@ -140,7 +142,7 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha256
 	@grep -h '^place:\|^scan:' $(FLOW_DIR)/place.log
 
 # CLOCK TREE
-TIMING_INPUTS := flow/settings.tcl $(FLOW_SETTINGS) $(LAYOUT_POWER_INPUTS) flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
+TIMING_INPUTS := flow/settings.tcl $(FLOW_SETTINGS) $(LAYOUT_POWER_INPUTS) $(LAYOUT_AREA_INPUTS) flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 $(FLOW_DIR)/cts.sha256: FORCE | $(FLOW_DIR)/place.odb
 	$(call write_stamp,$(FLOW_DIR)/place.odb flow/cts.tcl $(TIMING_INPUTS),$(LAYOUT))
@@ -448,12 +450,14 @@ registers-check:
 
 # ERROR UNIT
 # Every soft value on both axes through the error unit in every constellation and mode, against the
-# arithmetic of the specification.
-.PHONY: datapath-check datapath-check-fails
+# arithmetic of the specification. The area revision's error unit takes its rotation from the
+# derotator, so where the list holds that unit the bench wires a derotator to it.
+.PHONY: datapath-check datapath-check-fails area-datapath-check-fails
+DATAPATH_DEFINES = $(if $(filter %area/rtl/dce_error.sv,$(RTL_FILES)),-DSHARED_ROTATION)
 datapath-check:
 	@mkdir -p $(SIM_DIR)
-	$(SIMULATE) $(SIM_LIBRARIES) -v $(SRAM_MODEL) $(RTL_FILES) tests/datapath_tb.sv $(SIM_TOP) datapath_tb \
-	    > $(SIM_DIR)/datapath.log 2>&1 || true
+	$(SIMULATE) $(SIM_LIBRARIES) $(DATAPATH_DEFINES) -v $(SRAM_MODEL) $(RTL_FILES) tests/datapath_tb.sv \
+	    $(SIM_TOP) datapath_tb > $(SIM_DIR)/datapath.log 2>&1 || true
 	$(call expect_pass,$(SIM_DIR)/datapath.log)
 
 # CONTROL CHECKS
@@ -502,6 +506,23 @@ datapath-check-fails:
 	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SIM_DIR)/datapath_bad_square/datapath.log
 	$(call run_on_bad_copy,datapath_bad_decision,tests/cases/datapath_decision_error_bit7.patch,datapath-check)
 	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SIM_DIR)/datapath_bad_decision/datapath.log
+
+# The area revision's error unit is its own file, so its cases are area copies of the two above,
+# and a third delays the derotator's rotation select by one phase. They run in its build folder.
+define run_on_bad_area_copy
+	rm -rf $(AREA_SIM_DIR)/$(1) && mkdir -p $(AREA_SIM_DIR)/$(1) && cp -r rtl $(AREA) $(AREA_SIM_DIR)/$(1)/
+	cd $(AREA_SIM_DIR)/$(1) && patch -s -p1 < $(CURDIR)/$(2)
+	$(MAKE) --no-print-directory datapath-check RTL_FILES="$(addprefix $(AREA_SIM_DIR)/$(1)/,$(AREA_RTL_FILES))" \
+	    SIM_DIR=$(AREA_SIM_DIR)/$(1) > $(AREA_SIM_DIR)/$(1).log 2>&1; test $$? -ne 0
+	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(AREA_SIM_DIR)/$(1)/datapath.log
+	@echo "datapath-check on the area list failed on $(2), as it must"
+endef
+
+AREA_SIM_DIR = $(AREA_BUILD)/sim
+area-datapath-check-fails:
+	$(call run_on_bad_area_copy,datapath_bad_square,tests/cases/datapath_area_square_bit0.patch)
+	$(call run_on_bad_area_copy,datapath_bad_decision,tests/cases/datapath_area_decision_error_bit7.patch)
+	$(call run_on_bad_area_copy,datapath_bad_rotation,tests/cases/datapath_area_rotation_late.patch)
 
 control-check-fails:
 	$(call run_on_bad_copy,control_bad_lock,tests/cases/control_lock_while_starting.patch,control-check)
@@ -1137,6 +1158,77 @@ sram2k-compare-fails:
 	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SIM_DIR)/sram2k_compare_bad/run/compare.log
 	@grep -E '^port |^[0-9]+ passed' $(SIM_DIR)/sram2k_compare_bad/run/compare.log
 	@echo "sram2k-compare failed on tests/cases/sram2k_read_select_late.patch, as it must"
+
+
+#######################################################################
+# AREA-RECOVERY REVISION
+#######################################################################
+
+# The base function in less cell area and a smaller outline, at the base's power: same clocks,
+# modes, ports, pin edges and order, and six 1 KB macros. Its RTL list is area/design.json, the
+# base files with the revision's own copy of each unit that its area budget changed. It has its
+# own layout settings, read after the base ones, with the die derived from its own utilization
+# target, and its pins keep the edges and order of the routed base revision. area-TARGET runs any
+# flow or check target of the base on it, such as area-bench-all or area-grt.
+AREA := area
+AREA_JSON := area/design.json
+AREA_BUILD := $(BUILD)/$(AREA)
+AREA_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(AREA_JSON))
+AREA_VARS = BUILD=$(AREA_BUILD) RTL_FILES="$(AREA_RTL_FILES)" DESIGN_JSON=$(AREA_JSON) \
+    FLOW_SETTINGS=flow/settings_$(AREA).tcl LAYOUT_AREA_INPUTS=$(LAYOUT_AREA_HOOK) \
+    SIGNOFF_CONFIG=signoff/$(DESIGN)_$(AREA).toml PIN_ORDER_DEF=$(FLOW_DIR)/final.def
+
+area-%:
+	$(MAKE) --no-print-directory $* $(AREA_VARS)
+
+$(addprefix area-,floorplan place cts grt route gds flow-ci check-floorplan equivalence signoff-early \
+    report-budget report-power): $(FLOW_DIR)/final.odb
+
+# SIGN-OFF
+# The revision from the RTL to the GDS and its views, then the sign-off command, whose [frozen]
+# section compares the ports and the pin order with the routed base database, and the project's
+# own checks. The checks run even where the command fails, and the target fails if any of them did.
+.PHONY: area-signoff views-$(AREA)
+
+views-$(AREA):
+	$(MAKE) --no-print-directory views-base $(AREA_VARS) VIEWS_NAME=$(AREA) HANDOFF_DIR=$(HANDOFF_DIR)
+
+area-signoff: $(FLOW_DIR)/final.odb
+	$(MAKE) --no-print-directory gds $(AREA_VARS)
+	$(MAKE) --no-print-directory views-$(AREA)
+	status=0; \
+	signoff run signoff/$(DESIGN)_$(AREA).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan check-routed check-clocks check-power-sources report-sram-capture \
+	    $(AREA_VARS) || status=1; \
+	$(MAKE) --no-print-directory xcheck regcheck $(AREA_VARS) || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=final $(AREA_VARS) || status=1; \
+	$(MAKE) --no-print-directory equivalence-routed $(AREA_VARS) || status=1; \
+	exit $$status
+
+# UNIT PROOFS OF THE REVISION
+# Each changed unit against its base unit, as tests/proofs/area_NAME.json describes it
+# (area-unit-proof-NAME). The -fails run proves a copy of area/ with the proof's bad case applied
+# and passes only on a counterexample. These rules take precedence over area-%, whose stem is
+# longer.
+AREA_UNIT_PROOFS := derotation tree array monitor
+AREA_PROOF_DIR = $(BUILD)/proofs
+.PHONY: area-unit-proofs area-unit-proofs-fail
+
+area-unit-proof-%:
+	$(PROVE_UNIT) area_$* --work $(AREA_PROOF_DIR)/area_$*
+
+area-unit-proof-%-fails:
+	rm -rf $(AREA_PROOF_DIR)/area_$*_bad && mkdir -p $(AREA_PROOF_DIR)/area_$*_bad/root
+	cp -r area $(AREA_PROOF_DIR)/area_$*_bad/root/
+	cd $(AREA_PROOF_DIR)/area_$*_bad/root && patch -s -p1 < $(CURDIR)/tests/cases/proof_area_$*_bad.patch
+	$(PROVE_UNIT) area_$* --root $(AREA_PROOF_DIR)/area_$*_bad/root --work $(AREA_PROOF_DIR)/area_$*_bad/work \
+	    > $(AREA_PROOF_DIR)/area_$*_bad/proof.log 2>&1; status=$$?; tail -1 $(AREA_PROOF_DIR)/area_$*_bad/proof.log; \
+	    test $$status -eq 1 && grep -q '^proof area_$*: FAIL (counterexample' $(AREA_PROOF_DIR)/area_$*_bad/proof.log
+	@echo "proof area_$* failed on its bad case, as it must"
+
+area-unit-proofs: $(addprefix area-unit-proof-,$(AREA_UNIT_PROOFS))
+
+area-unit-proofs-fail: $(addprefix area-unit-proof-,$(addsuffix -fails,$(AREA_UNIT_PROOFS)))
 
 
 #######################################################################

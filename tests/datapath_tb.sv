@@ -27,6 +27,16 @@ module datapath_tb;
   logic [GROUPS*6-1:0] err_q;
   logic [GROUPS*4-1:0] upd_mu;
   logic [GROUPS-1:0]   upd_en;
+`ifdef SHARED_ROTATION
+  logic [10:0]         chosen_i;
+  logic [10:0]         chosen_q;
+  logic [13:0]         rotation_i;
+  logic [13:0]         rotation_q;
+  logic [27:0]         y_i = 28'h9e3779b;
+  logic [27:0]         y_q = 28'h7f4a7c1;
+  logic [9:0]          symbol_i;
+  logic [9:0]          symbol_q;
+`endif
 
   int passed = 0;
   int failed = 0;
@@ -45,8 +55,15 @@ module datapath_tb;
     .z_q      (z_q),
     .d_i      (d_i),
     .d_q      (d_q),
+`ifdef SHARED_ROTATION
+    .rotation_i (rotation_i),
+    .rotation_q (rotation_q),
+    .chosen_i   (chosen_i),
+    .chosen_q   (chosen_q),
+`else
     .cs       (cs),
     .sn       (sn),
+`endif
     .edd_i    (edd_i),
     .edd_q    (edd_q),
     .err_i    (err_i),
@@ -54,6 +71,27 @@ module datapath_tb;
     .upd_mu   (upd_mu),
     .upd_en   (upd_en)
   );
+
+`ifdef SHARED_ROTATION
+  // SHARED ROTATION
+  // The area revision's error unit rotates its error on the derotator's multipliers, so the
+  // bench instantiates a derotator beside it.
+  dce_derotator derotator (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .slot_ph    (slot_ph),
+    .y_i        (y_i),
+    .y_q        (y_q),
+    .cs         (cs),
+    .sn         (sn),
+    .chosen_i   (chosen_i),
+    .chosen_q   (chosen_q),
+    .rotation_i (rotation_i),
+    .rotation_q (rotation_q),
+    .z_i        (symbol_i),
+    .z_q        (symbol_q)
+  );
+`endif
 
   // CHECKS
   task automatic check(string what, longint seen, longint expected);
@@ -203,5 +241,17 @@ module datapath_tb;
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
+
+`ifdef SHARED_ROTATION
+  // FILTER OUTPUT
+  // The derotator's filter inputs change every cycle, so that a rotation that reads them in place
+  // of the error cannot pass. This block must stay below the sweep, because the simulator seeds
+  // each process's random numbers in the order of declaration, and the sweep then draws the same
+  // symbols and phases as in the base run.
+  always @(posedge clk) begin
+    y_i <= {y_i[26:0], y_i[27] ^ y_i[24]};
+    y_q <= {y_q[26:0], y_q[27] ^ y_q[24]};
+  end
+`endif
 
 endmodule

@@ -1,0 +1,207 @@
+// Joint fractionally spaced filter: delay lines, tap cells, adder trees and combiner.
+module dce_fir_array #(
+  parameter int NTAPS  = 12,
+  parameter int GROUPS = 4
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic [2:0]               slot_ph,
+  input  logic                     shift,
+  input  logic [9:0]               x0_i,
+  input  logic [9:0]               x0_q,
+  input  logic [9:0]               x1_i,
+  input  logic [9:0]               x1_q,
+  input  logic [GROUPS*6-1:0]      err_i,     // one broadcast copy per group
+  input  logic [GROUPS*6-1:0]      err_q,
+  input  logic [GROUPS*4-1:0]      upd_mu,
+  input  logic [GROUPS-1:0]        upd_en,
+  input  logic                     tap_load,  // state is OUTAGE
+  input  logic [3:0]               init_main,
+  input  logic [11:0]              init_coef,
+  input  logic [4:0]               mon_sel,
+  output logic [11:0]              mon_cr,
+  output logic [11:0]              mon_ci,
+  input  logic [5:0]               reg_sel,   // 2*t + 1 for the imaginary part of tap t
+  output logic [19:0]              reg_tap,
+  output logic [27:0]              y_i,
+  output logic [27:0]              y_q
+);
+
+  localparam int TAPS    = 2 * NTAPS;
+  localparam int LINE    = NTAPS + 3;
+  localparam int PRODUCT = 22;
+
+  // INIT reset values, so that the taps leave reset at their start values
+  localparam int          MAIN_RESET = 5;
+  localparam logic [11:0] COEF_RESET = 12'd896;
+
+  logic                      sel_update;
+  logic                      sel_second;
+  logic                      write_real;
+  logic                      write_imag;
+  logic                      load_first;
+  logic                      load_output;
+  logic [9:0]                capture_i  [2];
+  logic [9:0]                capture_q  [2];
+  logic [9:0]                line_i     [2][LINE];
+  logic [9:0]                line_q     [2][LINE];
+  logic [11:0]               start_coef [NTAPS];
+  logic [19:0]               tap_real   [TAPS];
+  logic [19:0]               tap_imag   [TAPS];
+  logic [TAPS*PRODUCT-1:0]   column0;
+  logic [TAPS*PRODUCT-1:0]   column1;
+  logic [27:0]               tree0_sum;
+  logic [27:0]               tree0_carry;
+  logic [27:0]               tree1_sum;
+  logic [27:0]               tree1_carry;
+
+  // PHASE DECODE
+  always_comb begin
+    sel_update  = slot_ph[2];
+    sel_second  = slot_ph[0];
+    write_real  = slot_ph == 3'd5;
+    write_imag  = slot_ph == 3'd0;
+    load_first  = slot_ph == 3'd2;
+    load_output = slot_ph == 3'd3;
+  end
+
+  // DELAY LINES
+  always_comb begin
+    capture_i[0] = x0_i;
+    capture_q[0] = x0_q;
+    capture_i[1] = x1_i;
+    capture_q[1] = x1_q;
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_line
+    logic       gclk_line;
+    logic [9:0] delay_i [LINE];
+    logic [9:0] delay_q [LINE];
+
+    dce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (shift),
+      .test_enable (scan_en),
+      .gclk        (gclk_line)
+    );
+
+    always_ff @(posedge gclk_line or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int i = 0; i < LINE; i++) begin
+          delay_i[i] <= '0;
+          delay_q[i] <= '0;
+        end
+      end else begin
+        delay_i[0] <= capture_i[b];
+        delay_q[0] <= capture_q[b];
+        for (int i = 1; i < LINE; i++) begin
+          delay_i[i] <= delay_i[i-1];
+          delay_q[i] <= delay_q[i-1];
+        end
+      end
+    end
+
+    assign line_i[b] = delay_i;
+    assign line_q[b] = delay_q;
+  end
+
+  // START VALUES
+  always_comb begin
+    for (int k = 0; k < NTAPS; k++) begin
+      start_coef[k] = (init_main == 4'(k)) ? init_coef : '0;
+    end
+  end
+
+  // TAP CELLS
+  for (genvar t = 0; t < TAPS; t++) begin : g_tap
+    localparam int BRANCH = t / NTAPS;
+    localparam int INDEX  = t % NTAPS;
+    localparam int GROUP  = t * GROUPS / TAPS;
+
+    dce_tap_cell #(
+      .RESET_COEF (INDEX == MAIN_RESET ? COEF_RESET : 12'd0)
+    ) u_tap (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .sel_update  (sel_update),
+      .sel_second  (sel_second),
+      .write_real  (write_real),
+      .write_imag  (write_imag),
+      .sample_i    (line_i[BRANCH][INDEX]),
+      .sample_q    (line_q[BRANCH][INDEX]),
+      .regressor_i (line_i[BRANCH][INDEX+3]),
+      .regressor_q (line_q[BRANCH][INDEX+3]),
+      .err_i       (err_i[GROUP*6 +: 6]),
+      .err_q       (err_q[GROUP*6 +: 6]),
+      .upd_mu      (upd_mu[GROUP*4 +: 4]),
+      .upd_en      (upd_en[GROUP]),
+      .tap_load    (tap_load),
+      .start_coef  (start_coef[INDEX]),
+      .wr          (tap_real[t]),
+      .wi          (tap_imag[t]),
+      .product0    (column0[t*PRODUCT +: PRODUCT]),
+      .product1    (column1[t*PRODUCT +: PRODUCT])
+    );
+  end
+
+  // ADDER TREES
+  dce_adder_tree #(
+    .INPUTS    (TAPS),
+    .WIDTH     (PRODUCT),
+    .OUT_WIDTH (28)
+  ) u_tree0 (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .terms (column0),
+    .sum   (tree0_sum),
+    .carry (tree0_carry)
+  );
+
+  dce_adder_tree #(
+    .INPUTS    (TAPS),
+    .WIDTH     (PRODUCT),
+    .OUT_WIDTH (28)
+  ) u_tree1 (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .terms (column1),
+    .sum   (tree1_sum),
+    .carry (tree1_carry)
+  );
+
+  // COMBINER
+  // The output registers take the first-half sums at the end of ph 2 and the
+  // whole sums at the end of ph 3. Nothing reads y_i and y_q in ph 3, when
+  // they hold the first half.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_i <= '0;
+      y_q <= '0;
+    end else if (load_first) begin
+      y_i <= tree0_sum + tree0_carry;
+      y_q <= tree1_sum + tree1_carry;
+    end else if (load_output) begin
+      y_i <= y_i - tree0_sum - tree0_carry;
+      y_q <= y_q + tree1_sum + tree1_carry;
+    end
+  end
+
+  // MONITOR AND REGISTER READ
+  always_comb begin
+    mon_cr  = '0;
+    mon_ci  = '0;
+    reg_tap = '0;
+    for (int t = 0; t < TAPS; t++) begin
+      if (mon_sel == 5'(t)) begin
+        mon_cr = tap_real[t][19:8];
+        mon_ci = tap_imag[t][19:8];
+      end
+      if (reg_sel[5:1] == 5'(t)) begin
+        reg_tap = reg_sel[0] ? tap_imag[t] : tap_real[t];
+      end
+    end
+  end
+
+endmodule
