@@ -11,6 +11,9 @@ LAYOUT = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 # laypnr's own commands for a revision whose layout weighs the power of the workload run, sourced
 # by the layout stages where the settings name that run's port activity.
 export LAYOUT_POWER_HOOK := tools/layout_power.tcl
+# laypnr's own settings for a revision that gives the slack it does not need back for cell area,
+# sourced by the layout stages where the settings set area_recovery.
+export LAYOUT_AREA_HOOK := tools/layout_area.tcl
 
 # LOG CHECKS
 # Messages by which laypnr reports a constraint whose object list matched nothing.
