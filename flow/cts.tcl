@@ -7,6 +7,7 @@ read_views
 read_db $out_dir/place.odb
 read_timing_constraints
 if {$power_activity ne ""} { source $power_hook }
+if {$area_recovery} { source $area_hook }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -132,9 +132,11 @@ foreach side {north south} orient {R0 MX} {
     set y [expr {$side eq "north" ? $core_top - $macro_height : $core_bottom}]
     set x [expr {$core_left + $macro_channel}]
     set position 0
+    set row_count [llength [dict get $rows_of_macros $side]]
     foreach inst [dict get $rows_of_macros $side] {
         set x [snap_up $x $site_width]
-        set inst_orient [expr {$macro_facing_pairs && $position % 2 == 0 ? [dict get $mirrored $orient] : $orient}]
+        set paired [expr {$position % 2 == 0 && $position + 1 < $row_count}]
+        set inst_orient [expr {$macro_facing_pairs && $paired ? [dict get $mirrored $orient] : $orient}]
         incr position
         place_macro -macro_name [$inst getName] -location [list $x [snap $y $manufacturing_grid]] \
             -orientation $inst_orient -exact

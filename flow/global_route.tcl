@@ -8,6 +8,7 @@ read_db $out_dir/cts.odb
 set ::clock_tree_built 1
 read_timing_constraints
 if {$power_activity ne ""} { source $power_hook }
+if {$area_recovery} { source $area_hook }
 
 # ROUTING RESOURCES
 # Tracks are held back on the lower layers, where pin access and the rails crowd the router. The

@@ -14,6 +14,7 @@ read_sdc $func_sdc
 if {[llength $guard_pins]} { set_clock_uncertainty -setup $guard_uncertainty [get_pins $guard_pins] }
 source $platform_dir/setRC.tcl
 if {$power_activity ne ""} { source $power_hook }
+if {$area_recovery} { source $area_hook }
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -30,7 +30,8 @@ set tap_distance 14.0                           ;# the kit's 15 um rule, with ro
 set macro_channel 60.0                          ;# between macros and at the west end of each row
 set macro_halo 2.0                              ;# rows kept clear around each macro
 # With facing pairs, the first macro of each pair in a row is mirrored so that the left-edge pins of
-# both face the channel between them. The base's rows are not paired.
+# both face the channel between them. A last macro without a partner keeps the row's orientation.
+# The base's rows are not paired.
 set macro_facing_pairs 0
 # Macro rows route cleanly at their pin edge with the top edge 0.8 um above a multiple of 6.9 um,
 # while offsets of 2.5 and 3.6 um overflow there.
@@ -150,6 +151,13 @@ set spare_band_columns {}
 set power_activity ""
 set power_activity_scope wren_dce_tb/dut
 set power_hook [expr {[info exists ::env(LAYOUT_POWER_HOOK)] ? $::env(LAYOUT_POWER_HOOK) : ""}]
+
+# AREA RECOVERY
+# A revision that gives the slack it does not need back for cell area sets area_recovery. The
+# placement, clock-tree and global-route stages then source the hook that LAYOUT_AREA_HOOK names,
+# which holds the layout tool's own settings for it. The base and its other revisions set none.
+set area_recovery 0
+set area_hook [expr {[info exists ::env(LAYOUT_AREA_HOOK)] ? $::env(LAYOUT_AREA_HOOK) : ""}]
 
 # LAYOUT GUARD BAND
 # Extra setup uncertainty at the clock pins named here, for placement and repair only. Sign-off

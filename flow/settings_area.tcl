@@ -7,8 +7,9 @@ set aspect_ratio 1.6
 # The first and second macro of each row face each other across one channel, as in the 2-kilobyte
 # derivative. Each macro has ten left-edge pins (clk0, csb0, web0, addr0[9:3]), so a channel
 # carries twenty wires, which 27.6 um holds, and the rows end 97 um further west than with 60 um
-# channels. The third macro is mirrored too, and its left-edge pins face the open east end of the
-# band.
+# channels. The third macro keeps the row's orientation and faces the channel to the second, which
+# holds only its own pins. Mirrored, it had its left-edge pins at the end of the row, and the
+# revision's netlist overflowed met1 at the band's south-east corner there (run r43).
 set macro_facing_pairs 1
 set macro_channel 27.6
 
@@ -18,6 +19,12 @@ set macro_channel 27.6
 # filter's last taps were placed above and below it, and their nets back into the band overflowed
 # the band between the macro rows there.
 set carrier_band_share 0.8
+# The revision's global routes of the filter band and of the carrier region left single met1 edges
+# one track over, in a new place each run, with 3 to 4% of the die above what detailed routing can
+# fill. Both densities are a little lower than the base's, which this outline's free area allows
+# (run r43).
+set place_density 0.42
+set carrier_density 0.35
 
 # ROUTING
 # With 5 % of met3 and met4 held back, the global route of this outline on the base netlist kept
@@ -25,3 +32,14 @@ set carrier_band_share 0.8
 # and every one had free tracks. As in the 2-kilobyte derivative and the speed grade, met3 and met4
 # give the router their full tracks, and the detailed route then had no violation (run r40).
 set grt_layer_adjustments {met1 0.25 met2 0.15 met3 0.0 met4 0.0}
+
+# AREA RECOVERY
+# Placement and the repairs give the slack that sign-off does not need back for cell area (the
+# hook in LAYOUT_AREA_HOOK).
+set area_recovery 1
+
+# REPAIR MARGINS
+# The branch-1 sample registers sit late in the clock tree, so their hold against the inputs rests
+# on the repair margin alone. In the 2-kilobyte derivative routing and extraction took 0.043 ns of
+# the 0.05 ns kept at global route (run r42), so this revision keeps twice that loss.
+set grt_hold_margin 0.1
