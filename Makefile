@@ -259,7 +259,7 @@ define write_views
 	done
 endef
 
-views: views-base views-eco views-83mhz views-spares views-eco-metal views-lp views-sram2k
+views: views-base views-eco views-83mhz views-spares views-eco-metal views-lp views-sram2k views-area
 
 views-base: $(FLOW_DIR)/final.gds flow/views.tcl
 	$(call write_views,$(FLOW_DIR),$(HANDOFF_DIR)/$(VIEWS_NAME))
@@ -328,16 +328,17 @@ SPARES_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO_METAL_FLAGS ?= $(SIGNOFF_FLAGS)
 LP_FLAGS ?= $(SIGNOFF_FLAGS)
 SRAM2K_FLAGS ?= $(SIGNOFF_FLAGS)
+AREA_FLAGS ?= $(SIGNOFF_FLAGS)
 
 # The base and ECO revisions from the RTL to the GDS, with their hand-off views, then one build
 # after the other: the base revision's sign-off and routed checks, the ECO revision's, the bad
 # inputs of the routed checks, the speed grade from the RTL to its sign-off, routed checks and
 # views, the unit proofs of the grade with their bad cases, the spare base and the metal-only ECO
-# revision with theirs, the low-power revision with its unit proofs and their bad cases, and the
-# 2 KB derivative with its buffer proofs, its comparison with the base and their bad cases. The
-# checks run even where a command fails, and the target fails if any of them did. SPARES_FLAGS,
-# ECO_METAL_FLAGS, LP_FLAGS and SRAM2K_FLAGS take the place of SIGNOFF_FLAGS for the last four
-# builds.
+# revision with theirs, the low-power revision with its unit proofs and their bad cases, the 2 KB
+# derivative with its buffer proofs, its comparison with the base and their bad cases, and the
+# area-recovery revision with its unit proofs and their bad cases. The checks run even where a
+# command fails, and the target fails if any of them did. SPARES_FLAGS, ECO_METAL_FLAGS, LP_FLAGS,
+# SRAM2K_FLAGS and AREA_FLAGS take the place of SIGNOFF_FLAGS for the last five builds.
 signoff: $(FLOW_DIR)/final.gds $(BUILD)/eco/flow/final.gds views-base views-eco
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
@@ -357,6 +358,9 @@ signoff: $(FLOW_DIR)/final.gds $(BUILD)/eco/flow/final.gds views-base views-eco
 	$(MAKE) sram2k-signoff SIGNOFF_FLAGS="$(SRAM2K_FLAGS)" || status=1; \
 	$(MAKE) sram2k-report-sram-capture-fails || status=1; \
 	$(MAKE) sram2k-buffer-proof sram2k-buffer-proof-fails sram2k-compare sram2k-compare-fails || status=1; \
+	$(MAKE) area-signoff SIGNOFF_FLAGS="$(AREA_FLAGS)" || status=1; \
+	$(MAKE) area-report-sram-capture-fails area-datapath-check-fails area-registers-check-fails || status=1; \
+	$(MAKE) area-unit-proofs area-unit-proofs-fail || status=1; \
 	exit $$status
 
 # POWER BY UNIT
@@ -508,21 +512,26 @@ datapath-check-fails:
 	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SIM_DIR)/datapath_bad_decision/datapath.log
 
 # The area revision's error unit is its own file, so its cases are area copies of the two above,
-# and a third delays the derotator's rotation select by one phase. They run in its build folder.
+# and a third delays the derotator's rotation select by one phase. They run in its build folder,
+# as does the area copy of the start-value case of the register check. Arguments: folder, patch,
+# check target, and the log that the check writes.
 define run_on_bad_area_copy
 	rm -rf $(AREA_SIM_DIR)/$(1) && mkdir -p $(AREA_SIM_DIR)/$(1) && cp -r rtl $(AREA) $(AREA_SIM_DIR)/$(1)/
 	cd $(AREA_SIM_DIR)/$(1) && patch -s -p1 < $(CURDIR)/$(2)
-	$(MAKE) --no-print-directory datapath-check RTL_FILES="$(addprefix $(AREA_SIM_DIR)/$(1)/,$(AREA_RTL_FILES))" \
+	$(MAKE) --no-print-directory $(3) RTL_FILES="$(addprefix $(AREA_SIM_DIR)/$(1)/,$(AREA_RTL_FILES))" \
 	    SIM_DIR=$(AREA_SIM_DIR)/$(1) > $(AREA_SIM_DIR)/$(1).log 2>&1; test $$? -ne 0
-	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(AREA_SIM_DIR)/$(1)/datapath.log
-	@echo "datapath-check on the area list failed on $(2), as it must"
+	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(AREA_SIM_DIR)/$(1)/$(4)
+	@echo "$(3) on the area list failed on $(2), as it must"
 endef
 
 AREA_SIM_DIR = $(AREA_BUILD)/sim
 area-datapath-check-fails:
-	$(call run_on_bad_area_copy,datapath_bad_square,tests/cases/datapath_area_square_bit0.patch)
-	$(call run_on_bad_area_copy,datapath_bad_decision,tests/cases/datapath_area_decision_error_bit7.patch)
-	$(call run_on_bad_area_copy,datapath_bad_rotation,tests/cases/datapath_area_rotation_late.patch)
+	$(call run_on_bad_area_copy,datapath_bad_square,tests/cases/datapath_area_square_bit0.patch,datapath-check,datapath.log)
+	$(call run_on_bad_area_copy,datapath_bad_decision,tests/cases/datapath_area_decision_error_bit7.patch,datapath-check,datapath.log)
+	$(call run_on_bad_area_copy,datapath_bad_rotation,tests/cases/datapath_area_rotation_late.patch,datapath-check,datapath.log)
+
+area-registers-check-fails:
+	$(call run_on_bad_area_copy,registers_bad_init_main,tests/cases/registers_init_main_bit2_area.patch,registers-check,registers.log)
 
 control-check-fails:
 	$(call run_on_bad_copy,control_bad_lock,tests/cases/control_lock_while_starting.patch,control-check)

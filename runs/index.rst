@@ -405,3 +405,12 @@ otherwise; a dash is a figure that the stage does not give.
      - 0 (r10)
      - -
      - 422,191 um2 (r10); synthesized 1,565,876 um2 with macros
+   * - `r44 <r44_area_function.rst>`_
+     - ee2274f
+     - area-recovery revision's function: bench 10/10 and project checks, coverage 100% and 99.88%, mutants 30/30 and 20/20 (seed 2 28/30, seed 3 24/30 as the base), unit proofs with bad cases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 40,095 cells, 3,426 registers synthesized

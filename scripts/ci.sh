@@ -40,13 +40,16 @@ lane_function() {
         --out build/ci/signoff-lp-function
     step 1 sram2k-function signoff run signoff/wren_dce_sram2k.toml --only lock,design,bench,coverage,mutants \
         --out build/ci/signoff-sram2k-function
+    step 1 area-function signoff run signoff/wren_dce_area.toml --only lock,design,bench,coverage,mutants \
+        --out build/ci/signoff-area-function
 }
 
-# UNIT PROOFS OF THE SPEED GRADE, THE LOW-POWER REVISION AND THE 2 KB DERIVATIVE
+# UNIT PROOFS OF THE SPEED GRADE, THE LOW-POWER REVISION, THE 2 KB DERIVATIVE AND THE AREA REVISION
 lane_proofs() {
     step 2 grade-proofs make unit-proofs unit-proofs-fail
     step 2 lp-proofs make lp-unit-proofs
     step 2 sram2k-proofs make sram2k-buffer-proof sram2k-buffer-proof-fails
+    step 2 area-proofs make area-unit-proofs area-unit-proofs-fail
 }
 
 # FLOW THROUGH PLACEMENT, SPARE REPORT AND OWN CHECKS
@@ -73,12 +76,18 @@ lane_flow() {
     step 3 sram2k-equivalence make sram2k-equivalence
     step 3 sram2k-early signoff run signoff/wren_dce_sram2k.toml --early build/sram2k/flow/place.def \
         --out build/ci/signoff-sram2k-early
+    step 3 area-checks make area-xcheck area-regcheck area-registers-check area-control-check \
+        area-datapath-check area-datapath-check-fails area-registers-check-fails
+    step 3 area-flow make area-flow-ci
+    step 3 area-equivalence make area-equivalence
+    step 3 area-early signoff run signoff/wren_dce_area.toml --early build/area/flow/place.def \
+        --out build/ci/signoff-area-early
 }
 
 STEPS="function eco-sources eco-function corner-points grade-function lp-function sram2k-function grade-proofs
     lp-proofs sram2k-proofs flow equivalence early spares-report-fails grade-checks lp-checks xcheck regcheck
     registers control datapath scan checks-fail sram2k-checks sram2k-compare sram2k-flow sram2k-equivalence
-    sram2k-early"
+    sram2k-early area-function area-proofs area-checks area-flow area-equivalence area-early"
 
 lane_function &
 lane_proofs &
