@@ -366,12 +366,14 @@ signoff: $(FLOW_DIR)/final.gds $(BUILD)/eco/flow/final.gds views-base views-eco
 # POWER BY UNIT
 # Sign-off's power of each instance, from the folder of a sign-off run with the power check
 # (POWER_RUN), summed by unit. The tap cells are split by netlist cones, and every buffer that layout
-# added goes to the unit of the cell that drives its net. The sum must equal the run's total.
+# added goes to the unit of the cell that drives its net. The sums must equal the run's total power
+# and cell area.
 POWER_RUN = build/signoff/$(notdir $(basename $(SIGNOFF_CONFIG)))
+POWER_REPORT = $(POWER_RUN)/report.json
 POWER_LIMITS = $(basename $(SIGNOFF_CONFIG)).limits.toml
 .PHONY: power-units power-units-fails
 define power_units
-	python3 scripts/power_units.py --power $(1) --report $(POWER_RUN)/report.json --limits $(POWER_LIMITS) \
+	python3 scripts/power_units.py --power $(1) --report $(POWER_REPORT) --limits $(POWER_LIMITS) \
 	    --netlist $(FLOW_DIR)/final.v --liberty $(TYPICAL_LIB) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
 	    --table $(2)_units.tsv --nets $(2)_nets.tsv --cells $(2)_cells.tsv
 endef
@@ -385,6 +387,12 @@ power-units-fails: $(FLOW_DIR)/final.odb
 	grep -q "power_units_bad.tsv:.*cannot parse" $(FLOW_DIR)/power_bad.log
 	grep -q "not in the netlist, such as u_fir.g_tap\[24\]" $(FLOW_DIR)/power_bad.log
 	@echo "power-units failed on the bad table, as it must"
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["cell_area_um2"] += 100; \
+	    json.dump(report, open(sys.argv[2], "w"))' $(POWER_RUN)/report.json $(FLOW_DIR)/power_bad_area.json
+	! $(MAKE) --no-print-directory power-units POWER_REPORT=$(FLOW_DIR)/power_bad_area.json \
+	    > $(FLOW_DIR)/power_bad_area.log 2>&1
+	grep -q "cell area is .* um2 by unit against .* in sign-off's cell_area_um2" $(FLOW_DIR)/power_bad_area.log
+	@echo "power-units failed on a sign-off cell area 100 um2 off, as it must"
 
 # CI
 # Synthesis through global placement. Placement itself stops on an untimed endpoint, an illegal
@@ -1177,15 +1185,17 @@ sram2k-compare-fails:
 # modes, ports, pin edges and order, and six 1 KB macros. Its RTL list is area/design.json, the
 # base files with the revision's own copy of each unit that its area budget changed. It has its
 # own layout settings, read after the base ones, with the die derived from its own utilization
-# target, and its pins keep the edges and order of the routed base revision. area-TARGET runs any
-# flow or check target of the base on it, such as area-bench-all or area-grt.
+# target, and its pins keep the edges and order of the routed base revision. As in the speed grade,
+# a repair on the routed database mends the slews of the scan enable's tree, which no earlier
+# repair sees. area-TARGET runs any flow or check target of the base on it, such as area-bench-all
+# or area-grt.
 AREA := area
 AREA_JSON := area/design.json
 AREA_BUILD := $(BUILD)/$(AREA)
 AREA_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(AREA_JSON))
 AREA_VARS = BUILD=$(AREA_BUILD) RTL_FILES="$(AREA_RTL_FILES)" DESIGN_JSON=$(AREA_JSON) \
     FLOW_SETTINGS=flow/settings_$(AREA).tcl LAYOUT_AREA_INPUTS=$(LAYOUT_AREA_HOOK) \
-    SIGNOFF_CONFIG=signoff/$(DESIGN)_$(AREA).toml PIN_ORDER_DEF=$(FLOW_DIR)/final.def
+    SIGNOFF_CONFIG=signoff/$(DESIGN)_$(AREA).toml PIN_ORDER_DEF=$(FLOW_DIR)/final.def ROUTE_ECO=flow/route_eco.tcl
 
 area-%:
 	$(MAKE) --no-print-directory $* $(AREA_VARS)

@@ -7,7 +7,6 @@ read_views
 read_db $out_dir/place.odb
 read_timing_constraints
 if {$power_activity ne ""} { source $power_hook }
-if {$area_recovery} { source $area_hook }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -216,6 +215,9 @@ while {[llength $nets]} {
 puts "cts: [llength $enable_tree] buffers and inverters in the scan enable tree kept"
 
 # TIMING REPAIR
+# The area hook acts on the repairs only. Sourced before the tree, it had the builder take smaller
+# buffers in a tree of 14 levels, 4.59 ns deep at ss against a budget of a third of the period.
+if {$area_recovery} { source $area_hook }
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -21,17 +21,33 @@ set macro_channel 27.6
 set carrier_band_share 0.8
 # The revision's global routes of the filter band and of the carrier region left single met1 edges
 # one track over, in a new place each run, with 3 to 4% of the die above what detailed routing can
-# fill. Both densities are a little lower than the base's, which this outline's free area allows
-# (run r43).
-set place_density 0.42
+# fill. Both densities are lower than the base's, which this outline's free area allows (runs r41
+# and r43).
+set place_density 0.40
 set carrier_density 0.35
+# With those densities, the revision's own build still kept single met1 edges one track over, nine
+# of thirteen in the two gcell rows above the pin edge of the third south macro, so the strip
+# around each macro held to half density is two gcells wide.
+set macro_keepout 13.8
+
+# CLOCK TREE
+# The builder's own tree was 14 levels of buffers deep, and the routed build's latest register took
+# the clock 4.59 ns after the port at ss, over the third of the period that the clock check allows.
+# An inverter tree, as in the speed grade, is 2.64 to 2.70 ns deep at the tree stage against 3.94
+# to 3.99. The grade's gates held at the median of their registers made the inverter tree deeper
+# here (3.09 to 3.15 ns) and are left out (run r43).
+set cts_buffer_list {sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_6 \
+    sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16}
 
 # ROUTING
 # With 5 % of met3 and met4 held back, the global route of this outline on the base netlist kept
 # three gcell edges one track over, two in the filter band and one beside the third north macro,
 # and every one had free tracks. As in the 2-kilobyte derivative and the speed grade, met3 and met4
 # give the router their full tracks, and the detailed route then had no violation (run r40).
-set grt_layer_adjustments {met1 0.25 met2 0.15 met3 0.0 met4 0.0}
+# On the revision's netlist every edge left over, in eleven global routes, was a met1 edge one track
+# over the share that global routing may use, with free tracks, in a new place in each route (run
+# r43). met1 holds back a fifth of its tracks here in place of a quarter.
+set grt_layer_adjustments {met1 0.20 met2 0.15 met3 0.0 met4 0.0}
 
 # AREA RECOVERY
 # Placement and the repairs give the slack that sign-off does not need back for cell area (the

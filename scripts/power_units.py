@@ -63,6 +63,8 @@ try:
     for key in ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "macro_power_mw"):
         figures[key] = float(report[key])
     clock_figure = float(report["clock_power_mw"])
+    if "cell_area_um2" in report:
+        figures["cell_area_um2"] = float(report["cell_area_um2"])
 except (ValueError, KeyError, TypeError) as error:
     fail(f"{args.report}: no figure {error}")
 
@@ -77,12 +79,15 @@ except (tomllib.TOMLDecodeError, AttributeError, TypeError, ValueError) as error
 # CELL LIBRARY
 directions = defaultdict(dict)
 blocks = set()
+sizes = {}
 for path in args.lef:
     macro = pin = None
     for line in read(path).splitlines():
         words = line.split()
         if len(words) >= 2 and words[0] == "MACRO":
             macro, pin = words[1], None
+        elif len(words) >= 4 and words[0] == "SIZE" and macro and pin is None and words[2] == "BY":
+            sizes[macro] = float(words[1]) * float(words[3])
         elif len(words) >= 2 and words[0] == "CLASS" and macro and pin is None and words[1] == "BLOCK":
             blocks.add(macro)
         elif len(words) >= 2 and words[0] == "PIN" and macro:
@@ -423,14 +428,21 @@ if unplaced:
 
 # SUMS
 COLUMNS = ["instances", "internal_mw", "switching_mw", "leakage_mw", "total_mw",
-           "buffers", "buffers_mw", "rebuilt", "rebuilt_mw"]
+           "buffers", "buffers_mw", "rebuilt", "rebuilt_mw", "area_um2"]
 sums = {label: dict.fromkeys(COLUMNS, 0.0) for label in UNITS}
 macro_count = 0
 macro_mw = 0.0
 stated_mw = 0.0
+# Cell area counts standard cells without fill, decap and tap cells, as sign-off's cell_area_um2.
+FILLERS = re.compile(r"__(fill|decap|tapvpwrvgnd)")
+missing_sizes = sorted({cell for cell, _ in rows.values() if cell not in sizes})
+if missing_sizes:
+    fail(f"{len(missing_sizes)} cells have no SIZE in the LEF files, such as {missing_sizes[0]}")
 for name, (cell, (internal, switching, leakage, total)) in rows.items():
     row = sums[unit[name]]
     row["instances"] += 1
+    if cell not in blocks and not FILLERS.search(cell):
+        row["area_um2"] += sizes[cell]
     row["internal_mw"] += internal * 1e3
     row["switching_mw"] += switching * 1e3
     row["leakage_mw"] += leakage * 1e3
@@ -460,6 +472,11 @@ checks = [
 ]
 failures = [f"{label} is {value:.4f} mW by unit against {expected:.4f} mW in {source}"
             for label, value, expected, source in checks if abs(value - expected) > args.tolerance]
+if "cell_area_um2" not in figures:
+    failures.append("sign-off's report has no cell_area_um2")
+elif abs(totals["area_um2"] - figures["cell_area_um2"]) > 0.5 + 1e-5 * figures["cell_area_um2"]:
+    failures.append(f"cell area is {totals['area_um2']:.1f} um2 by unit against {figures['cell_area_um2']:.1f} um2 "
+                    f"in sign-off's cell_area_um2")
 
 # BUFFERED NETS
 sinks = defaultdict(Counter)
@@ -506,6 +523,8 @@ for root, tree in ranked:
 
 # OUTPUT
 def figure(column, value):
+    if column == "area_um2":
+        return f"{value:.1f}"
     return f"{value:.0f}" if column in ("instances", "buffers", "rebuilt") else f"{value:.4f}"
 
 
@@ -535,11 +554,12 @@ except OSError as error:
 
 taps = len(tap_cells)
 print(f"{'unit':30s} {'cells':>7s} {'internal':>9s} {'switching':>9s} {'leakage':>8s} {'total':>8s} "
-      f"{'buffers':>8s} {'rebuilt':>8s}  (mW)")
+      f"{'buffers':>8s} {'rebuilt':>8s}  (mW) {'area':>10s} (um2)")
 for label in [*UNITS, "total"]:
     row = totals if label == "total" else sums[label]
     print(f"{label:30s} {row['instances']:7.0f} {row['internal_mw']:9.3f} {row['switching_mw']:9.3f} "
-          f"{row['leakage_mw']:8.3f} {row['total_mw']:8.3f} {row['buffers_mw']:8.3f} {row['rebuilt_mw']:8.3f}")
+          f"{row['leakage_mw']:8.3f} {row['total_mw']:8.3f} {row['buffers_mw']:8.3f} {row['rebuilt_mw']:8.3f} "
+          f"     {row['area_um2']:10.1f}")
 print()
 print(f"tap cells: {taps}, per tap cell: " + ", ".join(
     f"{name} {sums['tap cells: ' + name]['total_mw'] / taps:.4f} mW" for name in TAP_CLASSES))
@@ -575,4 +595,5 @@ for label, value, expected, source in checks:
 if failures:
     fail("; ".join(failures))
 print(f"power_units: {len(rows)} instances in {len(UNITS)} units, {totals['total_mw']:.4f} mW, "
-      f"equal to sign-off's {figures['power_mw']:.4f} mW within {args.tolerance} mW")
+      f"equal to sign-off's {figures['power_mw']:.4f} mW within {args.tolerance} mW, "
+      f"and {totals['area_um2']:.1f} um2 of cells, equal to sign-off's cell_area_um2")

@@ -60,61 +60,60 @@ density = true
 # area-signoff fails where they disagree with it.
 [power]
 sources.VDD = [
-    ["met5", 0.80, 73.44], ["met5", 2393.04, 73.44],
-    ["met5", 0.80, 127.84], ["met5", 2393.04, 127.84],
-    ["met5", 0.80, 182.24], ["met5", 2393.04, 182.24],
-    ["met5", 0.80, 236.64], ["met5", 2393.04, 236.64],
-    ["met5", 0.80, 291.04], ["met5", 2393.04, 291.04],
-    ["met5", 0.80, 345.44], ["met5", 2393.04, 345.44],
-    ["met5", 0.80, 399.84], ["met5", 2393.04, 399.84],
-    ["met5", 0.80, 454.24], ["met5", 2393.04, 454.24],
-    ["met5", 0.80, 508.64], ["met5", 2393.04, 508.64],
-    ["met5", 0.80, 563.04], ["met5", 2393.04, 563.04],
-    ["met5", 0.80, 617.44], ["met5", 2393.04, 617.44],
-    ["met5", 0.80, 671.84], ["met5", 2393.04, 671.84],
-    ["met5", 0.80, 726.24], ["met5", 2393.04, 726.24],
-    ["met5", 0.80, 780.64], ["met5", 2393.04, 780.64],
-    ["met5", 0.80, 835.04], ["met5", 2393.04, 835.04],
-    ["met5", 0.80, 889.44], ["met5", 2393.04, 889.44],
-    ["met5", 0.80, 943.84], ["met5", 2393.04, 943.84],
-    ["met5", 0.80, 998.24], ["met5", 2393.04, 998.24],
-    ["met5", 0.80, 1052.64], ["met5", 2393.04, 1052.64],
-    ["met5", 0.80, 1107.04], ["met5", 2393.04, 1107.04],
-    ["met5", 0.80, 1161.44], ["met5", 2393.04, 1161.44],
-    ["met5", 0.80, 1215.84], ["met5", 2393.04, 1215.84],
-    ["met5", 0.80, 1270.24], ["met5", 2393.04, 1270.24],
-    ["met5", 0.80, 1324.64], ["met5", 2393.04, 1324.64],
-    ["met5", 0.80, 1379.04], ["met5", 2393.04, 1379.04],
-    ["met5", 0.80, 1433.44], ["met5", 2393.04, 1433.44],
+    ["met5", 0.80, 70.72], ["met5", 2282.64, 70.72],
+    ["met5", 0.80, 125.12], ["met5", 2282.64, 125.12],
+    ["met5", 0.80, 179.52], ["met5", 2282.64, 179.52],
+    ["met5", 0.80, 233.92], ["met5", 2282.64, 233.92],
+    ["met5", 0.80, 288.32], ["met5", 2282.64, 288.32],
+    ["met5", 0.80, 342.72], ["met5", 2282.64, 342.72],
+    ["met5", 0.80, 397.12], ["met5", 2282.64, 397.12],
+    ["met5", 0.80, 451.52], ["met5", 2282.64, 451.52],
+    ["met5", 0.80, 505.92], ["met5", 2282.64, 505.92],
+    ["met5", 0.80, 560.32], ["met5", 2282.64, 560.32],
+    ["met5", 0.80, 614.72], ["met5", 2282.64, 614.72],
+    ["met5", 0.80, 669.12], ["met5", 2282.64, 669.12],
+    ["met5", 0.80, 723.52], ["met5", 2282.64, 723.52],
+    ["met5", 0.80, 777.92], ["met5", 2282.64, 777.92],
+    ["met5", 0.80, 832.32], ["met5", 2282.64, 832.32],
+    ["met5", 0.80, 886.72], ["met5", 2282.64, 886.72],
+    ["met5", 0.80, 941.12], ["met5", 2282.64, 941.12],
+    ["met5", 0.80, 995.52], ["met5", 2282.64, 995.52],
+    ["met5", 0.80, 1049.92], ["met5", 2282.64, 1049.92],
+    ["met5", 0.80, 1104.32], ["met5", 2282.64, 1104.32],
+    ["met5", 0.80, 1158.72], ["met5", 2282.64, 1158.72],
+    ["met5", 0.80, 1213.12], ["met5", 2282.64, 1213.12],
+    ["met5", 0.80, 1267.52], ["met5", 2282.64, 1267.52],
+    ["met5", 0.80, 1321.92], ["met5", 2282.64, 1321.92],
+    ["met5", 0.80, 1376.32], ["met5", 2282.64, 1376.32],
+    ["met5", 0.80, 1430.72], ["met5", 2282.64, 1430.72],
 ]
 sources.VSS = [
-    ["met5", 0.80, 46.24], ["met5", 2393.04, 46.24],
-    ["met5", 0.80, 100.64], ["met5", 2393.04, 100.64],
-    ["met5", 0.80, 155.04], ["met5", 2393.04, 155.04],
-    ["met5", 0.80, 209.44], ["met5", 2393.04, 209.44],
-    ["met5", 0.80, 263.84], ["met5", 2393.04, 263.84],
-    ["met5", 0.80, 318.24], ["met5", 2393.04, 318.24],
-    ["met5", 0.80, 372.64], ["met5", 2393.04, 372.64],
-    ["met5", 0.80, 427.04], ["met5", 2393.04, 427.04],
-    ["met5", 0.80, 481.44], ["met5", 2393.04, 481.44],
-    ["met5", 0.80, 535.84], ["met5", 2393.04, 535.84],
-    ["met5", 0.80, 590.24], ["met5", 2393.04, 590.24],
-    ["met5", 0.80, 644.64], ["met5", 2393.04, 644.64],
-    ["met5", 0.80, 699.04], ["met5", 2393.04, 699.04],
-    ["met5", 0.80, 753.44], ["met5", 2393.04, 753.44],
-    ["met5", 0.80, 807.84], ["met5", 2393.04, 807.84],
-    ["met5", 0.80, 862.24], ["met5", 2393.04, 862.24],
-    ["met5", 0.80, 916.64], ["met5", 2393.04, 916.64],
-    ["met5", 0.80, 971.04], ["met5", 2393.04, 971.04],
-    ["met5", 0.80, 1025.44], ["met5", 2393.04, 1025.44],
-    ["met5", 0.80, 1079.84], ["met5", 2393.04, 1079.84],
-    ["met5", 0.80, 1134.24], ["met5", 2393.04, 1134.24],
-    ["met5", 0.80, 1188.64], ["met5", 2393.04, 1188.64],
-    ["met5", 0.80, 1243.04], ["met5", 2393.04, 1243.04],
-    ["met5", 0.80, 1297.44], ["met5", 2393.04, 1297.44],
-    ["met5", 0.80, 1351.84], ["met5", 2393.04, 1351.84],
-    ["met5", 0.80, 1406.24], ["met5", 2393.04, 1406.24],
-    ["met5", 0.80, 1460.64], ["met5", 2393.04, 1460.64],
+    ["met5", 0.80, 43.52], ["met5", 2282.64, 43.52],
+    ["met5", 0.80, 97.92], ["met5", 2282.64, 97.92],
+    ["met5", 0.80, 152.32], ["met5", 2282.64, 152.32],
+    ["met5", 0.80, 206.72], ["met5", 2282.64, 206.72],
+    ["met5", 0.80, 261.12], ["met5", 2282.64, 261.12],
+    ["met5", 0.80, 315.52], ["met5", 2282.64, 315.52],
+    ["met5", 0.80, 369.92], ["met5", 2282.64, 369.92],
+    ["met5", 0.80, 424.32], ["met5", 2282.64, 424.32],
+    ["met5", 0.80, 478.72], ["met5", 2282.64, 478.72],
+    ["met5", 0.80, 533.12], ["met5", 2282.64, 533.12],
+    ["met5", 0.80, 587.52], ["met5", 2282.64, 587.52],
+    ["met5", 0.80, 641.92], ["met5", 2282.64, 641.92],
+    ["met5", 0.80, 696.32], ["met5", 2282.64, 696.32],
+    ["met5", 0.80, 750.72], ["met5", 2282.64, 750.72],
+    ["met5", 0.80, 805.12], ["met5", 2282.64, 805.12],
+    ["met5", 0.80, 859.52], ["met5", 2282.64, 859.52],
+    ["met5", 0.80, 913.92], ["met5", 2282.64, 913.92],
+    ["met5", 0.80, 968.32], ["met5", 2282.64, 968.32],
+    ["met5", 0.80, 1022.72], ["met5", 2282.64, 1022.72],
+    ["met5", 0.80, 1077.12], ["met5", 2282.64, 1077.12],
+    ["met5", 0.80, 1131.52], ["met5", 2282.64, 1131.52],
+    ["met5", 0.80, 1185.92], ["met5", 2282.64, 1185.92],
+    ["met5", 0.80, 1240.32], ["met5", 2282.64, 1240.32],
+    ["met5", 0.80, 1294.72], ["met5", 2282.64, 1294.72],
+    ["met5", 0.80, 1349.12], ["met5", 2282.64, 1349.12],
+    ["met5", 0.80, 1403.52], ["met5", 2282.64, 1403.52],
 ]
 
 
