@@ -661,3 +661,48 @@ plan at A1.
        there with a margin of 0.10 ns.
      - r42 for the cause; the area-recovery revision's sign-off run for the
        margin
+   * - A1
+     - The first plan's levers for the area revision were multiplier sharing in
+       the tap array and a shared update datapath, but every tap cell uses both
+       multipliers in the same cycles and the update already shares its
+       datapath, so they removed no cells.
+     - high
+     - The target is routed cell area, and each idea is budgeted by the area
+       and power it removes or adds before any RTL.
+     - r41: the base's area by unit and flow step, each layout, synthesis and
+       RTL idea measured, the kept set at 422,191 um2 at global route
+   * - A2
+     - A rewritten multiplier can be wrong only at its operand limits, which
+       the bench rarely reaches, and a tap-cell proof with multipliers inside
+       may not finish.
+     - high
+     - A rewritten multiplier or squarer is first checked over every operand
+       pair with bad cases at the limits, then cut out of the unit proof.
+     - r44: no multiplier or squarer was rewritten; the derotation proof cuts
+       the shared products and pairs them with the base's, and every unit
+       proof finishes
+   * - A3
+     - A smaller die takes its cut from the band between the macro rows unless
+       units move east, and the floorplan check's 46% target would fail every
+       landing.
+     - high
+     - Outline trials on the base netlist come first, and the revision's
+       utilization target (51%) is its own, derived in the specification.
+     - r40: eight outlines to global route; the floorplan check against 51% on
+       the routed revision (r43)
+   * - A4
+     - The first power limit lay below the base's own figure, and no power was
+       budgeted.
+     - medium
+     - The limit is the base's figure rounded up (97.0 mW), and the budget
+       carries power by class.
+     - r41 for the budget; sign-off's power of the routed revision (r43)
+   * - A5
+     - Pending rows and ``--release`` exclude each other, so a release with an
+       unmet target had no defined run.
+     - low
+     - With a pending row, the release run keeps ``--release`` for the seven
+       released builds and runs the revision without it, and the README says
+       that it is not signed off.
+     - the revision has no pending row (r43), so release 1.5 runs every build
+       with ``--release``; that run is still to be made

@@ -43,6 +43,10 @@ above 75 MHz, up to 83.33   speed grade (``build/views/83mhz``), signed off
 MHz (12.0 ns)               at 12.0 ns only
 up to 75 MHz, in a slot of  2 KB derivative (``build/views/sram2k``), with
 the smaller outline         the base function; not a drop-in for the others
+up to 75 MHz, in a slot of  area-recovery revision (``build/views/area``),
+the area revision's         with the base function in less cell area; not a
+outline                     drop-in for the others; not yet under the release
+                            bars
 ==========================  ===============================================
 
 The grade is not signed off at 13.333 ns, and at 75 MHz it would cost power
@@ -311,6 +315,58 @@ setup (ss), hold (ff)  +0.593, +0.102 ns                +0.403, +0.036 ns
 * **Power.** The specification's 5 mW a macro gives 20 mW against 30 mW.
   Sign-off's figure counts 8.37 mW more of macro clock energy from the typical
   Liberty view, against 8.52 mW in the base.
+
+Area-recovery revision against the base
+=======================================
+
+The area-recovery revision has the base function cycle for cycle, the base's
+clocks, modes, port budgets, ports, pin sides and pin order, six 1 KB macros,
+scan and clock gating, in 9% less cell area and an outline 12% smaller
+(specification, Area-recovery revision). A top level takes it where its slot
+has that outline; it is not a drop-in for the base's. Take it where the
+block's slot must shrink and the function must stay the base's. Sign-off's
+frozen check compares its ports and the order of the pins on every edge with
+the routed base on every whole run (run r43).
+
+=====================  ===============================  ===============================
+item                   base                             area-recovery revision
+=====================  ===============================  ===============================
+die                    2449.04 x 1555.84 um, 3.81 mm2   2283.44 x 1466.08 um, 3.35 mm2
+core                   2428.80 x 1523.20 um             2263.20 x 1433.44 um
+cell area              461,379 um2                      424,567 um2
+SRAM macros            6 x ``sky130_sram_1kbyte_1rw1r_  the same six, the first two of
+                       8x1024_8``, three a row, 60 um   each row mirrored to face one
+                       channels                         27.6 um channel
+pins                   grouped by the pin placer        the base's order on every edge,
+                                                        evenly spaced
+supply points          56 VDD, 56 VSS at the met5       52 VDD, 52 VSS at the met5
+                       strap ends, x 0.80 and 2448.24   strap ends, x 0.80 and 2282.64
+power, workload at tt  96.63 mW                         92.32 mW
+static IR drop         0.49%                            0.44%
+setup (ss), hold (ff)  +0.593, +0.102 ns                +0.294, +0.082 ns
+clock-crossing paths   +2.253 ns                        +0.697 ns
+=====================  ===============================  ===============================
+
+* **LEF.** Its own size, pin places and obstructions over the six macros. The
+  pin layers and shapes are the base's (met2 on the south edge, met3 on the
+  west and east edges).
+* **Macros.** The same six macros, the first two of each row mirrored to face
+  one 27.6 um channel, the third in the row's orientation, so the macros'
+  places and orientations differ from the base's. The macro clock pins hang on
+  the revision's own tree.
+* **Supply points.** ``signoff/wren_dce_area.toml`` lists them, and the
+  project's supply-point check compares them with the routed database. The
+  grid pitches are the base's.
+* **Timing views.** Its own, from sign-off's extraction: the Liberty's minimum
+  period at ss is 13.040 ns, +0.293 ns against the 13.333 ns period, and
+  sign-off reads +0.294 ns. The clock tree is of inverters, with a latest
+  ``clk`` arrival of 3.26 ns at ss against the base's 3.84 ns. A top level
+  must time it with these views.
+* **Test.** The same eight scan chains on the same ports and the same test
+  modes, with 285 fewer flops in the chains.
+* **Power.** The macros draw the same 38.52 mW; the rest of the block
+  draws 53.80 mW against 58.11 mW, mostly less in the multipliers and the
+  adder trees (run r43).
 
 Placement and pins
 ==================

@@ -1411,10 +1411,18 @@ Run r40 compared outlines on the base netlist:
   the macro corners, as in run r20, so the corners keep the base's 10%.
 * Global routing gives met3 and met4 their full tracks, as in the speed grade,
   the low-power revision and the 2 KB derivative.
-* Placement aims at a density of 0.42 and the carrier region at 0.35, against
-  the base's 0.44 and 0.40. With the base's figures the revision's global
-  routes kept single met1 edges one track over, in a new place in each run
-  (run r43). The smaller cells leave the room for it.
+* Placement aims at a density of 0.40 and the carrier region at 0.35, against
+  the base's 0.44 and 0.40, and the strip of half density around each macro
+  is two gcells wide, against one. Global routing holds back a fifth of the
+  met1 tracks, against a quarter. With the base's figures the revision's
+  global routes kept single met1 edges one track over, each with free tracks,
+  in a new place in each run (run r43). The smaller cells leave the room for
+  it.
+
+The clock tree is built of inverters, as in the speed grade. The tree
+builder's buffers gave a tree of 14 levels whose latest register took the
+clock 4.59 ns after the port at ss, over the third of the period that the
+project's clock check allows for port paths (run r43).
 
 Pins keep the base's edges and order, spaced evenly along each edge
 (``PIN_ORDER_DEF``). The grid is the base's, met4 and met5 straps at the

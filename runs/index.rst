@@ -414,3 +414,12 @@ otherwise; a dash is a figure that the stage does not give.
      - -
      - -
      - 40,095 cells, 3,426 registers synthesized
+   * - `r43 <r43_area_signoff.rst>`_
+     - ef9d2e5
+     - area-recovery revision laid out and signed off with --record: SIGNOFF PASS, 30 checks; project checks on the routed build pass
+     - +0.294
+     - 0.00
+     - +0.082
+     - 0
+     - 0
+     - 424,567 um2 (92.0% of the base), 3.348 mm2 die, 92.32 mW; DEF c971fe87

@@ -37,6 +37,25 @@ wren_dce_83mhz,setup_slack_ns,0.377319
 wren_dce_83mhz,synth_cells,42281
 wren_dce_83mhz,timed_endpoints,20166
 wren_dce_83mhz,wire_length_um,5.23591e+06
+wren_dce_area,bench_cycles_per_symbol,6
+wren_dce_area,bench_latency_cycles,12
+wren_dce_area,bench_recovery_symbols,2436
+wren_dce_area,cell_area_um2,424567
+wren_dce_area,core_area_um2,3.24416e+06
+wren_dce_area,die_area_um2,3.34771e+06
+wren_dce_area,die_aspect,1.55751
+wren_dce_area,excepted_endpoints,1074
+wren_dce_area,exceptions,16
+wren_dce_area,hold_slack_ns,0.082498
+wren_dce_area,latency_spread_cycles,0
+wren_dce_area,max_delays_ns,13.3
+wren_dce_area,multicycles,-1
+wren_dce_area,period_ns,13.333
+wren_dce_area,power_mw,92.3223
+wren_dce_area,setup_slack_ns,0.294369
+wren_dce_area,synth_cells,40089
+wren_dce_area,timed_endpoints,17531
+wren_dce_area,wire_length_um,4.2421e+06
 wren_dce_eco,bench_cycles_per_symbol,6
 wren_dce_eco,bench_latency_cycles,12
 wren_dce_eco,bench_recovery_symbols,2572

@@ -18,37 +18,48 @@ and south edges, the filter array between them, the carrier region to the east.*
 *Routed 2-kilobyte SRAM derivative (run r38, `make sram2k-picture`): each
 branch's I and Q macros face one channel, in a 6% smaller outline.*
 
+![Routed area-recovery revision](doc/layout_area.png)
+
+*Routed area-recovery revision (run r43, `make area-picture`): the base
+function in 8% less cell area and a 12% smaller outline, the first two macros
+of each row facing one channel.*
+
 ## Builds and results
 
 The first six builds have the same ports, pin shapes and order, outline, macro
 places and power grid, so the modem's top level can take any of them in place
 of another. The 2 KB derivative keeps the ports and the order of the pins on
 every edge, but holds its buffers in four 2-kilobyte macros and has an outline
-of its own, for a slot of that size.
+of its own, for a slot of that size. The area-recovery revision keeps the ports,
+the pin order on every edge and the six macros, in less cell area and an
+outline of its own.
 
-| target | specification | base | ECO | speed grade | spare base | metal-only ECO | low-power | 2 KB derivative |
-|---|---|---|---|---|---|---|---|---|
-| content | | the block as frozen | one functional ECO in the carrier loop (DD1 steered by corner points only) | the base function at a faster clock | the base with 380 spare gates and flops | the ECO's change made with spares and metal only | the base function in less power | the base function in four 2 KB SRAM macros and a smaller outline |
-| core clock `clk` | 75 MHz, 5% OCV, 0.4 ns uncertainty | 75 MHz | 75 MHz | 83.33 MHz | 75 MHz | 75 MHz | 75 MHz | 75 MHz |
-| sign-off, release bars | `SIGNOFF PASS` | PASS, 30 checks | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 |
-| setup, worst (ss) | not negative | +0.593 ns | +0.565 ns | +0.377 ns | +0.431 ns | +0.081 ns | +0.220 ns | +0.403 ns |
-| hold, worst (ff) | not negative | +0.102 ns | +0.102 ns | +0.106 ns | +0.118 ns | +0.118 ns | +0.079 ns | +0.036 ns |
-| paths between `clk` and `pclk` | at most one core period | +2.253 ns | +2.253 ns | +1.104 ns | +2.168 ns | +2.168 ns | +0.886 ns | +2.190 ns |
-| clock insertion and skew (ss) | | 3.60, 0.30 ns | 3.60, 0.30 ns | 3.21, 0.32 ns | 3.61, 0.25 ns | 3.61, 0.25 ns | 2.56, 0.29 ns | 4.00, 0.24 ns |
-| latency, throughput | at most 15 cycles, constant; 6 cycles a symbol | 12, 6 | 12, 6 | 12, 6 | 12, 6 | 12, 6 | 12, 6 | 12, 6 |
-| outage recovery | at most 8,000 symbols | 2,436 | 2,572 | 2,472 | 2,436 | 2,572 | 2,436 | 2,436 |
-| cells after synthesis | about 37,000 | 40,867 | 40,599 | 42,281 | 40,867 | 40,599 | 40,648 | 40,942 |
-| utilization | 46% | 46.5% | 46.6% | 47.7% | 46.5% | 46.5% | 46.2% | 47.4% |
-| die | at most 3,850,000 um2 (derivative 3,700,000), aspect 1.5 to 1.7 | 2449.04 x 1555.84 um (3.81 mm2), 1.574 | same | same | same | same | same | 2393.84 x 1496.00 um (3.58 mm2), 1.600 |
-| SRAM macros | three 1024 x 8 a branch; derivative: its own plan | 6 x 1 KB, 1.22 mm2 | same | same | same | same | same | 4 x 2 KB, 1.14 mm2 |
-| static IR drop | at most 3% | 0.49% | 0.49% | 0.54% | 0.47% | 0.47% | 0.36% | 0.47% |
-| power, workload run at tt | low-power: at most 85 mW | 96.63 mW | 97.03 mW | 115.05 mW | 96.83 mW | 97.21 mW | 72.99 mW | 89.50 mW |
-| bench, coverage, mutants | cycle-exact against the model; 90% lines and branches | 10 runs; 100%, 99.88%; 30/30, 20/20 | same | same | same | same | same | same |
+| target | specification | base | ECO | speed grade | spare base | metal-only ECO | low-power | 2 KB derivative | area revision |
+|---|---|---|---|---|---|---|---|---|---|
+| content | | the block as frozen | one functional ECO in the carrier loop (DD1 steered by corner points only) | the base function at a faster clock | the base with 380 spare gates and flops | the ECO's change made with spares and metal only | the base function in less power | the base function in four 2 KB SRAM macros and a smaller outline | the base function in less cell area and a smaller outline |
+| core clock `clk` | 75 MHz, 5% OCV, 0.4 ns uncertainty | 75 MHz | 75 MHz | 83.33 MHz | 75 MHz | 75 MHz | 75 MHz | 75 MHz | 75 MHz |
+| sign-off, release bars | `SIGNOFF PASS` | PASS, 30 checks | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 30 checks, with `--record` (run r43); release bars not yet run |
+| setup, worst (ss) | not negative | +0.593 ns | +0.565 ns | +0.377 ns | +0.431 ns | +0.081 ns | +0.220 ns | +0.403 ns | +0.294 ns |
+| hold, worst (ff) | not negative | +0.102 ns | +0.102 ns | +0.106 ns | +0.118 ns | +0.118 ns | +0.079 ns | +0.036 ns | +0.082 ns |
+| paths between `clk` and `pclk` | at most one core period | +2.253 ns | +2.253 ns | +1.104 ns | +2.168 ns | +2.168 ns | +0.886 ns | +2.190 ns | +0.697 ns |
+| clock insertion and skew (ss) | | 3.60, 0.30 ns | 3.60, 0.30 ns | 3.21, 0.32 ns | 3.61, 0.25 ns | 3.61, 0.25 ns | 2.56, 0.29 ns | 4.00, 0.24 ns | 3.26, 0.26 ns |
+| latency, throughput | at most 15 cycles, constant; 6 cycles a symbol | 12, 6 | 12, 6 | 12, 6 | 12, 6 | 12, 6 | 12, 6 | 12, 6 | 12, 6 |
+| outage recovery | at most 8,000 symbols | 2,436 | 2,572 | 2,472 | 2,436 | 2,572 | 2,436 | 2,436 | 2,436 |
+| cells after synthesis | about 37,000 | 40,867 | 40,599 | 42,281 | 40,867 | 40,599 | 40,648 | 40,942 | 40,089 |
+| utilization | 46% | 46.5% | 46.6% | 47.7% | 46.5% | 46.5% | 46.2% | 47.4% | 51.7% (its own target 51%) |
+| cell area, routed | area revision: at most 438,000 um2 | 461,379 um2 | 461,619 um2 | 503,180 um2 | 459,321 um2 | 459,321 um2 | 449,869 um2 | 463,585 um2 | 424,567 um2 |
+| die | at most 3,850,000 um2 (derivative 3,700,000, area revision 3,430,000), aspect 1.5 to 1.7 | 2449.04 x 1555.84 um (3.81 mm2), 1.574 | same | same | same | same | same | 2393.84 x 1496.00 um (3.58 mm2), 1.600 | 2283.44 x 1466.08 um (3.35 mm2), 1.558 |
+| SRAM macros | three 1024 x 8 a branch; derivative: its own plan | 6 x 1 KB, 1.22 mm2 | same | same | same | same | same | 4 x 2 KB, 1.14 mm2 | same as the base |
+| static IR drop | at most 3% | 0.49% | 0.49% | 0.54% | 0.47% | 0.47% | 0.36% | 0.47% | 0.44% |
+| power, workload run at tt | low-power: at most 85 mW; area revision: 97.0 mW | 96.63 mW | 97.03 mW | 115.05 mW | 96.83 mW | 97.21 mW | 72.99 mW | 89.50 mW | 92.32 mW |
+| bench, coverage, mutants | cycle-exact against the model; 90% lines and branches | 10 runs; 100%, 99.88%; 30/30, 20/20 | same | same | same | same | same | same | same (seed 3: 24/30, as the base) |
 
 Figures are sign-off's, from the release run r39, which rebuilt every build to
 the DEF of its recorded run (r15 for the base and ECO, r21 for the grade, r26
 for the spare base and the metal-only ECO, r33 for the low-power revision, r38
-for the 2 KB derivative) with the same figures. The low-power revision's power would be about 75.9 mW without
+for the 2 KB derivative) with the same figures. The area revision's figures are
+those of its own recorded sign-off run r43; it has not yet run under the
+release bars. The low-power revision's power would be about 75.9 mW without
 its macro clock gate, whose saving rests on the macro's typical view. Sign-off
 counts no glitch power, and that revision acts where glitches are largest.
 Timing, power and IR drop through the SRAMs rest on the macro's typical view.
@@ -119,13 +130,28 @@ tape-out. No build has a `signoff/pending` row.
   clock edge. The views' clock-tree paths grew by up to 0.1 ns after run r36
   for a reason not examined (run r42).
 
+- The area-recovery revision is signed off with `--record` (run r43) but has
+  not yet run under the release bars; release 1.5, which adds it, is still to
+  be made.
+- The revision's cell area rests on one layout: from the same placement, a
+  different clock tree gave 16,000 um2 more after the repairs (run r43). A
+  change of its RTL or settings must be judged on a new routed figure.
+- The revision's global routes were marginal: single met1 edges one track over
+  moved about from run to run, and its settings hold back fewer met1 tracks
+  and place at a lower density than the base's (runs r41, r43).
+- The revision's setup margin is +0.294 ns and its paths between `clk` and
+  `pclk` +0.697 ns, against the base's +0.593 and +2.253 ns (run r43).
+- The revision's array proof runs at 4 taps per branch, its top level is not
+  proved against the base's, and its seed-3 mutant draw fails as the base's
+  does (run r44).
+
 ## Repository
 
 | folder | content |
-|---|---|
+|---|---|---|
 | `doc/` | specification, interface notes, integration notes, design review, release notes |
 | `rtl/`, `model/` | SystemVerilog of the base revision, one module per file, and the cycle-exact model |
-| `eco/`, `grade/`, `lp/`, `sram2k/` | the ECO revision's patches, and the speed grade's, the low-power revision's and the 2 KB derivative's copies of their changed units |
+| `eco/`, `grade/`, `lp/`, `sram2k/`, `area/` | the ECO revision's patches, and the speed grade's, the low-power revision's, the 2 KB derivative's and the area-recovery revision's copies of their changed units |
 | `tb/`, `tests/` | self-checking testbench, register, four-state, scan and corner-point checks, unit proofs, bad-input cases |
 | `constraints/`, `flow/` | SDC per mode and build, and the layout scripts and settings |
 | `scripts/` | own checks and reports, the ECO cone matcher, CI |
@@ -140,17 +166,17 @@ The project needs the tools listed in `tools/README.rst`, the sky130 kit in
 which judges every result. Only its `SIGNOFF PASS` is signed off.
 
 | command | does |
-|---|---|
+|---|---|---|
 | `make ci` | the landing checks: function sign-off of every RTL, unit proofs, the flow through placement with its equivalence proof and early sign-off, and the bad-input cases, in three lanes side by side (7 min in a clean clone, run r39) |
 | `make place`, `make route`, `make gds` | the base flow up to a stage; a stage reruns when its inputs' content changes |
-| `make grade-TARGET`, `make spares-TARGET`, `make lp-TARGET`, `make sram2k-TARGET` | any flow or check target on the speed grade (`build/83mhz`), the spare base (`build/spares`), the low-power revision (`build/lp`) or the 2 KB derivative (`build/sram2k`) |
+| `make grade-TARGET`, `make spares-TARGET`, `make lp-TARGET`, `make sram2k-TARGET`, `make area-TARGET` | any flow or check target on the speed grade (`build/83mhz`), the spare base (`build/spares`), the low-power revision (`build/lp`), the 2 KB derivative (`build/sram2k`) or the area-recovery revision (`build/area`) |
 | `make eco`, `make eco-metal` | the ECO on the routed base, and the metal-only ECO on the routed spare base |
 | `make views` | hand-off views of every build in `build/views` |
-| `make eco-signoff`, `make grade-signoff`, `make spares-signoff`, `make eco-metal-signoff`, `make lp-signoff`, `make sram2k-signoff` | one build from the RTL with its sign-off and the project's own checks on it |
+| `make eco-signoff`, `make grade-signoff`, `make spares-signoff`, `make eco-metal-signoff`, `make lp-signoff`, `make sram2k-signoff`, `make area-signoff` | one build from the RTL with its sign-off and the project's own checks on it |
 | `make mask-list` | the spare base and the metal-only ECO compared layer by layer |
-| `make unit-proofs`, `make lp-unit-proofs` | the grade's and the low-power revision's changed units proved against the base units |
-| `make sram2k-buffer-proof`, `make sram2k-compare` | the derivative's alignment buffer proved cycle-exact against the base's, and both blocks compared at every port in every cycle |
-| `make power-units` | sign-off's power of a build summed by unit |
+| `make unit-proofs`, `make lp-unit-proofs`, `make area-unit-proofs` | the grade's, the low-power revision's and the area-recovery revision's changed units proved against the base units |
+| `make sram2k-delay-proof`, `make sram2k-buffer-proof`, `make sram2k-compare` | the derivative's alignment buffer proved cycle-exact against the base's, and both blocks compared at every port in every cycle |
+| `make power-units` | sign-off's power and cell area of a build summed by unit |
 | `make signoff` | every build from the RTL, with its sign-off and the project's own checks; `SIGNOFF_FLAGS=--release` or `--record` pass to each sign-off run (3 h 30 min for the seven builds of release 1.4, run r39) |
 
 The test command is `make ci`.
