@@ -704,5 +704,6 @@ plan at A1.
      - With a pending row, the release run keeps ``--release`` for the seven
        released builds and runs the revision without it, and the README says
        that it is not signed off.
-     - the revision has no pending row (r43), so release 1.5 runs every build
-       with ``--release``; that run is still to be made
+     - the revision has no pending row and passed under the release bars on
+       its own (r43), so release 1.5 runs every build with ``--release``; that
+       run is still to be made

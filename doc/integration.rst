@@ -45,8 +45,7 @@ up to 75 MHz, in a slot of  2 KB derivative (``build/views/sram2k``), with
 the smaller outline         the base function; not a drop-in for the others
 up to 75 MHz, in a slot of  area-recovery revision (``build/views/area``),
 the area revision's         with the base function in less cell area; not a
-outline                     drop-in for the others; not yet under the release
-                            bars
+outline                     drop-in for the others; not yet in a release
 ==========================  ===============================================
 
 The grade is not signed off at 13.333 ns, and at 75 MHz it would cost power

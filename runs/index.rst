@@ -416,7 +416,7 @@ otherwise; a dash is a figure that the stage does not give.
      - 40,095 cells, 3,426 registers synthesized
    * - `r43 <r43_area_signoff.rst>`_
      - ef9d2e5
-     - area-recovery revision laid out and signed off with --record: SIGNOFF PASS, 30 checks; project checks on the routed build pass
+     - area-recovery revision laid out and signed off: SIGNOFF PASS with --record (30 checks) and under the release bars alone (31); project checks pass; make ci 34 of 34 in 11 min
      - +0.294
      - 0.00
      - +0.082

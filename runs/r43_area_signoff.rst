@@ -139,6 +139,31 @@ that the functional mode times as a sample; the branch-1 sample inputs hold
 +0.103 ns, against +0.036 ns in the 2 KB derivative, with the global-route
 hold margin of 0.10 ns (B4, run r42).
 
+Under the release bars
+----------------------
+
+``make area-signoff SIGNOFF_FLAGS=--release`` on the same DEF (c971fe87), 26
+min, while ``make ci`` ran beside it::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS wren_dce_area: 31 passed; not applicable: rebuilt, levels, faults
+
+``report.json`` gives ``release: true`` and an empty ``not_run``; the record
+check found every figure of the ``--record`` run, and the project's checks
+passed again. This is the revision alone; the release run of all eight builds
+from a fresh clone (release 1.5) is still to be made.
+
+Landing checks
+--------------
+
+``make ci`` in a clean clone of c009640 with an empty HOME and an empty build
+folder passed 34 of 34 in 11 min 23 s, while the release-bar sign-off above
+used the same machine. The revision's six steps took 90 s (function
+sign-off), 228 s (unit proofs with their bad cases), 3 s (four-state, register,
+register-access, control and datapath checks with their bad cases), 28 s (flow
+through placement with the floorplan check at 51%), 18 s (equivalence of the
+placed netlist) and 45 s (early sign-off on the placed DEF).
+
 Against the base
 ----------------
 
@@ -194,7 +219,8 @@ the macros draw the same 38.52 mW.
 Not checked
 -----------
 
-* The release bars: this run used ``--record``. Release 1.5 has not been run.
+* Release 1.5, the release run of all eight builds from a fresh clone, has
+  not been run.
 * The first sign-off run's figures (on rD) are from a layout that was not kept.
 * The area outcome of a layout varies with small changes: b1's repair added
   16,000 um2 over C1 from the same placement. The kept layout is reproducible

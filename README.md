@@ -38,7 +38,7 @@ outline of its own.
 |---|---|---|---|---|---|---|---|---|---|
 | content | | the block as frozen | one functional ECO in the carrier loop (DD1 steered by corner points only) | the base function at a faster clock | the base with 380 spare gates and flops | the ECO's change made with spares and metal only | the base function in less power | the base function in four 2 KB SRAM macros and a smaller outline | the base function in less cell area and a smaller outline |
 | core clock `clk` | 75 MHz, 5% OCV, 0.4 ns uncertainty | 75 MHz | 75 MHz | 83.33 MHz | 75 MHz | 75 MHz | 75 MHz | 75 MHz | 75 MHz |
-| sign-off, release bars | `SIGNOFF PASS` | PASS, 30 checks | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 30 checks, with `--record` (run r43); release bars not yet run |
+| sign-off, release bars | `SIGNOFF PASS` | PASS, 30 checks | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 (run r43, the revision alone) |
 | setup, worst (ss) | not negative | +0.593 ns | +0.565 ns | +0.377 ns | +0.431 ns | +0.081 ns | +0.220 ns | +0.403 ns | +0.294 ns |
 | hold, worst (ff) | not negative | +0.102 ns | +0.102 ns | +0.106 ns | +0.118 ns | +0.118 ns | +0.079 ns | +0.036 ns | +0.082 ns |
 | paths between `clk` and `pclk` | at most one core period | +2.253 ns | +2.253 ns | +1.104 ns | +2.168 ns | +2.168 ns | +0.886 ns | +2.190 ns | +0.697 ns |
@@ -58,8 +58,8 @@ Figures are sign-off's, from the release run r39, which rebuilt every build to
 the DEF of its recorded run (r15 for the base and ECO, r21 for the grade, r26
 for the spare base and the metal-only ECO, r33 for the low-power revision, r38
 for the 2 KB derivative) with the same figures. The area revision's figures are
-those of its own recorded sign-off run r43; it has not yet run under the
-release bars. The low-power revision's power would be about 75.9 mW without
+those of its own recorded sign-off run r43, which it also passed under the
+release bars, alone; it is not yet in a release run. The low-power revision's power would be about 75.9 mW without
 its macro clock gate, whose saving rests on the macro's typical view. Sign-off
 counts no glitch power, and that revision acts where glitches are largest.
 Timing, power and IR drop through the SRAMs rest on the macro's typical view.
@@ -130,9 +130,9 @@ tape-out. No build has a `signoff/pending` row.
   clock edge. The views' clock-tree paths grew by up to 0.1 ns after run r36
   for a reason not examined (run r42).
 
-- The area-recovery revision is signed off with `--record` (run r43) but has
-  not yet run under the release bars; release 1.5, which adds it, is still to
-  be made.
+- The area-recovery revision passed sign-off under the release bars on its own
+  (run r43), but release 1.5, the release run of all eight builds from a fresh
+  clone, is still to be made.
 - The revision's cell area rests on one layout: from the same placement, a
   different clock tree gave 16,000 um2 more after the repairs (run r43). A
   change of its RTL or settings must be judged on a new routed figure.
@@ -167,7 +167,7 @@ which judges every result. Only its `SIGNOFF PASS` is signed off.
 
 | command | does |
 |---|---|---|
-| `make ci` | the landing checks: function sign-off of every RTL, unit proofs, the flow through placement with its equivalence proof and early sign-off, and the bad-input cases, in three lanes side by side (7 min in a clean clone, run r39) |
+| `make ci` | the landing checks: function sign-off of every RTL, unit proofs, the flow through placement with its equivalence proof and early sign-off, and the bad-input cases, in three lanes side by side (34 steps, 11 min in a clean clone while a sign-off ran, run r43) |
 | `make place`, `make route`, `make gds` | the base flow up to a stage; a stage reruns when its inputs' content changes |
 | `make grade-TARGET`, `make spares-TARGET`, `make lp-TARGET`, `make sram2k-TARGET`, `make area-TARGET` | any flow or check target on the speed grade (`build/83mhz`), the spare base (`build/spares`), the low-power revision (`build/lp`), the 2 KB derivative (`build/sram2k`) or the area-recovery revision (`build/area`) |
 | `make eco`, `make eco-metal` | the ECO on the routed base, and the metal-only ECO on the routed spare base |
