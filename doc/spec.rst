@@ -1291,7 +1291,7 @@ Budget
 
 Run r41 gives the budget. The base's routed cells cover 461,379 um2, of which
 layout added about 77,000 um2 to the synthesized cells and their scan twins
-(timing-driven placement 22,000, the repair after the clock tree 18,000, the
+(timing-driven placement 25,000, the repair after the clock tree 18,500, the
 repair on global routes 16,000, the tree and port buffers the rest). Placement
 misses the clock by 2.5 ns before the tree, on the tap cells' select,
 multiplier and product-register paths, and the repairs then size up some
