@@ -164,6 +164,17 @@ register-access, control and datapath checks with their bad cases), 28 s (flow
 through placement with the floorplan check at 51%), 18 s (equivalence of the
 placed netlist) and 45 s (early sign-off on the placed DEF).
 
+Released builds
+---------------
+
+The revision's flow changes (the area hook's lines in the stages, the rule that
+leaves a last unpaired macro in the row's orientation) are inert where
+``area_recovery`` and ``macro_facing_pairs`` are unset or the rows are paired.
+After them the base, the 2 KB derivative, the low-power revision and the speed
+grade were laid out again from the RTL in the working build folder, and their
+routed DEFs are byte for byte those released: 8cf55710, d3fec565, 6a10a8fc and
+5503054d. The ECO, the spare base and the metal-only ECO were not rebuilt.
+
 Against the base
 ----------------
 
