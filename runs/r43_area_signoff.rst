@@ -170,10 +170,12 @@ Released builds
 The revision's flow changes (the area hook's lines in the stages, the rule that
 leaves a last unpaired macro in the row's orientation) are inert where
 ``area_recovery`` and ``macro_facing_pairs`` are unset or the rows are paired.
-After them the base, the 2 KB derivative, the low-power revision and the speed
-grade were laid out again from the RTL in the working build folder, and their
-routed DEFs are byte for byte those released: 8cf55710, d3fec565, 6a10a8fc and
-5503054d. The ECO, the spare base and the metal-only ECO were not rebuilt.
+After them all seven released builds were laid out again in the working build
+folder (the ECO and the metal-only ECO as their scripted changes on the rebuilt
+base and spare base), and their routed DEFs are byte for byte those released:
+base 8cf55710, ECO 2d8d6352, speed grade 5503054d, spare base ecc20eac,
+metal-only ECO 4e2c5fa2, low-power 6a10a8fc, 2 KB derivative d3fec565. This is
+not the release run, which starts from a fresh clone.
 
 Against the base
 ----------------
