@@ -10,6 +10,7 @@ package dce_channel_pkg;
     real drift = 0.0;                    // change of cfo per T/2 sample
     longint drift_from = 0;              // sample index where the drift starts
     longint drift_to = 0;                // and where it stops
+    real frac = 0.0;                     // symbol instants lag the samples by this part of a T/2 sample
     real echo_re [2];
     real echo_im [2];
     int  echo_lag [2];                   // in T/2 samples
@@ -93,10 +94,40 @@ package dce_channel_pkg;
       end
     endfunction
 
+    // raised cosine, roll-off 0.25, at a time in symbols
+    local function real raised_cosine(real t);
+      real x = 3.141592653589793 * t;
+      real denominator = 1.0 - 0.25 * t * t;
+      if (t == 0.0)
+        return 1.0;
+      if (denominator < 1.0e-9 && denominator > -1.0e-9)
+        return 0.0;
+      return $sin(x) / x * $cos(0.25 * x) / denominator;
+    endfunction
+
+    // Shaped signal with the symbol instants between the samples, over eight symbols each side.
+    local function void shaped_between(longint index, output real re, output real im);
+      longint centre = (index - 3) / 2;
+      re = 0.0;
+      im = 0.0;
+      for (longint n = centre - 8; n <= centre + 8; n++) begin
+        if (n >= 0) begin
+          real weight = raised_cosine((real'(index - 3 - 2 * n) - frac) / 2.0);
+          make_symbols(n);
+          re += weight * real'(sym_re[n % 4096]);
+          im += weight * real'(sym_im[n % 4096]);
+        end
+      end
+    endfunction
+
     // shaped signal at T/2 index, unit-spaced constellation
     function void shaped(longint index, output real re, output real im);
       re = 0.0;
       im = 0.0;
+      if (frac != 0.0) begin
+        shaped_between(index, re, im);
+        return;
+      end
       for (int k = 0; k < 7; k++) begin
         longint upsampled = index - k;
         if (upsampled >= 0 && upsampled % 2 == 0 && pulse[k] != 0.0) begin

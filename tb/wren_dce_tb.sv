@@ -960,8 +960,9 @@ module wren_dce_tb;
 
   // Outage and blind start. Both links drop, the registers are set, and
   // the links return with the sample count chosen so that tap INIT.main
-  // holds the peak of the pulse at the first symbol.
-  task automatic recovery_start();
+  // holds the peak of the pulse at the first symbol (parity 0) or the
+  // sample between two peaks (parity 1).
+  task automatic recovery_start(int parity);
     longint next_strobe;
     longint index;
 
@@ -975,7 +976,7 @@ module wren_dce_tb;
     while ((next_strobe - phase[ref_branch]) % 3 != 0)
       next_strobe++;
     index = (next_strobe - phase[ref_branch]) / 3 + channel.lead[ref_branch] + channel.base + 2;
-    if (index % 2 != 0)
+    if ((index + parity) % 2 != 0)
       channel.base++;
     clear_counts();
     branch_on[0] = 1'b1;
@@ -1003,7 +1004,7 @@ module wren_dce_tb;
     wait_cycles(20);
     start_with_probe(0, 1);
     wait_symbols(20);
-    recovery_start();
+    recovery_start(0);
     wait_symbols(300);
     window_open = 1'b1;
     wait_symbols(5000);
@@ -1016,33 +1017,62 @@ module wren_dce_tb;
              real'(window_last - window_first) / real'(window_symbols - 1));
   endtask
 
-  task automatic run_recovery();
+  // One outage recovery at a sample phase, from blind start through DD2.
+  task automatic recovery_case(int parity, real frac, output longint figure);
     longint blind_at;
     bit     stable;
+    @(negedge clk);
+    branch_on[0] = 1'b0;
+    branch_on[1] = 1'b0;
     recovery_channel();
+    channel.frac = frac;
     both_reset(200.0);
     wait_cycles(20);
     start_with_probe(0, 2);
     wait_symbols(20);
-    recovery_start();
+    recovery_start(parity);
     while (first_mode_symbol[DD2] < 0) begin
       wait_symbols(500);
       show_progress();
-      if (first_mode_symbol[BLIND] >= 0 && symbols - first_mode_symbol[BLIND] > 8000)
-        fail($sformatf("no DD2 symbol within 8000 symbols of the first BLIND symbol (DD1 reached: %0d)",
-                       first_mode_symbol[DD1] >= 0));
+      if (first_mode_symbol[BLIND] >= 0 && symbols - first_mode_symbol[BLIND] > 8000) begin
+        $display("parity %0d, offset %0.2f: no DD2 symbol within 8000 symbols of the first BLIND symbol (DD1 reached: %0d)",
+                 parity, frac, first_mode_symbol[DD1] >= 0);
+        figure = -1;
+        return;
+      end
     end
     if (first_mode_symbol[BLIND] < 0 || first_mode_symbol[DD1] < 0 ||
         !(first_mode_symbol[BLIND] < first_mode_symbol[DD1] && first_mode_symbol[DD1] < first_mode_symbol[DD2]))
       fail($sformatf("modes out of order: BLIND %0d DD1 %0d DD2 %0d", first_mode_symbol[BLIND],
                      first_mode_symbol[DD1], first_mode_symbol[DD2]));
     blind_at = first_mode_symbol[BLIND];
-    $display("first BLIND symbol %0d, first DD1 symbol %0d, first DD2 symbol %0d", blind_at,
-             first_mode_symbol[DD1], first_mode_symbol[DD2]);
+    $display("parity %0d, offset %0.2f: first BLIND symbol %0d, first DD1 symbol %0d, first DD2 symbol %0d", parity, frac,
+             blind_at, first_mode_symbol[DD1], first_mode_symbol[DD2]);
     wait_symbols(200);
     expect_state(DD2, "after recovery");
     check_faults("after recovery", stable);
-    $display("FIGURE recovery_symbols %0d", first_mode_symbol[DD2] - blind_at);
+    figure = first_mode_symbol[DD2] - blind_at;
+  endtask
+
+  // The slot counter pairs the samples of a symbol either way, and the
+  // peaks may fall on a sample or between two, so the figure is the worst
+  // of both pairings, on and between the samples.
+  task automatic run_recovery();
+    longint figure;
+    longint worst = 0;
+    int     missed = 0;
+    for (int phase_case = 0; phase_case < 4; phase_case++) begin
+      recovery_case(phase_case % 2, (phase_case < 2) ? 0.0 : 0.5, figure);
+      if (figure < 0)
+        missed++;
+      else if (figure > worst)
+        worst = figure;
+    end
+    if (missed > 0) begin
+      fail($sformatf("%0d of 4 sample phases reached no DD2 within 8000 symbols", missed));
+      return;
+    end
+    $display("FIGURE recovery_symbols %0d", worst);
   endtask
 
   task automatic run_resets();
@@ -1736,7 +1766,7 @@ module wren_dce_tb;
     longint      margin = 3000 >> (2 * (3 - qam));
 
     carrier_setup(qam, narrow);
-    recovery_start();
+    recovery_start(0);
     wait_symbols(60);
     expect_state(narrow ? DD2 : DD1, "carrier loop start");
     carrier_ramp(offset_for(limit + sign * margin), ramp_symbols);
@@ -1768,7 +1798,7 @@ module wren_dce_tb;
     bit          quadrants [4] = '{0, 0, 0, 0};
 
     carrier_setup(qam, 1'b1);
-    recovery_start();
+    recovery_start(0);
     wait_symbols(60);
     expect_state(DD2, "carrier loop start");
     carrier_ramp(offset_for(target), 200);
@@ -1797,7 +1827,7 @@ module wren_dce_tb;
     // write's first cycle through every cycle of the slot, so that the
     // detector is seen to read the constellation in P + 7 (Stage timing)
     carrier_setup(3, 1'b1);
-    recovery_start();
+    recovery_start(0);
     wait_symbols(60);
     for (int i = 0; i < 60; i++) begin
       reg_write(REG_CTRL, 32'd2);
