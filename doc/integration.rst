@@ -50,7 +50,8 @@ outline                     drop-in for the others; not yet in a release
 
 The grade is not signed off at 13.333 ns, and at 75 MHz it would cost power
 for nothing that the base lacks: it has 242 more registers and a clock tree of
-its own. ``pclk`` is 40 MHz in every build.
+its own. ``pclk`` is 40 MHz in every build. The interface notes (Resets) give
+the lowest ``clk`` at which the first APB transfer may follow ``rst_n`` at once.
 
 ``make views`` writes the hand-off views of each revision into its own
 folder, ``build/views/base``, ``build/views/eco`` and ``build/views/83mhz``:

@@ -124,7 +124,9 @@ offset      name      access  fields
 0x020       FAULT     RW      [15:0] collapse (reset 8)
 0x040       STATUS    RO      [1:0] state; [2] slot counter in RUN; [3] both
                               buffers filled; [5:4] fault flags; [7:6]
-                              collapse flags; [9:8] slip flags
+                              collapse flags; [9:8] slip flags (bits 4, 6
+                              and 8 are branch 0's, bits 5, 7 and 9 branch
+                              1's)
 0x044       CADENCE   RO/W    [15:0] count of cadence errors, saturating;
                               any write clears it
 0x048       DISP      RO      [15:0] dispersion average
@@ -162,17 +164,24 @@ SKEW write while symbols flow                    OUTAGE at the end of W, fill
                                                  counter re-locks to the new
                                                  reference branch; latency
                                                  stays 12 cycles afterwards
-APB write to CADENCE in the cycle of a cadence   the clear wins; that error
-error                                            is not counted
+APB write to CADENCE in the cycle ``c + 1`` in   the clear wins; that error
+which a cadence error of cycle ``c`` counts      is not counted (a clear in
+                                                 cycle ``c`` is followed by
+                                                 the count)
 INIT write while in OUTAGE                       the taps take the new start
                                                  values in the next cycle
 ``rst_n`` during a transfer, in each handshake   the transfer ends with
 phase                                            ``pslverr`` unless the
-                                                 bridge has already seen the
-                                                 acknowledge; a write the
-                                                 core performed before the
-                                                 reset is then lost with the
-                                                 other registers
+                                                 bridge saw the acknowledge
+                                                 before its copy of
+                                                 ``rst_n`` asserted (an
+                                                 acknowledge seen in the
+                                                 same ``pclk`` cycle still
+                                                 gives ``pslverr``); a
+                                                 write the core performed
+                                                 before the reset is then
+                                                 lost with the other
+                                                 registers
 ``presetn`` during a transfer                    the bridge returns to idle;
                                                  a write the core has caught
                                                  takes effect once at its
@@ -195,7 +204,12 @@ presetn    bridge to idle, request low, ``pready``   4 ``pclk`` and 4 ``clk``
 =========  ========================================  ==========================
 
 After either reset ends, the first transfer may start in the next ``pclk``
-cycle. The bridge's copy of ``rst_n`` releases two ``pclk`` cycles after
-``rst_n`` rises, so a transfer that starts before then ends with ``pslverr``.
-A transfer that finds the acknowledge of an earlier one still high waits in the
-bridge until the handshake is idle on both sides.
+cycle. This holds while ``clk`` runs faster than 1.5 times ``pclk`` (60 MHz at
+40 MHz ``pclk``). With a slower ``clk``, the first transfer after ``rst_n`` must
+start no earlier than three ``clk`` cycles after ``rst_n`` rises. An earlier
+request can be high at the core's first sample after the reset, is then never
+seen low, and the bus hangs until the next reset. The bridge's copy of
+``rst_n`` releases two ``pclk`` cycles after ``rst_n`` rises, so a transfer
+that starts before then ends with ``pslverr``. A transfer that finds the
+acknowledge of an earlier one still high waits in the bridge until the
+handshake is idle on both sides.

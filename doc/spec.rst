@@ -74,8 +74,8 @@ code    mode        behaviour
 The mode of symbol ``n`` is the sequencer state during cycle ``P(n)``. Every
 per-symbol choice (error kind, step, carrier gains, whether the symbol is sent)
 uses that mode, however the state moves later. The OUTAGE state itself
-overrides: while the state is OUTAGE, taps, phase and frequency are forced to
-their start values every cycle, whatever symbol is in flight.
+overrides: while the state is OUTAGE, taps, phase, frequency and both averages
+are forced to their start values every cycle, whatever symbol is in flight.
 
 Number formats
 ==============
@@ -121,7 +121,8 @@ Filter
 Each branch ``b`` has a delay line ``x_b[0..N+2]`` of complex samples. A shift
 moves ``x_b[i]`` to ``x_b[i + 1]`` and loads ``x_b[0]`` from the branch's capture
 register. The lines shift at the end of every cycle with ``ph = 2`` or
-``ph = 5`` while the slot counter runs, and at no other time.
+``ph = 5`` while the slot counter runs, and at no other time. ``rst_n`` clears
+them.
 
 For symbol ``n``, with the delay lines as they stand during cycles ``P`` and
 ``P + 1``::
@@ -296,7 +297,7 @@ Tap energy. A scan counter ``j`` runs from 0 to ``2N - 1`` and back to 0, one
 step every core cycle from reset in every mode. During the cycle with count
 ``j`` the monitor reads tap ``j mod N`` of branch ``j / N`` (the coefficient pair as it
 stands in that cycle) and forms ``cr**2 + ci**2``. Over one pass of a branch it
-sums the twelve energies (28 bits) and keeps the index of the largest, the lowest
+sums the ``N`` energies (28 bits) and keeps the index of the largest, the lowest
 index on a tie. Both are published to ``energy_b`` and ``main_b`` at the end of
 the cycle two cycles after the branch's last tap was read (the cycle with
 ``j = N + 1`` for branch 0 and ``j = 1`` for branch 1).
@@ -307,6 +308,13 @@ Fault flags, updated at the end of the cycle with ``j = N + 2``::
     apart      = |main_0 - main_1| >= 2
     slip_b     = apart and |main_b - INIT.main| >= |main_other - INIT.main|
     fault_b    = collapse_b or slip_b
+
+After ``rst_n``, ``ENERGYn`` and the branch's ``MAINTAP`` field read 0 until
+a full pass over the branch's taps is published (branch 1's publish at
+``j = 1`` of the first pass gives 0), and the fault flags are valid from
+``3N + 3`` cycles after the core leaves reset. The flags judge the taps alone,
+so a branch whose samples slip is flagged only when adaptation moves its main
+tap or lowers its energy, and nothing bounds how long that takes.
 
 Sequencer
 =========
@@ -333,8 +341,10 @@ just after they were updated, and the state moves at the end of ``P + 9``. A
 dwell counter counts the symbols in a row that meet the condition of the current
 state; it clears on every change of state and on every symbol that fails the
 condition. An event of the second row wins over every other transition in the
-same cycle. The state does not move on a symbol whose mode differs from the
-current state (the two or three symbols in flight after a change).
+same cycle, and in DD1 the loss condition wins over the move to DD2. The state
+does not move on a symbol whose mode differs from the current state (the two or
+three symbols in flight after a change). Such a symbol neither counts towards
+the dwell nor clears it.
 
 Output
 ======
@@ -385,6 +395,10 @@ the read cycle exceeds ``D``, so no word written before the clear is ever used.
 A branch is filled while its fill count exceeds its ``D``; the reference branch
 (``D = 0``) is filled after its first write.
 
+A strobe one cycle after another makes its write meet the pending read. The
+write goes ahead and the read is not presented, so the capture register keeps
+its word, or takes zero while the branch is not filled.
+
 With this schedule the capture register holds, at every shift at the end of
 ``A + 4`` (``A`` a reference strobe), the branch's sample from the latest strobe
 in cycles ``A - 2`` to ``A``, delayed by ``D`` samples. The pairing of the two
@@ -417,6 +431,13 @@ and ``gap`` is not 3, or ``strobeN`` is low and ``gap`` is 3. Errors count only
 while the slot counter is in RUN and the state is not OUTAGE. An error in cycle
 ``c`` raises ``cadence_err`` during ``c + 1``; the sequencer enters OUTAGE and
 ``CADENCE.count`` increments at the end of ``c + 1``.
+
+If the strobes of a branch stop while symbols flow, one cadence error sends
+the block to OUTAGE. Without the reference branch's strobes no symbol leaves
+until they return. Without the other branch's, the block re-locks and runs on
+while that branch's delay line fills with the last sample that its buffer
+delivered. After a reset or a ``SKEW`` write no symbol leaves until both
+buffers are filled.
 
 A register write that restarts (``CTRL.restart`` as 1, or any ``SKEW`` write) in
 the core's access cycle ``W`` sends the sequencer to OUTAGE at the end of ``W``;
@@ -536,7 +557,10 @@ are set to OUTAGE at the end of every cycle in which the slot counter is IDLE.
 Every stage of the schedule acts only while the slot counter is in RUN, keyed
 on ``slot_ph``; ``slot_ph`` reads 0 in IDLE. A symbol in flight when the counter
 stops is dropped. After a re-lock the first slot's later stages (``ph`` 0 to 3)
-carry ``mode_c`` = OUTAGE, so nothing stale is sent or applied.
+carry ``mode_c`` = OUTAGE, so nothing stale is sent or applied. The delay
+lines keep their samples while the counter is idle, so the first BLIND symbols
+after a re-lock are filtered, and update the taps, partly from samples taken
+before the outage, until ``N + 3`` new samples have been shifted in.
 
 Floorplan
 =========
@@ -1121,9 +1145,8 @@ after every rising edge, reads included, and the read word only after the
 falling edge, so neither the word nor the select is used before the capture
 edge.
 
-Strobes that break the cadence are handled as in the base. Strobes in
-consecutive cycles make a write meet a pending read; the write goes ahead, the
-read is not presented, the capture register keeps its word, and the select
+Strobes that break the cadence are handled as in the base (Buffers). When
+strobes in consecutive cycles make a write meet a pending read, the select
 loaded in that cycle is never used. A strobe two cycles after another reloads
 the select at the capture edge of the first read, which is the edge that uses
 the old value.
