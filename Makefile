@@ -443,11 +443,14 @@ xcheck:
 	$(call expect_pass,$(SIM_DIR)/xcheck.log)
 
 # REGISTER COMPARISON
-# Every tap, phase and loop-filter register against the model in every cycle of a recovery run.
+# Every tap, phase and loop-filter register against the model in every cycle of a recovery run,
+# with the recovery run's arguments from the design list.
+RECOVERY_ARGS = $(shell python3 -c 'import json, sys; print(next(a for a in json.load(open(sys.argv[1]))["bench"]["plusargs"] if a.startswith("+test=recovery ")))' $(DESIGN_JSON))
 regcheck:
 	@mkdir -p $(SIM_DIR)
+	test -n "$(RECOVERY_ARGS)"
 	$(SIMULATE) $(SIM_LIBRARIES) -v $(SRAM_MODEL) $(RTL_FILES) $(BENCH_FILES) tb/regcheck_tb.sv \
-	    $(SIM_TOP) regcheck_tb +test=recovery +seed=2 +period_ns=$(BENCH_PERIOD) > $(SIM_DIR)/regcheck.log 2>&1 || true
+	    $(SIM_TOP) regcheck_tb $(RECOVERY_ARGS) +period_ns=$(BENCH_PERIOD) > $(SIM_DIR)/regcheck.log 2>&1 || true
 	$(call expect_pass,$(SIM_DIR)/regcheck.log)
 
 # REGISTER ACCESS

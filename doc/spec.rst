@@ -64,8 +64,8 @@ code    mode        behaviour
 0       OUTAGE      no soft symbols; taps held at their start values, phase and
                     frequency held at zero, averages held at 65,535; the slot
                     counter may re-lock
-1       BLIND       multimodulus tap update with step ``mu_blind``; carrier
-                    loop frozen
+1       BLIND       multimodulus tap update with step ``mu_blind``, and the
+                    start phase after OUTAGE (Tap update); carrier loop frozen
 2       DD1         decision-directed tap update with step ``mu_dd``; carrier
                     loop running with ``kp1``, ``ki1``
 3       DD2         as DD1 with the narrow carrier gains ``kp2``, ``ki2``
@@ -176,6 +176,41 @@ reset values give 896 at tap 5 of each branch, so a branch that arrives at 0.57
 of the grid scale already gives the full soft-symbol scale, and 256-QAM peaks
 stay inside the 10-bit samples. An ``INIT.main`` of ``N`` or more leaves every tap
 at zero. The tap registers are reset to the start values of the reset ``INIT``.
+
+Start phase. The slot counter pairs the two samples of a symbol either way, and
+the samples may fall on the pulse peaks or between them, so the single start
+tap can sit between two symbols, from where the multimodulus update takes far
+longer than the recovery budget. Over the first 256 BLIND symbols after OUTAGE,
+which adapt as usual, two sums therefore measure where the peaks fall against
+tap ``m = INIT.main``. At ``P`` of each of these symbols, with
+``|v| = |vr| + |vi|`` and ``(l, c, e)`` the samples ``x_b[m - 1 .. m + 1]``::
+
+    peak    <- peak    + sum over b of ( |c| - |l| )
+    between <- between + sum over b of ( |c + l| - |c + e| )
+
+An even shift keeps the statistics of the samples, so ``x_b[0..2]`` stand for
+``(l, c, e)`` when ``m`` is odd and ``x_b[1..3]`` when it is even. Both sums
+clear in OUTAGE. At the end of ``ph = 5`` of the 256th symbol the sums choose one
+of four shapes, with ``c = INIT.coef``, ``n = (9 * c) >>> 4`` and
+``s = -(c >>> 4)``. Any shape but the first replaces the taps of both
+branches, real parts as below and imaginary parts zero:
+
+=============================================  ======================  ==================
+condition                                      peaks                   taps ``m-2 .. m+2``
+=============================================  ======================  ==================
+``|peak| >= |between|`` and ``peak >= 0``      on ``x_b[m]``           0, 0, c, 0, 0
+``|peak| >= |between|`` and ``peak < 0``       one sample later        0, c, 0, 0, 0
+``|between| > |peak|`` and ``between >= 0``    half a sample later     s, n, n, s, 0
+``|between| > |peak|`` and ``between < 0``     half a sample earlier   0, s, n, n, s
+=============================================  ======================  ==================
+
+Every other tap is zero, and a shape tap outside ``0 .. N-1`` is left out. The
+four-tap shapes interpolate half a sample with weights ``-1, 9, 9, -1`` in
+sixteenths. A reload holds the broadcast update enable and the sequencer's
+comparison low in the two ``P + 9`` cycles around it, so the two symbols whose
+filter read the old taps neither update the new ones nor count towards the
+dwell, and it clears the dwell count. A move from DD1 or DD2 back to
+BLIND keeps the taps and runs no start phase.
 
 Carrier loop
 ============
@@ -499,7 +534,9 @@ u_align0, u_align1  dce_align_buffer  port register, three dce_sram_1024x8,
                                       capture register, write count, fill
 u_sched             dce_scheduler     slot counter, cadence check
 u_fir               dce_fir_array     delay lines, NTAPS dce_tap_cell per
-                                      branch, two dce_adder_tree, combiner
+                                      branch, two dce_adder_tree, combiner,
+                                      start shapes
+u_start             dce_start_phase   start-phase sums, shape choice
 u_carrier           dce_carrier       dce_derotator, dce_slicer,
                                       dce_phase_detector, dce_loop_filter,
                                       dce_nco (with dce_nco_table)
@@ -547,6 +584,12 @@ signal              from       to          meaning
 ``mon_cr, _ci``     u_fir      u_monitor   coefficient pair of tap ``j``
 ``reg_sel[5:0]``    u_regs     u_fir       tap register read select
 ``reg_tap[19:0]``   u_fir      u_regs      selected tap register
+``near_i, _q``      u_fir      u_start     ``x_b[0..3]`` of both branches
+``shape_load``      u_start    u_fir       load the start shape, in ``ph`` 5
+``start_shape``     u_start    u_fir       the shape, valid with
+                                           ``shape_load``
+``adapt``           u_start    u_error,    updates and dwell go ahead, read
+                               u_seq       in ``ph`` 3
 ==================  =========  ==========  ===================================
 
 ``mode_c`` is the mode of symbol ``n`` during ``P(n) + 4`` to ``P(n) + 9``: the

@@ -10,6 +10,7 @@
     "build/eco/src/rtl/dce_tap_cell.sv",
     "build/eco/src/rtl/dce_adder_tree.sv",
     "build/eco/src/rtl/dce_fir_array.sv",
+    "rtl/dce_start_phase.sv",
     "build/eco/src/rtl/dce_nco_table.sv",
     "build/eco/src/rtl/dce_derotator.sv",
     "build/eco/src/rtl/dce_slicer.sv",
@@ -62,7 +63,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=recovery +seed=2",
+      "+test=recovery +seed=2 +step=0504",
       "+test=resets +seed=3",
       "+test=reset_min +seed=4",
       "+test=apb +seed=5",

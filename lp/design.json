@@ -10,6 +10,7 @@
     "lp/rtl/dce_tap_cell.sv",
     "lp/rtl/dce_adder_tree.sv",
     "lp/rtl/dce_fir_array.sv",
+    "rtl/dce_start_phase.sv",
     "rtl/dce_nco_table.sv",
     "rtl/dce_derotator.sv",
     "rtl/dce_slicer.sv",
@@ -62,7 +63,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=recovery +seed=2",
+      "+test=recovery +seed=2 +step=0504",
       "+test=resets +seed=3",
       "+test=reset_min +seed=4",
       "+test=apb +seed=5",

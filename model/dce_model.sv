@@ -229,6 +229,14 @@ module dce_model #(
   longint      y_i;
   longint      y_q;
 
+  // START PHASE
+  localparam int START_SYMBOLS = 256;
+  logic        settle;
+  logic        reloaded;
+  int          settle_count;
+  longint      peak_sum;
+  longint      between_sum;
+
   // CARRIER
   longint      rot_ic;
   longint      rot_qs;
@@ -285,6 +293,62 @@ module dce_model #(
   assign sym_mode  = out_mode;
   assign sym_lock  = (out_mode == DD2);
   assign sym_fault = out_fault;
+
+  // START PHASE TERMS
+  // x_b[0..2] stand for the samples around an odd INIT.main and x_b[1..3] for an even one.
+  function automatic longint magnitude(longint re, longint im);
+    return absl(re) + absl(im);
+  endfunction
+
+  function automatic longint peak_term();
+    longint total = 0;
+    int     later = (init_main % 2 == 1) ? 0 : 1;
+    for (int b = 0; b < 2; b++)
+      total += magnitude(line_i[b][later + 1], line_q[b][later + 1]) - magnitude(line_i[b][later], line_q[b][later]);
+    return total;
+  endfunction
+
+  function automatic longint between_term();
+    longint total = 0;
+    int     later = (init_main % 2 == 1) ? 0 : 1;
+    for (int b = 0; b < 2; b++)
+      total += magnitude(line_i[b][later + 1] + line_i[b][later], line_q[b][later + 1] + line_q[b][later])
+             - magnitude(line_i[b][later + 1] + line_i[b][later + 2], line_q[b][later + 1] + line_q[b][later + 2]);
+    return total;
+  endfunction
+
+  // 0: tap INIT.main; 1: one sample later; 2: half a sample later; 3: half a sample earlier
+  function automatic int start_shape();
+    if (absl(peak_sum) >= absl(between_sum))
+      return (peak_sum < 0) ? 1 : 0;
+    return (between_sum < 0) ? 3 : 2;
+  endfunction
+
+  function automatic longint shape_coef(int shape, int offset);
+    longint centre = (longint'(init_coef) * 9) >>> 4;
+    longint side   = -(longint'(init_coef) >>> 4);
+    case (shape)
+      0: return (offset == 0) ? longint'(init_coef) : 0;
+      1: return (offset == -1) ? longint'(init_coef) : 0;
+      2: return (offset == -2 || offset == 1) ? side : ((offset == -1 || offset == 0) ? centre : 0);
+      default: return (offset == -1 || offset == 2) ? side : ((offset == 0 || offset == 1) ? centre : 0);
+    endcase
+  endfunction
+
+  function automatic logic reloading();
+    return settle && state != OUTAGE && settle_count == START_SYMBOLS && start_shape() != 0;
+  endfunction
+
+  function automatic logic adapt();
+    return !reloading() && !reloaded;
+  endfunction
+
+  task automatic load_shape(int shape);
+    for (int t = 0; t < NT; t++) begin
+      tap_r[t] <= 20'(shape_coef(shape, t % NTAPS - init_main) <<< 8);
+      tap_i[t] <= 20'sd0;
+    end
+  endtask
 
   // APB BRIDGE
   always @(posedge pclk or negedge apb_rst_n)
@@ -443,6 +507,12 @@ module dce_model #(
       dwell_count <= 0;
       mode_f      <= OUTAGE;
       mode_c      <= OUTAGE;
+
+      settle       <= 1'b1;
+      reloaded     <= 1'b0;
+      settle_count <= 0;
+      peak_sum     <= 0;
+      between_sum  <= 0;
 
       // Tap registers reset to the start values of the reset INIT
       for (t = 0; t < NT; t++) begin
@@ -706,7 +776,8 @@ module dce_model #(
         if (slot_run && ph == 5 && fresh && filled[0] && filled[1])
           next_state = BLIND;
       // Symbols of another mode neither count nor clear the dwell counter
-      end else if (slot_run && ph == 3 && mode_c == state) begin
+      // Symbols in flight across a reload neither count nor clear it
+      end else if (slot_run && ph == 3 && mode_c == state && adapt()) begin
         case (state)
           BLIND: begin
             if (disp < disp_thr) begin
@@ -867,7 +938,7 @@ module dce_model #(
         end
         bc_err_i <= sat(rnd(err_full_i, 11), 6);
         bc_err_q <= sat(rnd(err_full_q, 11), 6);
-        bc_en    <= (mode_c != OUTAGE);
+        bc_en    <= (mode_c != OUTAGE) && adapt();
         bc_mu    <= (mode_c == BLIND) ? mu_blind : ((mode_c == OUTAGE) ? 0 : mu_dd);
       end
 
@@ -937,6 +1008,29 @@ module dce_model #(
           collapse[b] <= collapse_new[b];
           slip[b]     <= slip_new[b];
           fault[b]    <= collapse_new[b] || slip_new[b];
+        end
+      end
+
+      // START PHASE
+      // Sums over the first START_SYMBOLS BLIND symbols after OUTAGE. A shape other than the
+      // start tap is loaded in ph 5 of the last one, after any update of that cycle, and clears
+      // the dwell count.
+      if (ph == 3)
+        reloaded <= reloading();
+      if (state == OUTAGE) begin
+        settle       <= 1'b1;
+        settle_count <= 0;
+        peak_sum     <= 0;
+        between_sum  <= 0;
+      end else if (settle && ph == 0) begin
+        settle_count <= settle_count + 1;
+        peak_sum     <= peak_sum + peak_term();
+        between_sum  <= between_sum + between_term();
+      end else if (settle && ph == 5 && settle_count == START_SYMBOLS) begin
+        settle <= 1'b0;
+        if (reloading()) begin
+          load_shape(start_shape());
+          dwell_count <= 0;
         end
       end
 

@@ -6,6 +6,7 @@ module dce_error #(
   input  logic                rst_n,
   input  logic [2:0]          slot_ph,
   input  logic [1:0]          mode_c,
+  input  logic                adapt,       // in ph 3, from the start phase
   input  logic [1:0]          qam,
   input  logic [3:0]          mu_blind,
   input  logic [3:0]          mu_dd,
@@ -201,7 +202,7 @@ module dce_error #(
     endcase
   end
 
-  assign enable_next = mode_c != OUTAGE;
+  assign enable_next = (mode_c != OUTAGE) && adapt;
 
   // Every copy is kept, because each one is placed beside its own group of
   // tap cells to shorten the error nets of the tap loop.

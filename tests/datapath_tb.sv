@@ -12,6 +12,7 @@ module datapath_tb;
   logic                rst_n = 1'b0;
   logic [2:0]          slot_ph = '0;
   logic [1:0]          mode_c = OUTAGE;
+  logic                adapt = 1'b1;
   logic [1:0]          qam = '0;
   logic [3:0]          mu_blind = 4'd9;
   logic [3:0]          mu_dd = 4'd6;
@@ -48,6 +49,7 @@ module datapath_tb;
     .rst_n    (rst_n),
     .slot_ph  (slot_ph),
     .mode_c   (mode_c),
+    .adapt    (adapt),
     .qam      (qam),
     .mu_blind (mu_blind),
     .mu_dd    (mu_dd),
@@ -165,6 +167,7 @@ module datapath_tb;
     string  where;
 
     mode_c = mode;
+    adapt = value_i[0] ^ value_q[1] ^ 1'b1;
     qam = order;
     z_i = 10'(value_i);
     z_q = 10'(value_q);
@@ -203,7 +206,8 @@ module datapath_tb;
       check($sformatf("err_i[%0d], %s", group, where), longint'(signed'(err_i[group*6 +: 6])), expected_err_i);
       check($sformatf("err_q[%0d], %s", group, where), longint'(signed'(err_q[group*6 +: 6])), expected_err_q);
       check($sformatf("upd_mu[%0d], %s", group, where), longint'(upd_mu[group*4 +: 4]), expected_mu);
-      check($sformatf("upd_en[%0d], %s", group, where), longint'(upd_en[group]), longint'(mode != OUTAGE));
+      check($sformatf("upd_en[%0d], %s", group, where), longint'(upd_en[group]),
+            longint'(mode != OUTAGE && adapt));
     end
   endtask
 

@@ -87,6 +87,13 @@ module wren_dce #(
   logic [15:0] upd_mu;
   logic [3:0]  upd_en;
 
+  // START PHASE
+  logic [79:0] near_i;
+  logic [79:0] near_q;
+  logic        shape_load;
+  logic [1:0]  start_shape;
+  logic        adapt;
+
   // MONITORS
   logic [4:0]  mon_sel;
   logic [11:0] mon_cr;
@@ -217,9 +224,12 @@ module wren_dce #(
     .err_q     (err_q),
     .upd_mu    (upd_mu),
     .upd_en    (upd_en),
-    .tap_load  (state == 2'd0),
-    .init_main (init_main),
-    .init_coef (init_coef),
+    .tap_load    (state == 2'd0 || shape_load),
+    .start_shape (shape_load ? start_shape : 2'd0),
+    .init_main   (init_main),
+    .init_coef   (init_coef),
+    .near_i      (near_i),
+    .near_q      (near_q),
     .mon_sel   (mon_sel),
     .mon_cr    (mon_cr),
     .mon_ci    (mon_ci),
@@ -227,6 +237,19 @@ module wren_dce #(
     .reg_tap   (reg_tap),
     .y_i       (y_i),
     .y_q       (y_q)
+  );
+
+  dce_start_phase u_start (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .slot_ph  (slot_ph),
+    .state    (state),
+    .main_odd (init_main[0]),
+    .near_i   (near_i),
+    .near_q   (near_q),
+    .load     (shape_load),
+    .shape    (start_shape),
+    .adapt    (adapt)
   );
 
   // CARRIER LOOP
@@ -263,6 +286,7 @@ module wren_dce #(
     .rst_n      (core_rst_n),
     .slot_ph    (slot_ph),
     .mode_c     (mode_c),
+    .adapt      (adapt),
     .qam        (qam),
     .mu_blind   (mu_blind),
     .mu_dd      (mu_dd),
@@ -320,6 +344,8 @@ module wren_dce #(
     .slot_ph     (slot_ph),
     .slot_run    (slot_run),
     .fresh       (fresh),
+    .adapt       (adapt),
+    .shape_load  (shape_load),
     .filled      (filled),
     .cadence_err (cadence_err),
     .restart     (restart),

@@ -5,6 +5,8 @@ module dce_sequencer (
   input  logic [2:0]  slot_ph,
   input  logic        slot_run,
   input  logic        fresh,
+  input  logic        adapt,         // in ph 3, from the start phase
+  input  logic        shape_load,    // the start phase reloads the taps
   input  logic        filled,        // both buffers filled
   input  logic        cadence_err,
   input  logic        restart,       // CTRL.restart or SKEW write, in cycle W
@@ -38,7 +40,7 @@ module dce_sequencer (
   // COMPARISON AT P+9
   // Only a symbol sent in the current state counts, so the symbols still in
   // flight after a change of state are skipped.
-  assign compare = (slot_ph == 3'd3) && (mode_c == state) && (mode_c != OUTAGE);
+  assign compare = (slot_ph == 3'd3) && (mode_c == state) && (mode_c != OUTAGE) && adapt;
 
   always_comb begin
     case (state)
@@ -86,7 +88,7 @@ module dce_sequencer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dwell_count <= '0;
-    end else if (outage_event || leave) begin
+    end else if (outage_event || leave || shape_load) begin
       dwell_count <= '0;
     end else if (compare) begin
       dwell_count <= condition ? dwell_count_next[15:0] : 16'd0;

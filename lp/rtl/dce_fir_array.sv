@@ -16,9 +16,12 @@ module dce_fir_array #(
   input  logic [GROUPS*6-1:0]      err_q,
   input  logic [GROUPS*4-1:0]      upd_mu,
   input  logic [GROUPS-1:0]        upd_en,
-  input  logic                     tap_load,  // state is OUTAGE
+  input  logic                     tap_load,  // state is OUTAGE, or the start shape loads
+  input  logic [1:0]               start_shape,
   input  logic [3:0]               init_main,
   input  logic [11:0]              init_coef,
+  output logic [79:0]              near_i,    // x_b[0..3] of both branches
+  output logic [79:0]              near_q,
   input  logic [4:0]               mon_sel,
   output logic [11:0]              mon_cr,
   output logic [11:0]              mon_ci,
@@ -120,10 +123,55 @@ module dce_fir_array #(
     assign line_q[b] = delay_q;
   end
 
+  for (genvar b = 0; b < 2; b++) begin : g_near
+    for (genvar j = 0; j < 4; j++) begin : g_sample
+      assign near_i[40*b + 10*j +: 10] = line_i[b][j];
+      assign near_q[40*b + 10*j +: 10] = line_q[b][j];
+    end
+  end
+
   // START VALUES
+  // Shape 0 is the single tap at INIT.main, and the others move the peak half a sample or a
+  // whole sample later, or half a sample earlier, with a four-tap interpolator between samples.
+  logic signed [15:0] coef_times_nine;
+  logic signed [11:0] coef_centre;
+  logic signed [11:0] coef_side;
+  logic signed [11:0] shape_coef [-2:2];
+
+  assign coef_times_nine = $signed(init_coef) * 16'sd9;
+  assign coef_centre     = 12'(coef_times_nine >>> 4);
+  assign coef_side       = 12'(-($signed(init_coef) >>> 4));
+
+  always_comb begin
+    for (int d = -2; d <= 2; d++) begin
+      shape_coef[d] = '0;
+    end
+    case (start_shape)
+      2'd0: shape_coef[0] = init_coef;
+      2'd1: shape_coef[-1] = init_coef;
+      2'd2: begin
+        shape_coef[-2] = coef_side;
+        shape_coef[-1] = coef_centre;
+        shape_coef[0]  = coef_centre;
+        shape_coef[1]  = coef_side;
+      end
+      default: begin
+        shape_coef[-1] = coef_side;
+        shape_coef[0]  = coef_centre;
+        shape_coef[1]  = coef_centre;
+        shape_coef[2]  = coef_side;
+      end
+    endcase
+  end
+
   always_comb begin
     for (int k = 0; k < NTAPS; k++) begin
-      start_coef[k] = (init_main == 4'(k)) ? init_coef : '0;
+      start_coef[k] = '0;
+      for (int d = -2; d <= 2; d++) begin
+        if ({1'b0, init_main} == 5'(k - d)) begin
+          start_coef[k] = shape_coef[d];
+        end
+      end
     end
   end
 

@@ -7,6 +7,8 @@ module loop_filter_miter (
   input  logic        ref_branch,
   input  logic        restart,
   input  logic        filled,
+  input  logic        adapt,
+  input  logic        shape_load,
   input  logic [15:0] disp,
   input  logic [15:0] mse,
   input  logic [15:0] disp_thr,
@@ -52,7 +54,7 @@ module loop_filter_miter (
   logic     grade_held;
 
   loop_filter_proof_base base (
-    .clk, .rst_n, .strobe0, .strobe1, .ref_branch, .restart, .filled, .disp, .mse, .disp_thr, .dwell,
+    .clk, .rst_n, .strobe0, .strobe1, .ref_branch, .restart, .filled, .adapt, .shape_load, .disp, .mse, .disp_thr, .dwell,
     .mse_lock, .mse_loss, .qam, .kp1, .ki1, .kp2, .ki2, .y_i, .y_q,
     .slot_run   (base_out.slot_run),
     .slot_ph    (base_out.slot_ph),
@@ -72,7 +74,7 @@ module loop_filter_miter (
   );
 
   loop_filter_proof_grade grade (
-    .clk, .rst_n, .strobe0, .strobe1, .ref_branch, .restart, .filled, .disp, .mse, .disp_thr, .dwell,
+    .clk, .rst_n, .strobe0, .strobe1, .ref_branch, .restart, .filled, .adapt, .shape_load, .disp, .mse, .disp_thr, .dwell,
     .mse_lock, .mse_loss, .qam, .kp1, .ki1, .kp2, .ki2, .y_i, .y_q,
     .slot_run   (grade_out.slot_run),
     .slot_ph    (grade_out.slot_ph),

@@ -7,6 +7,8 @@ module loop_filter_proof (
   input  logic        ref_branch,
   input  logic        restart,
   input  logic        filled,
+  input  logic        adapt,
+  input  logic        shape_load,
   input  logic [15:0] disp,
   input  logic [15:0] mse,
   input  logic [15:0] disp_thr,

@@ -72,6 +72,7 @@ module lp_tap_unit (
     .upd_mu    ('0),
     .upd_en    ('0),
     .tap_load  (1'b0),
+    .start_shape ('0),
     .init_main ('0),
     .init_coef ('0),
     .mon_sel   ('0),

@@ -5,6 +5,8 @@ module sequencer_proof (
   input  logic [2:0]  slot_ph,
   input  logic        slot_run,
   input  logic        fresh,
+  input  logic        adapt,
+  input  logic        shape_load,
   input  logic        filled,
   input  logic        cadence_err,
   input  logic        restart,
