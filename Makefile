@@ -484,6 +484,16 @@ control-check:
 	    > $(SIM_DIR)/control.log 2>&1 || true
 	$(call expect_pass,$(SIM_DIR)/control.log)
 
+# REQUESTS THAT MEET
+# Register writes placed in exact core cycles of a lock and of the last OUTAGE cycle, and strobe
+# phase moves between a lock and the end of OUTAGE, judged on latency, pairing and start values.
+.PHONY: requests-check
+requests-check:
+	@mkdir -p $(SIM_DIR)
+	$(SIMULATE) $(SIM_LIBRARIES) -v $(SRAM_MODEL) $(RTL_FILES) tests/requests_tb.sv $(SIM_TOP) requests_tb \
+	    > $(SIM_DIR)/requests.log 2>&1 || true
+	$(call expect_pass,$(SIM_DIR)/requests.log)
+
 # BAD INPUTS
 # Each check runs once on a copy of the RTL with a deliberate bug from tests/cases and must fail.
 define run_on_bad_copy

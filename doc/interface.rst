@@ -164,12 +164,20 @@ SKEW write while symbols flow                    OUTAGE at the end of W, fill
                                                  counter re-locks to the new
                                                  reference branch; latency
                                                  stays 12 cycles afterwards
+SKEW or CTRL.restart write between a lock and    the lock and the reference
+RUN                                              strobes before W are
+                                                 dropped; the slot counter
+                                                 hunts again from W + 1, on
+                                                 the new reference branch
+Strobe out of cadence on either branch between   the lock is dropped and made
+a lock and the end of OUTAGE                     again on the new phase;
+                                                 CADENCE does not count it
 APB write to CADENCE in the cycle ``c + 1`` in   the clear wins; that error
 which a cadence error of cycle ``c`` counts      is not counted (a clear in
                                                  cycle ``c`` is followed by
                                                  the count)
-INIT write while in OUTAGE                       the taps take the new start
-                                                 values in the next cycle
+INIT write while in OUTAGE, including its last   the taps take the new start
+cycle                                            values in the next cycle
 ``rst_n`` during a transfer, in each handshake   the transfer ends with
 phase                                            ``pslverr`` unless the
                                                  bridge saw the acknowledge

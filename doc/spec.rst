@@ -176,6 +176,10 @@ reset values give 896 at tap 5 of each branch, so a branch that arrives at 0.57
 of the grid scale already gives the full soft-symbol scale, and 256-QAM peaks
 stay inside the 10-bit samples. An ``INIT.main`` of ``N`` or more leaves every tap
 at zero. The tap registers are reset to the start values of the reset ``INIT``.
+The taps load the start values at the end of every OUTAGE cycle, and in the
+cycle ``W`` of an ``INIT`` write they load the written values. They therefore
+hold the new start values from ``W + 1``, also when ``W`` is the last cycle of
+OUTAGE.
 
 Start phase. The slot counter pairs the two samples of a symbol either way, and
 the samples may fall on the pulse peaks or between them, so the single start
@@ -447,7 +451,8 @@ The slot counter has two states, IDLE and RUN. In RUN, ``ph`` counts 0 to 5 and
 wraps.
 
 A flag ``fresh`` marks a lock made since the last event that sent the
-sequencer to OUTAGE. Reset and every such event clear it; entering RUN sets it.
+sequencer to OUTAGE. Reset, every such event and a dropped lock clear it, and
+entering RUN sets it.
 
 * In RUN it goes to IDLE at the end of a cycle with ``ph = 5`` while the
   sequencer is in OUTAGE and ``fresh`` is clear. It never cuts a slot short.
@@ -455,17 +460,30 @@ sequencer to OUTAGE. Reset and every such event clear it; entering RUN sets it.
   cycles apart (``strobe`` high in cycles ``A + 1 - 6``, ``A + 1 - 3`` and
   ``A + 1``, for port strobes in ``A - 6``, ``A - 3``, ``A``). It enters RUN with
   ``ph = 0`` in cycle ``A + 5``, so ``A`` is the last sample of the first symbol.
-  Strobes seen before IDLE began do not count towards the three.
+  Strobes seen before IDLE began, or before the last event that sent the
+  sequencer to OUTAGE, do not count towards the three.
 * The sequencer leaves OUTAGE for BLIND at the end of a cycle with ``ph = 5``
   while the counter is in RUN, ``fresh`` is set and both buffers are filled.
 
+Dropped lock. From the cycle of a lock to the last cycle of OUTAGE, a cycle in
+error by the cadence check below, on either branch, drops the lock. An event
+that sends the sequencer to OUTAGE also drops a lock that has not yet entered
+RUN. A dropped lock is forgotten together with the reference strobes seen
+before it, and a counter that has not yet entered RUN hunts again from the next
+cycle. An error in cycle ``c`` clears ``fresh`` at the end of ``c`` and already
+reads as a clear ``fresh`` during ``c``. The sequencer therefore stays in OUTAGE
+at the end of ``c``, also when ``c`` has ``ph = 5``, and a counter in RUN goes to
+IDLE at the end of its slot and locks again on the phase that the strobes now
+have.
+
 Cadence check. For each branch, ``gap`` is the number of cycles since the
 branch's previous registered strobe (``strobeN``), saturating at 7, and unset
-until the first strobe after reset. A cycle is in error when ``strobeN`` is high
-and ``gap`` is not 3, or ``strobeN`` is low and ``gap`` is 3. Errors count only
-while the slot counter is in RUN and the state is not OUTAGE. An error in cycle
-``c`` raises ``cadence_err`` during ``c + 1``; the sequencer enters OUTAGE and
-``CADENCE.count`` increments at the end of ``c + 1``.
+(not 3) until the first strobe after reset. A cycle is in error when ``strobeN``
+is high and ``gap`` is not 3, or ``strobeN`` is low and ``gap`` is 3. Errors
+raise ``cadence_err`` and count only while the slot counter is in RUN and the
+state is not OUTAGE. An error in cycle ``c`` raises ``cadence_err`` during
+``c + 1``; the sequencer enters OUTAGE and ``CADENCE.count`` increments at the
+end of ``c + 1``.
 
 If the strobes of a branch stop while symbols flow, one cadence error sends
 the block to OUTAGE. Without the reference branch's strobes no symbol leaves
@@ -565,6 +583,11 @@ signal              from       to          meaning
 ``shift``           u_sched    u_fir       ``slot_run`` and ``ph`` is 2 or 5
 ``cadence_err``     u_sched    u_seq,      one-cycle pulse
                                u_regs
+``fresh``           u_sched    u_seq       ``fresh``, low in a cycle that
+                                           drops the lock
+``start_main``,     u_regs     u_fir       ``INIT`` as it stands from the
+``start_coef``                             next cycle (the write data in a
+                                           cycle that writes it)
 ``state[1:0]``      u_seq      all         sequencer state
 ``mode_c[1:0]``     u_seq      u_carrier,  mode of the symbol in ``P+4..P+9``
                                u_error,

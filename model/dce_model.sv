@@ -324,12 +324,12 @@ module dce_model #(
     return (between_sum < 0) ? 3 : 2;
   endfunction
 
-  function automatic longint shape_coef(int shape, int offset);
-    longint centre = (longint'(init_coef) * 9) >>> 4;
-    longint side   = -(longint'(init_coef) >>> 4);
+  function automatic longint shape_coef(int shape, int offset, longint coef);
+    longint centre = (coef * 9) >>> 4;
+    longint side   = -(coef >>> 4);
     case (shape)
-      0: return (offset == 0) ? longint'(init_coef) : 0;
-      1: return (offset == -1) ? longint'(init_coef) : 0;
+      0: return (offset == 0) ? coef : 0;
+      1: return (offset == -1) ? coef : 0;
       2: return (offset == -2 || offset == 1) ? side : ((offset == -1 || offset == 0) ? centre : 0);
       default: return (offset == -1 || offset == 2) ? side : ((offset == 0 || offset == 1) ? centre : 0);
     endcase
@@ -343,9 +343,10 @@ module dce_model #(
     return !reloading() && !reloaded;
   endfunction
 
-  task automatic load_shape(int shape);
+  // The shape takes INIT as it stands from the next cycle, as the start values do.
+  task automatic load_shape(int shape, int main, int coef);
     for (int t = 0; t < NT; t++) begin
-      tap_r[t] <= 20'(shape_coef(shape, t % NTAPS - init_main) <<< 8);
+      tap_r[t] <= 20'(shape_coef(shape, t % NTAPS - main, longint'(coef)) <<< 8);
       tap_i[t] <= 20'sd0;
     end
   endtask
@@ -420,6 +421,13 @@ module dce_model #(
     logic        ref_branch;
     logic        strobe_ref;
     logic        error_now;
+    logic        strobe_miss;
+    logic        candidate;
+    logic        lock_miss;
+    logic        drop;
+    logic        fresh_now;
+    int          start_main;
+    int          start_coef;
     logic [1:0]  next_state;
     longint      next_dwell;
     longint      dwell_min;
@@ -587,6 +595,8 @@ module dce_model #(
       fill_clear    = 1'b0;
       cadence_clear = 1'b0;
       enter_run     = 1'b0;
+      start_main    = init_main;
+      start_coef    = init_coef;
 
       // REQUEST SYNCHRONIZER AND ACKNOWLEDGE
       req_sync <= bridge_req;
@@ -665,8 +675,10 @@ module dce_model #(
               ki2 <= int'(hold_wdata[28:24]);
             end
             'h05: begin
-              init_main <= int'(hold_wdata[3:0]);
-              init_coef <= int'($signed(hold_wdata[27:16]));
+              start_main = int'(hold_wdata[3:0]);
+              start_coef = int'($signed(hold_wdata[27:16]));
+              init_main <= start_main;
+              init_coef <= start_coef;
             end
             'h06: begin
               disp_thr <= longint'(hold_wdata[15:0]);
@@ -719,10 +731,15 @@ module dce_model #(
       end
 
       // CADENCE CHECK
-      error_now = 1'b0;
+      // The lock check takes an unset gap as not 3, so the first strobe
+      // after reset is an error to it
+      error_now   = 1'b0;
+      strobe_miss = 1'b0;
       for (b = 0; b < 2; b++) begin
         if (gap_set[b] && (strobe[b] ? (gap[b] != 3) : (gap[b] == 3)))
           error_now = 1'b1;
+        if (strobe[b] ? (!gap_set[b] || gap[b] != 3) : (gap_set[b] && gap[b] == 3))
+          strobe_miss = 1'b1;
         if (strobe[b]) begin
           gap[b]     <= 1;
           gap_set[b] <= 1'b1;
@@ -739,33 +756,41 @@ module dce_model #(
         cadence_count <= cadence_count + 1;
 
       // SLOT COUNTER
+      // Lock needs reference strobes three and six cycles back, seen in IDLE
+      // since the last drop, whatever came between them. From the lock to
+      // the end of OUTAGE a strobe error of either branch drops the lock, and
+      // so does an outage event before RUN. The error also reads fresh as
+      // clear in its own cycle.
+      candidate = !slot_run && lock_wait == 0 && strobe_ref && ref_history[2] && ref_history[5];
+      lock_miss = strobe_miss && (candidate || lock_wait != 0 || (slot_run && state == OUTAGE));
+      drop      = restart || cadence_err || lock_miss;
+      fresh_now = fresh && !lock_miss;
+
       if (slot_run) begin
         ph          <= (ph == 5) ? 0 : ph + 1;
         ref_history <= '0;
-        if (ph == 5 && state == OUTAGE && !fresh)
+        if (ph == 5 && state == OUTAGE && !fresh_now)
           slot_run <= 1'b0;
       end else if (lock_wait != 0) begin
-        lock_wait   <= lock_wait - 1;
+        lock_wait   <= drop ? 0 : lock_wait - 1;
         ref_history <= '0;
-        if (lock_wait == 1) begin
+        if (lock_wait == 1 && !drop) begin
           slot_run  <= 1'b1;
           ph        <= 0;
           enter_run = 1'b1;
         end
-      // Lock needs reference strobes three and six cycles back, seen in IDLE,
-      // whatever came between them; strobes during the wait are ignored
-      end else if (strobe_ref && ref_history[2] && ref_history[5]) begin
+      end else if (drop) begin
+        ref_history <= '0;
+      end else if (candidate) begin
         lock_wait   <= 3;
         ref_history <= '0;
       end else begin
         ref_history <= {ref_history[4:0], strobe_ref};
       end
 
-      // A restart in the cycle that enters RUN clears fresh, because the
-      // lock was made before the event
       if (enter_run)
         fresh <= 1'b1;
-      if (restart || cadence_err)
+      if (drop)
         fresh <= 1'b0;
 
       // SEQUENCER
@@ -773,10 +798,10 @@ module dce_model #(
       next_dwell = dwell_count;
       dwell_min  = (dwell == 0) ? 1 : dwell;
       if (state == OUTAGE) begin
-        if (slot_run && ph == 5 && fresh && filled[0] && filled[1])
+        if (slot_run && ph == 5 && fresh_now && filled[0] && filled[1])
           next_state = BLIND;
-      // Symbols of another mode neither count nor clear the dwell counter
-      // Symbols in flight across a reload neither count nor clear it
+      // Symbols of another mode, and the two in flight across a start-phase
+      // reload, neither count nor clear the dwell counter
       end else if (slot_run && ph == 3 && mode_c == state && adapt()) begin
         case (state)
           BLIND: begin
@@ -1029,7 +1054,7 @@ module dce_model #(
       end else if (settle && ph == 5 && settle_count == START_SYMBOLS) begin
         settle <= 1'b0;
         if (reloading()) begin
-          load_shape(start_shape());
+          load_shape(start_shape(), start_main, start_coef);
           dwell_count <= 0;
         end
       end
@@ -1040,7 +1065,7 @@ module dce_model #(
       // at zero.
       if (state == OUTAGE) begin
         for (t = 0; t < NT; t++) begin
-          tap_r[t] <= (t % NTAPS == init_main) ? 20'(longint'(init_coef) <<< 8) : 20'sd0;
+          tap_r[t] <= (t % NTAPS == start_main) ? 20'(longint'(start_coef) <<< 8) : 20'sd0;
           tap_i[t] <= 20'sd0;
         end
         theta <= '0;

@@ -28,6 +28,8 @@ module dce_regs #(
   output logic [4:0]  ki2,
   output logic [3:0]  init_main,
   output logic [11:0] init_coef,
+  output logic [3:0]  start_main,   // INIT as it stands from the next cycle
+  output logic [11:0] start_coef,
   output logic [15:0] disp_thr,
   output logic [15:0] dwell,
   output logic [15:0] mse_lock,
@@ -200,6 +202,12 @@ module dce_regs #(
       endcase
     end
   end
+
+  // START VALUES
+  // The taps load their start values at the end of every OUTAGE cycle, so a write of INIT passes
+  // its data straight to them and a write in the last OUTAGE cycle still takes effect.
+  assign start_main = (write && (req_addr == ADDR_INIT)) ? req_wdata[3:0] : init_main;
+  assign start_coef = (write && (req_addr == ADDR_INIT)) ? req_wdata[27:16] : init_coef;
 
   // BRANCH DELAYS
   assign ref_branch     = !skew[10];

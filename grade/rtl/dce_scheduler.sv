@@ -11,7 +11,7 @@ module dce_scheduler (
   output logic [2:0] slot_ph,
   output logic [2:0] slot_ph_next,  // ph of the next cycle
   output logic       shift,
-  output logic       fresh,
+  output logic       fresh,         // low already in the cycle of a strobe error that drops the lock
   output logic       cadence_err
 );
 
@@ -19,8 +19,13 @@ module dce_scheduler (
   logic [5:0] history;      // reference strobes of the last six cycles, newest in bit 0
   logic [1:0] start_count;  // cycles left before RUN after a lock
   logic       hunting;
+  logic       candidate;
   logic       lock;
+  logic       pending;      // a lock counts down to RUN or waits in RUN for the end of OUTAGE
+  logic       lock_miss;
+  logic       drop;
   logic       enter_run;
+  logic       fresh_flag;
   logic       slot_end;
   logic       slot_run_next;
   logic       outage;
@@ -31,15 +36,23 @@ module dce_scheduler (
 
   // LOCK SEARCH
   assign ref_strobe = ref_branch ? strobe1 : strobe0;
+  assign outage     = state == 2'd0;
   assign hunting    = !slot_run && (start_count == 2'd0);
-  assign lock       = hunting && ref_strobe && history[2] && history[5];
-  assign enter_run  = start_count == 2'd1;
+  assign candidate  = hunting && ref_strobe && history[2] && history[5];
+  assign pending    = (start_count != 2'd0) || (slot_run && outage);
 
-  // Only strobes seen while hunting count towards a lock.
+  // A strobe error of either branch from the lock to the end of OUTAGE, or an outage event before
+  // RUN, drops the lock, so that the counter locks again on the phase that the strobes now have.
+  assign lock_miss = (miss0 || miss1) && (candidate || pending);
+  assign drop      = outage_event || lock_miss;
+  assign lock      = candidate && !drop;
+  assign enter_run = (start_count == 2'd1) && !drop;
+
+  // Only strobes seen while hunting, and since the last drop, count towards a lock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       history <= '0;
-    end else if (hunting) begin
+    end else if (hunting && !drop) begin
       history <= {history[4:0], ref_strobe};
     end else begin
       history <= '0;
@@ -49,6 +62,8 @@ module dce_scheduler (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_count <= '0;
+    end else if (drop) begin
+      start_count <= '0;
     end else if (lock) begin
       start_count <= 2'd3;
     end else if (start_count != 2'd0) begin
@@ -57,7 +72,6 @@ module dce_scheduler (
   end
 
   // SLOT COUNTER
-  assign outage   = state == 2'd0;
   assign slot_end = slot_run && (slot_ph == 3'd5);
 
   // The next phase also leaves the unit, so that the filter array registers its own decode of it.
@@ -88,17 +102,19 @@ module dce_scheduler (
   assign shift = slot_run && ((slot_ph == 3'd2) || (slot_ph == 3'd5));
 
   // FRESH LOCK
-  // An outage event in the cycle that enters RUN clears the flag, because the lock was made on
-  // the settings that the event replaces.
+  // A strobe error clears fresh in its own cycle too, because an error in the last cycle of OUTAGE
+  // must stop the move to BLIND at the end of that cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fresh <= 1'b0;
-    end else if (outage_event) begin
-      fresh <= 1'b0;
+      fresh_flag <= 1'b0;
+    end else if (drop) begin
+      fresh_flag <= 1'b0;
     end else if (enter_run) begin
-      fresh <= 1'b1;
+      fresh_flag <= 1'b1;
     end
   end
+
+  assign fresh = fresh_flag && !lock_miss;
 
   // CADENCE CHECK
   // The gap counters start saturated. A branch cannot fill its buffer without a strobe, so the

@@ -132,6 +132,8 @@ module wren_dce #(
   logic [4:0]  ki2;
   logic [3:0]  init_main;
   logic [11:0] init_coef;
+  logic [3:0]  start_main;
+  logic [11:0] start_coef;
   logic [15:0] disp_thr;
   logic [15:0] dwell;
   logic [15:0] mse_lock;
@@ -224,8 +226,8 @@ module wren_dce #(
     .upd_en       (upd_en),
     .tap_load     (state == 2'd0 || shape_load),
     .start_shape  (shape_load ? start_shape : 2'd0),
-    .init_main    (init_main),
-    .init_coef    (init_coef),
+    .init_main    (start_main),
+    .init_coef    (start_coef),
     .near_i       (near_i),
     .near_q       (near_q),
     .mon_sel      (mon_sel),
@@ -420,6 +422,8 @@ module wren_dce #(
     .ki2          (ki2),
     .init_main    (init_main),
     .init_coef    (init_coef),
+    .start_main   (start_main),
+    .start_coef   (start_coef),
     .disp_thr     (disp_thr),
     .dwell        (dwell),
     .mse_lock     (mse_lock),

@@ -34,6 +34,12 @@ module area_array_claims #(
               == area_array_unit_miter.revision.u_sched.start_count);
       assert (area_array_unit_miter.base.u_sched.fresh
               == area_array_unit_miter.revision.u_sched.fresh);
+      assert (area_array_unit_miter.base.u_sched.fresh_flag
+              == area_array_unit_miter.revision.u_sched.fresh_flag);
+      assert (area_array_unit_miter.base.u_sched.gap0
+              == area_array_unit_miter.revision.u_sched.gap0);
+      assert (area_array_unit_miter.base.u_sched.gap1
+              == area_array_unit_miter.revision.u_sched.gap1);
       assert (phase <= 3'd5);
       assert (area_array_unit_miter.base_slot_run || (phase == 3'd0));
       if (phase == 3'd3) begin

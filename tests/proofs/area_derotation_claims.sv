@@ -154,6 +154,12 @@ module area_derotation_claims (
               == area_derotation_unit_miter.revision.u_sched.start_count);
       assert (area_derotation_unit_miter.base.u_sched.fresh
               == area_derotation_unit_miter.revision.u_sched.fresh);
+      assert (area_derotation_unit_miter.base.u_sched.fresh_flag
+              == area_derotation_unit_miter.revision.u_sched.fresh_flag);
+      assert (area_derotation_unit_miter.base.u_sched.gap0
+              == area_derotation_unit_miter.revision.u_sched.gap0);
+      assert (area_derotation_unit_miter.base.u_sched.gap1
+              == area_derotation_unit_miter.revision.u_sched.gap1);
       assert (phase <= 3'd5);
       assert (area_derotation_unit_miter.base_slot_run || (phase == 3'd0));
       assert (area_derotation_unit_miter.revision.u_carrier.u_derotator.rotating

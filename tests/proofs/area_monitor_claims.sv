@@ -144,6 +144,12 @@ module area_monitor_claims (
               == area_monitor_unit_miter.revision.u_sched.start_count);
       assert (area_monitor_unit_miter.base.u_sched.fresh
               == area_monitor_unit_miter.revision.u_sched.fresh);
+      assert (area_monitor_unit_miter.base.u_sched.fresh_flag
+              == area_monitor_unit_miter.revision.u_sched.fresh_flag);
+      assert (area_monitor_unit_miter.base.u_sched.gap0
+              == area_monitor_unit_miter.revision.u_sched.gap0);
+      assert (area_monitor_unit_miter.base.u_sched.gap1
+              == area_monitor_unit_miter.revision.u_sched.gap1);
       assert (phase <= 3'd5);
       assert (area_monitor_unit_miter.base_slot_run || (phase == 3'd0));
       assert (area_monitor_unit_miter.revision.u_error.dispersion_i

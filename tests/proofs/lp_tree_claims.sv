@@ -26,6 +26,12 @@ module lp_tree_claims #(
               == lp_array_unit_miter.revision.u_sched.start_count);
       assert (lp_array_unit_miter.base.u_sched.fresh
               == lp_array_unit_miter.revision.u_sched.fresh);
+      assert (lp_array_unit_miter.base.u_sched.fresh_flag
+              == lp_array_unit_miter.revision.u_sched.fresh_flag);
+      assert (lp_array_unit_miter.base.u_sched.gap0
+              == lp_array_unit_miter.revision.u_sched.gap0);
+      assert (lp_array_unit_miter.base.u_sched.gap1
+              == lp_array_unit_miter.revision.u_sched.gap1);
       assert (lp_array_unit_miter.base_slot_ph <= 3'd5);
       assert (lp_array_unit_miter.base_slot_run || (lp_array_unit_miter.base_slot_ph == 3'd0));
     end
