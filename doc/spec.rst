@@ -187,7 +187,8 @@ tap can sit between two symbols, from where the multimodulus update takes far
 longer than the recovery budget. Over the first 256 BLIND symbols after OUTAGE,
 which adapt as usual, two sums therefore measure where the peaks fall against
 tap ``m = INIT.main``. At ``P`` of each of these symbols, with
-``|v| = |vr| + |vi|`` and ``(l, c, e)`` the samples ``x_b[m - 1 .. m + 1]``::
+``|v| = |vr| + |vi|`` and ``(l, c, e)`` the upper six bits (``x >>> 4``) of the
+samples ``x_b[m - 1 .. m + 1]``::
 
     peak    <- peak    + sum over b of ( |c| - |l| )
     between <- between + sum over b of ( |c + l| - |c + e| )

@@ -232,7 +232,9 @@ module dce_model #(
   // START PHASE
   localparam int START_SYMBOLS = 256;
   logic        settle;
+  logic        reload_due;
   logic        reloaded;
+  int          chosen_shape;
   int          settle_count;
   longint      peak_sum;
   longint      between_sum;
@@ -295,26 +297,28 @@ module dce_model #(
   assign sym_fault = out_fault;
 
   // START PHASE TERMS
-  // x_b[0..2] stand for the samples around an odd INIT.main and x_b[1..3] for an even one.
+  // x_b[0..2] stand for the samples around an odd INIT.main and x_b[1..3] for an even one. The
+  // sums take the upper six bits of each sample.
   function automatic longint magnitude(longint re, longint im);
     return absl(re) + absl(im);
   endfunction
 
-  function automatic longint peak_term();
-    longint total = 0;
-    int     later = (init_main % 2 == 1) ? 0 : 1;
-    for (int b = 0; b < 2; b++)
-      total += magnitude(line_i[b][later + 1], line_q[b][later + 1]) - magnitude(line_i[b][later], line_q[b][later]);
-    return total;
+  function automatic longint upper(longint sample);
+    return sample >>> 4;
   endfunction
 
-  function automatic longint between_term();
-    longint total = 0;
-    int     later = (init_main % 2 == 1) ? 0 : 1;
-    for (int b = 0; b < 2; b++)
-      total += magnitude(line_i[b][later + 1] + line_i[b][later], line_q[b][later + 1] + line_q[b][later])
-             - magnitude(line_i[b][later + 1] + line_i[b][later + 2], line_q[b][later + 1] + line_q[b][later + 2]);
-    return total;
+  function automatic longint peak_term(int b);
+    int later = (init_main % 2 == 1) ? 0 : 1;
+    return magnitude(upper(line_i[b][later + 1]), upper(line_q[b][later + 1]))
+         - magnitude(upper(line_i[b][later]), upper(line_q[b][later]));
+  endfunction
+
+  function automatic longint between_term(int b);
+    int later = (init_main % 2 == 1) ? 0 : 1;
+    return magnitude(upper(line_i[b][later + 1]) + upper(line_i[b][later]),
+                     upper(line_q[b][later + 1]) + upper(line_q[b][later]))
+         - magnitude(upper(line_i[b][later + 1]) + upper(line_i[b][later + 2]),
+                     upper(line_q[b][later + 1]) + upper(line_q[b][later + 2]));
   endfunction
 
   // 0: tap INIT.main; 1: one sample later; 2: half a sample later; 3: half a sample earlier
@@ -335,12 +339,8 @@ module dce_model #(
     endcase
   endfunction
 
-  function automatic logic reloading();
-    return settle && state != OUTAGE && settle_count == START_SYMBOLS && start_shape() != 0;
-  endfunction
-
   function automatic logic adapt();
-    return !reloading() && !reloaded;
+    return !reload_due && !reloaded;
   endfunction
 
   // The shape takes INIT as it stands from the next cycle, as the start values do.
@@ -517,7 +517,9 @@ module dce_model #(
       mode_c      <= OUTAGE;
 
       settle       <= 1'b1;
+      reload_due   <= 1'b0;
       reloaded     <= 1'b0;
+      chosen_shape <= 0;
       settle_count <= 0;
       peak_sum     <= 0;
       between_sum  <= 0;
@@ -1037,26 +1039,34 @@ module dce_model #(
       end
 
       // START PHASE
-      // Sums over the first START_SYMBOLS BLIND symbols after OUTAGE. A shape other than the
-      // start tap is loaded in ph 5 of the last one, after any update of that cycle, and clears
-      // the dwell count.
+      // Sums over the first START_SYMBOLS BLIND symbols after OUTAGE, branch 0
+      // in ph 0 and branch 1 in ph 1. A shape other than the start tap is
+      // chosen in ph 2 of the last one and loaded in its ph 5, after any
+      // update of that cycle, and the load clears the dwell count.
       if (ph == 3)
-        reloaded <= reloading();
+        reloaded <= reload_due;
+      if (state == OUTAGE || ph == 5) begin
+        reload_due <= 1'b0;
+      end else if (settle && ph == 2 && settle_count == START_SYMBOLS) begin
+        reload_due   <= start_shape() != 0;
+        chosen_shape <= start_shape();
+      end
+      if (reload_due && ph == 5 && state != OUTAGE) begin
+        load_shape(chosen_shape, start_main, start_coef);
+        dwell_count <= 0;
+      end
       if (state == OUTAGE) begin
         settle       <= 1'b1;
         settle_count <= 0;
         peak_sum     <= 0;
         between_sum  <= 0;
-      end else if (settle && ph == 0) begin
-        settle_count <= settle_count + 1;
-        peak_sum     <= peak_sum + peak_term();
-        between_sum  <= between_sum + between_term();
+      end else if (settle && (ph == 0 || ph == 1)) begin
+        if (ph == 0)
+          settle_count <= settle_count + 1;
+        peak_sum    <= peak_sum + peak_term(ph);
+        between_sum <= between_sum + between_term(ph);
       end else if (settle && ph == 5 && settle_count == START_SYMBOLS) begin
         settle <= 1'b0;
-        if (reloading()) begin
-          load_shape(start_shape(), start_main, start_coef);
-          dwell_count <= 0;
-        end
       end
 
       // OUTAGE OVERRIDE

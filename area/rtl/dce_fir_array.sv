@@ -20,8 +20,8 @@ module dce_fir_array #(
   input  logic [1:0]               start_shape,
   input  logic [3:0]               init_main,
   input  logic [11:0]              init_coef,
-  output logic [79:0]              near_i,    // x_b[0..3] of both branches
-  output logic [79:0]              near_q,
+  output logic [47:0]              near_i,    // x_b[0..3][9:4] of both branches
+  output logic [47:0]              near_q,
   input  logic [4:0]               mon_sel,
   output logic [11:0]              mon_cr,
   output logic [11:0]              mon_ci,
@@ -111,8 +111,8 @@ module dce_fir_array #(
 
   for (genvar b = 0; b < 2; b++) begin : g_near
     for (genvar j = 0; j < 4; j++) begin : g_sample
-      assign near_i[40*b + 10*j +: 10] = line_i[b][j];
-      assign near_q[40*b + 10*j +: 10] = line_q[b][j];
+      assign near_i[24*b + 6*j +: 6] = line_i[b][j][9:4];
+      assign near_q[24*b + 6*j +: 6] = line_q[b][j][9:4];
     end
   end
 

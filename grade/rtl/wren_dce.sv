@@ -85,8 +85,8 @@ module wren_dce #(
   logic [3:0]  upd_en;
 
   // START PHASE
-  logic [79:0] near_i;
-  logic [79:0] near_q;
+  logic [47:0] near_i;
+  logic [47:0] near_q;
   logic        shape_load;
   logic [1:0]  start_shape;
   logic        adapt;
