@@ -161,9 +161,10 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.sha256
 	@grep -h '^grt' $(FLOW_DIR)/grt.log
 
 # DETAILED ROUTE, FILL
-# A grade may name a repair stage on the routed database (ROUTE_ECO), which rewrites the final
-# database, netlist and parasitics.
-ROUTE_ECO :=
+# The repair stage on the routed database (ROUTE_ECO) rewrites the final database, netlist and
+# parasitics. Every build runs it since the base with the start phase left two scan-enable pins
+# over the slew limit at sign-off (run r45).
+ROUTE_ECO := flow/route_eco.tcl
 $(FLOW_DIR)/route.sha256: FORCE | $(FLOW_DIR)/grt.odb
 	$(call write_stamp,$(FLOW_DIR)/grt.odb flow/route.tcl $(ROUTE_ECO) $(TIMING_INPUTS),$(LAYOUT))
 

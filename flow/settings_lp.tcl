@@ -33,4 +33,6 @@ set cts_tap_leaf_upsize 1
 # the filter band, at (1552, 1090) um, one track over the held-back capacity of met3. The speed
 # grade and the spare base met the same single edges, and their detailed routes found every track
 # that the global route counted, so met3 and met4 give the router their full tracks here as well.
-set grt_layer_adjustments {met1 0.25 met2 0.15 met3 0.0 met4 0.0}
+# With the start phase, one horizontal edge over tap 6 of the filter array stood at its last track
+# (run r45). met1 holds back a fifth, as in the area-recovery revision.
+set grt_layer_adjustments {met1 0.20 met2 0.15 met3 0.0 met4 0.0}
