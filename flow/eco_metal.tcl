@@ -99,6 +99,64 @@ set substitutes {
     or2b {nand2b {A A_N B_N B X Y}}
 }
 
+# DECOMPOSITION
+# A patch cell whose function no free spare has, of its own or as a substitute, is rebuilt from
+# functions of the spare mix. Synthesis of the ECO netlist with the start phase chose two nor4, an
+# a2111oi and an o22ai for the phase detector's cone (run r45), which no cluster holds. Each entry
+# gives the cell's output pin and its parts: a function, its input pins with their sources (the
+# cell's own pins or an earlier part's result), its output pin and its result, where out is the
+# cell's output net.
+set decompositions {
+    nor4 {Y {{nor2 {A A B B} Y first} {nor2 {A C B D} Y second} {and2 {A first B second} X out}}}
+    a2111oi {Y {{a21oi {A1 A1 A2 A2 B1 B1} Y first} {nor2 {A C1 B D1} Y second} {and2 {A first B second} X out}}}
+    o22ai {Y {{or2 {A B1 B B2} X first} {o21ai {A1 A1 A2 A2 B1 first} Y out}}}
+}
+proc has_spare {function} {
+    global free substitutes
+    if {[dict exists $free $function]} { return 1 }
+    if {[dict exists $substitutes $function]} {
+        foreach {other pins} [dict get $substitutes $function] {
+            if {[dict exists $free $other]} { return 1 }
+        }
+    }
+    return 0
+}
+set expanded {}
+set internal_nets [dict create]
+foreach fields $patch_cells {
+    set name [lindex $fields 0]
+    set function [function_of [lindex $fields 1]]
+    if {[has_spare $function] || ![dict exists $decompositions $function]} {
+        lappend expanded $fields
+        continue
+    }
+    lassign [dict get $decompositions $function] output_pin parts
+    set nets [dict create {*}[lrange $fields 2 end]]
+    set results [dict create out [dict get $nets $output_pin]]
+    set index 0
+    foreach part $parts {
+        lassign $part part_function inputs part_output result
+        if {![dict exists $results $result]} {
+            dict set results $result ${name}_$result
+            dict set internal_nets ${name}_$result 1
+        }
+        set part_fields [list ${name}_part$index sky130_fd_sc_hd__${part_function}_2]
+        foreach {pin source} $inputs {
+            lappend part_fields $pin [expr {[dict exists $results $source] ? [dict get $results $source] : [dict get $nets $source]}]
+        }
+        lappend part_fields $part_output [dict get $results $result]
+        lappend expanded $part_fields
+        incr index
+    }
+    puts "eco: $name ($function) rebuilt from [llength $parts] spare functions"
+}
+set patch_cells $expanded
+# The nets between the parts of one rebuilt cell weigh ten times as much as others, so that the
+# parts share a cluster. With a weight of one, a nor4's first nor2 went to a cluster near its
+# inputs and its and2 to one near its loads, and the net between them broke the met2 antenna
+# rule (run r45).
+set internal_weight 10
+
 # ASSIGNMENT
 # A spare's cost is the wire that it adds: to the nearest pin of each net that it joins, to the
 # spares of patch cells already placed on its other nets, and to the registers that it is to
@@ -143,7 +201,7 @@ proc net_weight {net_name} {
     return $weight
 }
 proc spare_cost {fields x y} {
-    global patch_cells mapping registers_on
+    global patch_cells mapping registers_on internal_nets internal_weight
     set cost 0
     set terms 0
     foreach {pin net_name} [lrange $fields 2 end] {
@@ -159,7 +217,8 @@ proc spare_cost {fields x y} {
             if {$other_name eq [lindex $fields 0] || ![dict exists $mapping $other_name]} continue
             if {[lsearch -exact [lrange $other 2 end] $net_name] < 0} continue
             lassign [[lindex [dict get $mapping $other_name] 0] getLocation] px py
-            incr cost [expr {abs($px - $x) + abs($py - $y)}]
+            set weight [expr {[dict exists $internal_nets $net_name] ? $internal_weight : 1}]
+            incr cost [expr {$weight * (abs($px - $x) + abs($py - $y))}]
             incr terms
         }
         if {[dict exists $registers_on $net_name]} {
@@ -348,8 +407,12 @@ puts "eco: [llength $used_spares] spares used for [llength $patch_cells] patch c
 # for its old loads too: in the second attempt (run r25) z_q[7], from an sdfrtp_1, took 1.44 ns
 # into 0.08 pF and cost a monitor path 0.3 ns. Where a new load lies far from every pin that the
 # net had, a free spare buffer near the driver takes the new loads, so that the old net gains one
-# short branch only.
+# short branch only. A long new branch is also a long wire on gates with no diffusion of their own:
+# in the first route of the start-phase netlist (run r45) a 131 um branch from an inv_2 broke the
+# met2 side-area rule (411 against 400), so any driver is isolated beyond antenna_distance. Where
+# no buffer is free within reach, a free and2 with both inputs on the net stands in for one.
 set isolate_distance [expr {int(40 * $dbu)}]
+set antenna_distance [expr {int(80 * $dbu)}]
 set buffer_reach [expr {int(80 * $dbu)}]
 set isolated 0
 foreach net_name [dict keys $start_pins] {
@@ -361,7 +424,7 @@ foreach net_name [dict keys $start_pins] {
     }
     if {$driver eq "" || [string match spare_* [[$driver getInst] getName]]} continue
     set master [[$driver getInst] getMaster]
-    if {![$master isSequential] && ![regexp {_[01]$} [$master getName]]} continue
+    set reach [expr {[$master isSequential] || [regexp {_[01]$} [$master getName]] ? $isolate_distance : $antenna_distance}]
     lassign [[$driver getInst] getLocation] driver_x driver_y
     set far {}
     foreach iterm [$net getITerms] {
@@ -374,30 +437,37 @@ foreach net_name [dict keys $start_pins] {
             set distance [expr {abs($x - $px) + abs($y - $py)}]
             if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
         }
-        if {$nearest > $isolate_distance} { lappend far $iterm }
+        if {$nearest > $reach} { lappend far $iterm }
     }
     if {![llength $far]} continue
     set buffer ""
-    set best 0
-    foreach spare [expr {[dict exists $free buf] ? [dict get $free buf] : {}}] {
-        if {[dict exists $taken [$spare getName]]} continue
-        lassign [$spare getLocation] x y
-        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-        if {$buffer eq "" || $distance < $best} { set buffer $spare; set best $distance }
+    foreach function {buf and2} {
+        set best 0
+        foreach spare [expr {[dict exists $free $function] ? [dict get $free $function] : {}}] {
+            if {[dict exists $taken [$spare getName]]} continue
+            lassign [$spare getLocation] x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$buffer eq "" || $distance < $best} { set buffer $spare; set best $distance }
+        }
+        if {$buffer ne "" && $best <= $buffer_reach} break
+        set buffer ""
     }
-    if {$buffer eq "" || $best > $buffer_reach} {
-        puts "eco: no free spare buffer within reach of [[$driver getInst] getName] for net $net_name"
+    if {$buffer eq ""} {
+        puts "eco: no free spare buffer or and2 within reach of [[$driver getInst] getName] for net $net_name"
         continue
     }
     dict set taken [$buffer getName] 1
     lappend used_spares $buffer
     $buffer setDoNotTouch 0
-    set input [$buffer findITerm A]
+    set inputs [lmap pin {A B} { $buffer findITerm $pin }]
+    set inputs [lsearch -all -inline -not -exact $inputs NULL]
     set output_net [[$buffer findITerm X] getNet]
-    foreach object [list [$input getNet] $output_net] { $object setDoNotTouch 0; record_net $object }
-    dict set touched_nets [[$input getNet] getName] 1
-    $input disconnect
-    $input connect $net
+    foreach object [list {*}[lmap input $inputs { $input getNet }] $output_net] { $object setDoNotTouch 0; record_net $object }
+    foreach input $inputs {
+        dict set touched_nets [[$input getNet] getName] 1
+        $input disconnect
+        $input connect $net
+    }
     foreach iterm $far {
         $iterm disconnect
         $iterm connect $output_net
