@@ -442,3 +442,27 @@ Latency
 A soft symbol leaves 12 cycles after the strobe of its last sample on the
 reference branch, for every symbol, skew setting and strobe phase. The modem's
 frame timing may rely on that figure.
+
+Outage recovery
+===============
+
+After an outage the block reaches DD2 within 8,000 symbols at either pairing of
+a symbol's two samples, with the samples on the pulse peaks or between them.
+The figure holds for 256-QAM at a sample rms of 120 per axis with the settings
+of the testbench's recovery run:
+
+========  ==============  =================================================
+register  value           fields
+========  ==============  =================================================
+STEP      0x00000504      mu_blind 4, mu_dd 5
+LOOP      0x0C050A03      kp1 3, ki1 10, kp2 5, ki2 12
+HANDOVER  0x03E834BC      disp_thr 13,500, dwell 1,000
+LOCK      0x2EE00960      mse_lock 2,400, mse_loss 12,000
+INIT      0x04CC0005      main 5, coef 1,228
+========  ==============  =================================================
+
+The first 256 BLIND symbols after each outage also measure where the pulse
+peaks fall (specification, Tap update), and they count towards the figure. The
+README gives each build's worst phase. With ``mu_blind`` at 6 (``STEP``
+0x00000706) the recovery misses 8,000 symbols when the samples fall between the
+peaks (run r45).

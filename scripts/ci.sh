@@ -65,7 +65,9 @@ lane_flow() {
     step 3 xcheck make xcheck
     step 3 regcheck make regcheck
     step 3 registers make registers-check lp-registers-check
-    step 3 control make control-check lp-control-check
+    step 3 control make control-check lp-control-check grade-control-check
+    step 3 requests make requests-check lp-requests-check grade-requests-check sram2k-requests-check \
+        area-requests-check
     step 3 datapath make datapath-check lp-datapath-check
     step 3 scan make scan-sim
     step 3 checks-fail make checks-fail
@@ -86,7 +88,7 @@ lane_flow() {
 
 STEPS="function eco-sources eco-function corner-points grade-function lp-function sram2k-function grade-proofs
     lp-proofs sram2k-proofs flow equivalence early spares-report-fails grade-checks lp-checks xcheck regcheck
-    registers control datapath scan checks-fail sram2k-checks sram2k-compare sram2k-flow sram2k-equivalence
+    registers control requests datapath scan checks-fail sram2k-checks sram2k-compare sram2k-flow sram2k-equivalence
     sram2k-early area-function area-proofs area-checks area-flow area-equivalence area-early"
 
 lane_function &
