@@ -11,7 +11,8 @@ release 1.2 start at F1, and those of the low-power revision at P1. The rows of
 the 2-kilobyte SRAM derivative's plan start at S1 (its review's cases D1 to D5, in
 that order), and the row of the review of release 1.3 is Q1. The rows of the
 review of release 1.4 start at B1, and those of the area-recovery revision's
-plan at A1.
+plan at A1. The rows of the outage-recovery and slot-counter faults found after
+release 1.4 start at O1.
 
 .. list-table::
    :header-rows: 1
@@ -707,3 +708,45 @@ plan at A1.
      - the revision has no pending row and passed under the release bars on
        its own (r43), so release 1.5 runs every build with ``--release``; that
        run is still to be made
+   * - O1
+     - The lock pairs a symbol's two samples either way, and the samples may
+       fall on the pulse peaks or between them. The single start tap then sat
+       between two symbols or a quarter symbol off the peak, and the recovery
+       took far over 8,000 symbols at three of four sample phases. The
+       recovery run had moved the channel so that the start tap held the peak.
+     - high
+     - A start phase over the first 256 BLIND symbols after OUTAGE measures
+       where the peaks fall and, unless they are on the start tap, reloads the
+       taps with a single tap one sample later or a half-sample interpolator
+       (specification, Tap update). The recovery run's STEP is 0x0504.
+     - the locked recovery run at four sample phases, worst 4,426 symbols on
+       the RTL (r45), and every build's sign-off bench
+   * - O2
+     - A SKEW write while a lock counted down to RUN kept the old reference
+       branch, and the symbols left 11 cycles after the new reference strobe.
+     - high
+     - An outage event drops a lock that has not entered RUN, with the
+       reference strobes seen before it (specification, Slot counter).
+     - ``make requests-check``, W in R + 7 to R + 9 (r45)
+   * - O3
+     - An INIT write in the last OUTAGE cycle never reached the taps, and any
+       OUTAGE write reached them in W + 2.
+     - medium
+     - The filter takes the start values that INIT holds from the next cycle.
+     - ``make requests-check``, W in R + 15 and R + 16 (r45)
+   * - O4
+     - A strobe phase change between a lock and the end of OUTAGE was never
+       seen, and the symbols left 11 or 13 cycles after the reference strobe.
+     - high
+     - A strobe error of either branch from the lock to the end of OUTAGE
+       drops the lock, and fresh reads clear in the error's own cycle.
+     - ``make requests-check``, the moves of the report; ``make
+       control-check`` (r45)
+   * - O5
+     - With ``clk`` below 1.5 times ``pclk``, a transfer that follows
+       ``rst_n`` at once can raise its request before the core's first sample,
+       which then never sees it low, and the bus hangs.
+     - low
+     - The interface notes give the limit: with a slower ``clk`` the first
+       transfer waits three ``clk`` cycles after ``rst_n``.
+     - reasoning from the RTL; not simulated at the slower clock

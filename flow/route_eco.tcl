@@ -67,6 +67,12 @@ foreach inst [$block getInsts] {
 puts "route_eco: $lifted decap and fill cells lifted"
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Setup is repaired on the routed wires to a small margin. With the start-phase netlist the spare
+# base and the area-recovery revision came out of routing 0.069 and 0.016 ns short on tap update
+# paths (run r45).
+set setup_margin 0.05
+repair_timing -setup -setup_margin $setup_margin
 foreach object $held { $object setDoNotTouch 1 }
 
 # LEGALIZATION

@@ -1,23 +1,23 @@
 name,figure,value
 wren_dce,bench_cycles_per_symbol,6
 wren_dce,bench_latency_cycles,12
-wren_dce,bench_recovery_symbols,2436
-wren_dce,cell_area_um2,461379
+wren_dce,bench_recovery_symbols,4426
+wren_dce,cell_area_um2,482908
 wren_dce,core_area_um2,3.69955e+06
 wren_dce,die_area_um2,3.81031e+06
 wren_dce,die_aspect,1.5741
-wren_dce,excepted_endpoints,1074
+wren_dce,excepted_endpoints,2082
 wren_dce,exceptions,16
-wren_dce,hold_slack_ns,0.102332
+wren_dce,hold_slack_ns,0.098702
 wren_dce,latency_spread_cycles,0
 wren_dce,max_delays_ns,13.3
 wren_dce,multicycles,-1
 wren_dce,period_ns,13.333
-wren_dce,power_mw,96.6299
-wren_dce,setup_slack_ns,0.593479
-wren_dce,synth_cells,40867
-wren_dce,timed_endpoints,18956
-wren_dce,wire_length_um,4.36115e+06
+wren_dce,power_mw,99.7805
+wren_dce,setup_slack_ns,0.389308
+wren_dce,synth_cells,41926
+wren_dce,timed_endpoints,19201
+wren_dce,wire_length_um,4.7406e+06
 wren_dce_83mhz,bench_cycles_per_symbol,6
 wren_dce_83mhz,bench_latency_cycles,12
 wren_dce_83mhz,bench_recovery_symbols,2472
