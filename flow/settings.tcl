@@ -62,10 +62,11 @@ set low_layer_nets {}                           ;# routed on low_layers only (fl
 set low_layer_pins {}
 set low_layers met1-met3
 # Share of each layer's tracks that global routing holds back (flow/global_route.tcl). With the
-# start phase's 1,060 more cells, holding back 5% of met3 and met4 left three or four horizontal
-# gcell edges one track over in the logic band, at another place after each placement change (run
-# r45). met3 and met4, the upper layers, give the router their full tracks, as in the speed grade.
-set grt_layer_adjustments {met1 0.25 met2 0.15 met3 0.0 met4 0.0}
+# start phase's 1,060 more cells, three horizontal gcell edges in the logic band stood one track
+# over, at another place after each placement change (run r45). met3 and met4, the upper layers,
+# give the router their full tracks, as in the speed grade, and met1 holds back a fifth, as in the
+# low-power and area-recovery revisions.
+set grt_layer_adjustments {met1 0.20 met2 0.15 met3 0.0 met4 0.0}
 
 # PLACEMENT
 # A global route of the placement, with 45, 35, 10 and 10 percent of the tracks on met1 to met4
@@ -85,10 +86,10 @@ set routability_target 0.75
 set carrier_units {u_carrier u_error u_monitor u_out}
 set carrier_density 0.40
 set carrier_band_share 0.6                      ;# share of the logic band height given to the region
-# Two of the three edges over capacity in the first route of the start-phase netlist lay within a
-# gcell west of the carrier region's edge, the spot that run r12 found marginal. Two gcells outside
-# the edge at 20% took them away (run r45).
-set carrier_edge_channel 13.8                   ;# um outside the region's west edge at the density below
+# A strip of two gcells at 20% outside the region's west edge cleared two edges there, but the
+# placement around it took the clock tree from 12 to 14 levels and the latest register to 4.406 ns
+# at ss, over the third of the period that the tree may take (run r45).
+set carrier_edge_channel 0.0                    ;# um outside the region's west edge at the density below
 set carrier_edge_density 20                     ;# percent
 # The APB bridge stands along the south edge next to its pins. The register file is left to the
 # placer, which puts it in the band beside the units that its settings feed: held to the south
