@@ -47,7 +47,11 @@ set cts_buffer_list {sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_4 sky130_fd_sc_
 # On the revision's netlist every edge left over, in eleven global routes, was a met1 edge one track
 # over the share that global routing may use, with free tracks, in a new place in each route (run
 # r43). met1 holds back a fifth of its tracks here in place of a quarter.
-set grt_layer_adjustments {met1 0.20 met2 0.15 met3 0.0 met4 0.0}
+# With the start phase, one vertical edge in the carrier region at (2163, 886) um stood one track
+# over (run r45), and met2 holds back a tenth, as in the 2 KB derivative. One horizontal edge above
+# the south macro row's pin edge, at (1445, 480) um, then stood one track over, and met1 holds back
+# 0.15 of its tracks.
+set grt_layer_adjustments {met1 0.15 met2 0.10 met3 0.0 met4 0.0}
 
 # AREA RECOVERY
 # Placement and the repairs give the slack that sign-off does not need back for cell area (the

@@ -18,5 +18,7 @@ set macro_channel 27.6
 # low-power revision met such edges too, and their detailed routes found every track that the
 # global route counted, so met3 and met4 give the router their full tracks here as well.
 # With the start phase, two met2 edges in the NCO table's cluster of the carrier region stood at
-# their last track (run r45), while met2 as a whole was at 41%. met2 holds back a tenth.
-set grt_layer_adjustments {met1 0.25 met2 0.10 met3 0.0 met4 0.0}
+# their last track (run r45), while met2 as a whole was at 41%. met2 holds back a tenth. Two
+# horizontal edges at (1383, 1038-1052) um then stood one track over, and met1 holds back a fifth,
+# as in the base.
+set grt_layer_adjustments {met1 0.20 met2 0.10 met3 0.0 met4 0.0}
