@@ -66,13 +66,35 @@ foreach inst [$block getInsts] {
 }
 puts "route_eco: $lifted decap and fill cells lifted"
 global_route -start_incremental
+
+# PORT BUFFERS
+# buffer_ports leaves out ports under case analysis, and the clock-tree stage's repair left the
+# reset synchronizer's test-mode select on the rst_n port net in the base with the start phase
+# (sign-off port_buffers, run r45), as in the spare base of run r25. Where such a port reaches a
+# cell other than a buffer, a buffer of its own takes the port's loads and is held from repair.
+set routed_port_buffers {rst_n}
+foreach port $routed_port_buffers {
+    set port_net [[$block findBTerm $port] getNet]
+    set bare 0
+    foreach iterm [$port_net getITerms] {
+        if {![regexp {__(buf|clkbuf)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$port_net getName] -buffer_name ${port}_port_buffer
+    foreach iterm [$port_net getITerms] { [$iterm getInst] setDoNotTouch 1; lappend held [$iterm getInst] }
+    $port_net setDoNotTouch 1
+    lappend held $port_net
+    puts "route_eco: $port buffered at the port"
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
-# Setup is repaired on the routed wires to a small margin. With the start-phase netlist the spare
-# base and the area-recovery revision came out of routing 0.069 and 0.016 ns short on tap update
-# paths (run r45).
+# Setup is repaired on the routed wires to a small margin, with the constraints' case analysis
+# back on scan_en: with the enable free the repair took shift paths for functional ones. With the
+# start-phase netlist the spare base and the area-recovery revision came out of routing 0.069 and
+# 0.016 ns short on tap update paths (run r45).
+read_timing_constraints
 set setup_margin 0.05
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 foreach object $held { $object setDoNotTouch 1 }
 
 # LEGALIZATION
