@@ -32,6 +32,13 @@ floorplan as the base, as the section on the speed grade below details.
 Which build to take
 ===================
 
+The figures in these notes are those of the layouts of release 1.4 and of the
+area-recovery revision's run r43. Every build has since been laid out again
+with the start phase and the slot-counter mends (run r45); those layouts are
+not yet in a release, and their sign-off figures are in the README. The views
+were written again from them, but the comparisons between builds below were
+not repeated.
+
 ==========================  ===============================================
 ``clk`` at the top level    build
 ==========================  ===============================================

@@ -95,7 +95,7 @@ found no difference at any port in 309,409 cycles. On the routed build the
 SRAM capture check passes at three corners for four macros and 40 registers,
 and so do the scan shift and the routed equivalence proof (run r38).
 
-.. image:: layout_sram2k.png
+.. image:: layout_sram2k_1_4.png
 
 *Routed 2 KB derivative (run r38), drawn by ``make sram2k-picture``.*
 

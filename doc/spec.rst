@@ -211,11 +211,13 @@ condition                                      peaks                   taps ``m-
 
 Every other tap is zero, and a shape tap outside ``0 .. N-1`` is left out. The
 four-tap shapes interpolate half a sample with weights ``-1, 9, 9, -1`` in
-sixteenths. A reload holds the broadcast update enable and the sequencer's
+sixteenths. A reload takes ``INIT`` as the start values do, the written values
+in the cycle of a write, and the sums read ``INIT.main`` as it stands at each
+``P``. A reload holds the broadcast update enable and the sequencer's
 comparison low in the two ``P + 9`` cycles around it, so the two symbols whose
 filter read the old taps neither update the new ones nor count towards the
-dwell, and it clears the dwell count. A move from DD1 or DD2 back to
-BLIND keeps the taps and runs no start phase.
+dwell, and it clears the dwell count. A move from DD1 or DD2 back to BLIND
+keeps the taps and runs no start phase.
 
 Carrier loop
 ============
@@ -608,7 +610,8 @@ signal              from       to          meaning
 ``mon_cr, _ci``     u_fir      u_monitor   coefficient pair of tap ``j``
 ``reg_sel[5:0]``    u_regs     u_fir       tap register read select
 ``reg_tap[19:0]``   u_fir      u_regs      selected tap register
-``near_i, _q``      u_fir      u_start     ``x_b[0..3]`` of both branches
+``near_i, _q``      u_fir      u_start     upper six bits of ``x_b[0..3]``,
+                                           both branches
 ``shape_load``      u_start    u_fir       load the start shape, in ``ph`` 5
 ``start_shape``     u_start    u_fir       the shape, valid with
                                            ``shape_load``
