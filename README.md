@@ -10,19 +10,19 @@ block at 75 MHz with an APB register interface at 40 MHz.
 
 ![Routed layout](doc/layout.png)
 
-*Routed base revision (run r15, `make picture`): SRAM buffers along the north
+*Routed base revision (run r45, `make picture`): SRAM buffers along the north
 and south edges, the filter array between them, the carrier region to the east.*
 
 ![Routed 2 KB derivative](doc/layout_sram2k.png)
 
-*Routed 2-kilobyte SRAM derivative (run r38, `make sram2k-picture`): each
+*Routed 2-kilobyte SRAM derivative (run r45, `make sram2k-picture`): each
 branch's I and Q macros face one channel, in a 6% smaller outline.*
 
 ![Routed area-recovery revision](doc/layout_area.png)
 
-*Routed area-recovery revision (run r43, `make area-picture`): the base
-function in 8% less cell area and a 12% smaller outline, the first two macros
-of each row facing one channel.*
+*Routed area-recovery revision (run r45, `make area-picture`): the base
+function in 13% less cell area than the base and a 12% smaller outline, the
+first two macros of each row facing one channel.*
 
 ## Builds and results
 
@@ -80,8 +80,10 @@ Each release note gives every build's figures by target and clock.
 - **1.1** (tag `v1.1`, run r24) adds the 83.33 MHz speed grade.
 - **1.0** (tag `v1.0`, runs r15 and r17) is the base and ECO revisions.
 
-The release notes (wren_dce release 1.0 to 1.4) say what each closed and
-left open. The integration notes say which build to take for which clock and
+The layouts of run r45, with the start phase and the slot-counter mends, are
+in no release. Release 1.5, which was to add the area-recovery revision, was
+not made. The release notes (wren_dce release 1.0 to 1.4) say what each closed
+and left open. The integration notes say which build to take for which clock and
 tape-out. No build has a `signoff/pending` row.
 
 ## Open items
@@ -98,10 +100,19 @@ tape-out. No build has a `signoff/pending` row.
   is frozen (run r19).
 - The grade's `write_imag` copy is an equivalent mutant by argument only, and
   its slot-phase proof runs at 12 taps per branch (run r23).
-- Global routing is marginal at the carrier region's west edge (run r12).
-- The metal-only ECO does not hold via3 and met4 (67 via3 cuts go). Its setup
-  margin is thin, +0.081 ns, and its stage now times it as sign-off does (runs
-  r26 and r29).
+- Global routing is marginal at the carrier region's west edge (run r12), and
+  with the start phase every build kept single gcell edges one track over,
+  cleared by the share of tracks held back (run r45). A low-density strip west
+  of the carrier region cleared two of them but added two levels to the clock
+  tree (run r45).
+- The metal-only ECO is not laid out on run r45's spare base. Its patch cells
+  outside the spare mix are now rebuilt from mix functions, and long new
+  branches are isolated, but one changed net, a 380 um scan-data net that the
+  change routes again on met1 to met3, breaks the met2 antenna rule (493
+  against 400). Metal bridges in the final session broke the routing, and a
+  route on met4 would give up holding via3 and met4. Its sign-off on the new
+  RTL is not run (run r45). In release 1.4 it did not hold via3 and met4 (67
+  via3 cuts go), with a setup margin of +0.081 ns (runs r26 and r29).
 - The metal-only ECO's wire splice joins ends by rules of its own, and the
   spare report finds tie cells by name (run r26).
 - In the low-power revision an enable held open restores the base's loads and
@@ -117,10 +128,9 @@ tape-out. No build has a `signoff/pending` row.
   ns (run r33). Its hand-off Liberty gave a minimum period of 13.338 ns at ss
   while the views took the layout tool's own parasitics; with sign-off's
   extraction it gives 13.116 ns (run r36).
-- The 2 KB derivative's hold margin at ff is +0.036 ns because the branch-1
-  sample registers sit late in the clock tree and the global-route repair
-  keeps only 0.05 ns of hold in hand (run r42). The released build is not
-  rebuilt.
+- The 2 KB derivative's hold margin at ff was +0.036 ns in release 1.4 because
+  the branch-1 sample registers sat late in the clock tree and the
+  global-route repair kept only 0.05 ns of hold in hand (run r42).
 - The derivative's delay proof replaces the APB bridge by wires and models the
   clock gates as open, and its comparison with the base does not cover scan
   shift, macro timing or a fall from DD1 to BLIND (run r42). Its seed-3 mutant
@@ -130,20 +140,45 @@ tape-out. No build has a `signoff/pending` row.
   clock edge. The views' clock-tree paths grew by up to 0.1 ns after run r36
   for a reason not examined (run r42).
 
-- The area-recovery revision passed sign-off under the release bars on its own
-  (run r43), but release 1.5, the release run of all eight builds from a fresh
-  clone, is still to be made.
-- The revision's cell area rests on one layout: from the same placement, a
-  different clock tree gave 16,000 um2 more after the repairs (run r43). A
-  change of its RTL or settings must be judged on a new routed figure.
+- The area-recovery revision's cell area rests on one layout: from the same
+  placement, a different clock tree gave 16,000 um2 more after the repairs (run
+  r43). With the start phase it holds 432,774 um2 against the limit of 438,000
+  (run r45).
 - The revision's global routes were marginal: single met1 edges one track over
   moved about from run to run, and its settings hold back fewer met1 tracks
   and place at a lower density than the base's (runs r41, r43).
-- The revision's setup margin is +0.294 ns and its paths between `clk` and
-  `pclk` +0.697 ns, against the base's +0.593 and +2.253 ns (run r43).
+- The revision's setup margin is +0.253 ns and its paths between `clk` and
+  `pclk` +0.552 ns, against the base's +0.611 and +0.738 ns (run r45).
 - The revision's array proof runs at 4 taps per branch, its top level is not
   proved against the base's, and its seed-3 mutant draw fails as the base's
   does (run r44).
+
+- The start phase was run at the locked testbench's four sample phases (the
+  peaks on either sample and halfway between them) and seeds 2 to 5 and 7,
+  not at other sample offsets or channels. Its recovery figure holds with the
+  recovery run's STEP of 0x0504; with ``mu_blind`` 6 the two phases between
+  the peaks miss 8,000 symbols. Over the seeds the worst phase took up to
+  6,696 symbols (run r45).
+- The start phase costs about 725 cells, and where the peaks are not on the
+  start tap its reload throws away the adaptation of the first 256 BLIND
+  symbols after an outage. The base's routed cells grew from 461,379 to
+  495,695 um2 and its power from 96.63 to 101.18 mW; no limit binds the
+  base's area or power (run r45).
+- The control check's former bad case, a lock taken while the lock counts
+  down, cannot be caught under the new lock rule, since a re-lock one cycle
+  later needs reference strobes in two cycles in a row, itself a strobe
+  error. If
+  sign-off's mutant draw picks it, it survives (run r45).
+- The eco-equivalence bad case (the base netlist against the ECO RTL) now ends
+  with no answer: the prover names the 17 differing error-register inputs but
+  finds no trace from reset within its budget, so `make routed-checks-fail`
+  fails there (run r45).
+- The model loads the macro's last word on a colliding read that finds the
+  branch filled where the RTL keeps the capture register; this was found by
+  reading both files and is not simulated.
+- The routed repair stage repairs setup with scan_en under case analysis, and
+  slew and capacitance with it free; its setup repair found nothing to do in
+  the base (run r45).
 
 ## Repository
 
