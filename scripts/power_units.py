@@ -212,6 +212,7 @@ UNITS = [
     "delay lines",
     "adder trees",
     "combiner and rest of u_fir",
+    "start phase",
     "derotator",
     "slicer",
     "phase detector",
@@ -237,6 +238,7 @@ HIERARCHY = [
     (r"u_fir\.g_line\[\d+\]\.", "delay lines"),
     (r"u_fir\.u_tree[01]\.", "adder trees"),
     (r"u_fir\.", "combiner and rest of u_fir"),
+    (r"u_start\.", "start phase"),
     (r"u_carrier\.u_derotator\.", "derotator"),
     (r"u_carrier\.u_slicer\.", "slicer"),
     (r"u_carrier\.u_phase_detector\.", "phase detector"),
@@ -250,7 +252,7 @@ HIERARCHY = [
     (r"u_regs\.", "register file"),
     (r"u_apb\.", "APB bridge"),
 ]
-ADDED = re.compile(r"(rebuffer|remap|load_slew|max_cap|hold|antbuf|antload|input|output|split|clone|wire)\d+$")
+ADDED = re.compile(r"(rebuffer|remap|load_slew|max_cap|hold|antbuf|antload|input|output|split|clone|wire|\w+_port_buffer)\d+$")
 TAP = re.compile(r"(u_fir\.g_tap\[\d+\]\.u_tap)\.")
 REPEATER = re.compile(r"__(buf|clkbuf|inv|clkinv|bufinv|bufbuf|dlygate\w*|clkdlybuf\w*)_\d+$")
 
