@@ -272,6 +272,8 @@ module control_tb;
     run_lock("strobe every cycle on branch 1", 1'b1, 40'hff_ffff_ffff, 40'h49_2492_4924, PATTERN_LENGTH, NO_EVENT);
     run_lock("two strobes in three cycles", 1'b0, 40'hdb_6db6_db6d, 40'h0, PATTERN_LENGTH, NO_EVENT);
     run_lock("two strobes in three cycles, shifted", 1'b0, 40'hb6_db6d_b6d8, 40'h0, PATTERN_LENGTH, NO_EVENT);
+    run_lock("a lone reference strobe", 1'b0, 40'h00_0000_0010, 40'h0, PATTERN_LENGTH, NO_EVENT);
+    run_lock("two reference strobes three cycles apart", 1'b0, 40'h00_0000_0090, 40'h0, PATTERN_LENGTH, NO_EVENT);
     run_lock("clean cadence on both branches", 1'b0, every_third(0, 39), every_third(1, 39), PATTERN_LENGTH,
              NO_EVENT);
 
