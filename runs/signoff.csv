@@ -2,22 +2,22 @@ name,figure,value
 wren_dce,bench_cycles_per_symbol,6
 wren_dce,bench_latency_cycles,12
 wren_dce,bench_recovery_symbols,4426
-wren_dce,cell_area_um2,482908
+wren_dce,cell_area_um2,495695
 wren_dce,core_area_um2,3.69955e+06
 wren_dce,die_area_um2,3.81031e+06
 wren_dce,die_aspect,1.5741
 wren_dce,excepted_endpoints,2082
 wren_dce,exceptions,16
-wren_dce,hold_slack_ns,0.098702
+wren_dce,hold_slack_ns,0.08922
 wren_dce,latency_spread_cycles,0
 wren_dce,max_delays_ns,13.3
 wren_dce,multicycles,-1
 wren_dce,period_ns,13.333
-wren_dce,power_mw,99.7805
-wren_dce,setup_slack_ns,0.389308
+wren_dce,power_mw,101.178
+wren_dce,setup_slack_ns,0.610628
 wren_dce,synth_cells,41926
 wren_dce,timed_endpoints,19201
-wren_dce,wire_length_um,4.7406e+06
+wren_dce,wire_length_um,4.86418e+06
 wren_dce_83mhz,bench_cycles_per_symbol,6
 wren_dce_83mhz,bench_latency_cycles,12
 wren_dce_83mhz,bench_recovery_symbols,2472
@@ -39,43 +39,43 @@ wren_dce_83mhz,timed_endpoints,20166
 wren_dce_83mhz,wire_length_um,5.23591e+06
 wren_dce_area,bench_cycles_per_symbol,6
 wren_dce_area,bench_latency_cycles,12
-wren_dce_area,bench_recovery_symbols,2436
-wren_dce_area,cell_area_um2,424567
+wren_dce_area,bench_recovery_symbols,4426
+wren_dce_area,cell_area_um2,432774
 wren_dce_area,core_area_um2,3.24416e+06
 wren_dce_area,die_area_um2,3.34771e+06
 wren_dce_area,die_aspect,1.55751
-wren_dce_area,excepted_endpoints,1074
+wren_dce_area,excepted_endpoints,2082
 wren_dce_area,exceptions,16
-wren_dce_area,hold_slack_ns,0.082498
+wren_dce_area,hold_slack_ns,0.079772
 wren_dce_area,latency_spread_cycles,0
 wren_dce_area,max_delays_ns,13.3
 wren_dce_area,multicycles,-1
 wren_dce_area,period_ns,13.333
-wren_dce_area,power_mw,92.3223
-wren_dce_area,setup_slack_ns,0.294369
-wren_dce_area,synth_cells,40089
-wren_dce_area,timed_endpoints,17531
-wren_dce_area,wire_length_um,4.2421e+06
+wren_dce_area,power_mw,91.4854
+wren_dce_area,setup_slack_ns,0.252788
+wren_dce_area,synth_cells,39302
+wren_dce_area,timed_endpoints,17776
+wren_dce_area,wire_length_um,4.22196e+06
 wren_dce_eco,bench_cycles_per_symbol,6
 wren_dce_eco,bench_latency_cycles,12
-wren_dce_eco,bench_recovery_symbols,2572
-wren_dce_eco,cell_area_um2,461619
+wren_dce_eco,bench_recovery_symbols,4427
+wren_dce_eco,cell_area_um2,495889
 wren_dce_eco,core_area_um2,3.69955e+06
 wren_dce_eco,die_area_um2,3.81031e+06
 wren_dce_eco,die_aspect,1.5741
-wren_dce_eco,eco_disturbance,38
-wren_dce_eco,excepted_endpoints,1074
+wren_dce_eco,eco_disturbance,32
+wren_dce_eco,excepted_endpoints,2082
 wren_dce_eco,exceptions,16
-wren_dce_eco,hold_slack_ns,0.102332
+wren_dce_eco,hold_slack_ns,0.08922
 wren_dce_eco,latency_spread_cycles,0
 wren_dce_eco,max_delays_ns,13.3
 wren_dce_eco,multicycles,-1
 wren_dce_eco,period_ns,13.333
-wren_dce_eco,power_mw,97.0349
-wren_dce_eco,setup_slack_ns,0.56542
-wren_dce_eco,synth_cells,40599
-wren_dce_eco,timed_endpoints,18956
-wren_dce_eco,wire_length_um,4.36378e+06
+wren_dce_eco,power_mw,101.642
+wren_dce_eco,setup_slack_ns,0.610628
+wren_dce_eco,synth_cells,42018
+wren_dce_eco,timed_endpoints,19201
+wren_dce_eco,wire_length_um,4.86592e+06
 wren_dce_eco_metal,bench_cycles_per_symbol,6
 wren_dce_eco_metal,bench_latency_cycles,12
 wren_dce_eco_metal,bench_recovery_symbols,2572
@@ -97,23 +97,23 @@ wren_dce_eco_metal,timed_endpoints,19076
 wren_dce_eco_metal,wire_length_um,4.55266e+06
 wren_dce_lp,bench_cycles_per_symbol,6
 wren_dce_lp,bench_latency_cycles,12
-wren_dce_lp,bench_recovery_symbols,2436
-wren_dce_lp,cell_area_um2,449869
+wren_dce_lp,bench_recovery_symbols,4426
+wren_dce_lp,cell_area_um2,465899
 wren_dce_lp,core_area_um2,3.69955e+06
 wren_dce_lp,die_area_um2,3.81031e+06
 wren_dce_lp,die_aspect,1.5741
-wren_dce_lp,excepted_endpoints,1074
+wren_dce_lp,excepted_endpoints,2082
 wren_dce_lp,exceptions,16
-wren_dce_lp,hold_slack_ns,0.079024
+wren_dce_lp,hold_slack_ns,0.101654
 wren_dce_lp,latency_spread_cycles,0
 wren_dce_lp,max_delays_ns,13.3
 wren_dce_lp,multicycles,-1
 wren_dce_lp,period_ns,13.333
-wren_dce_lp,power_mw,72.9941
-wren_dce_lp,setup_slack_ns,0.219695
-wren_dce_lp,synth_cells,40648
-wren_dce_lp,timed_endpoints,18904
-wren_dce_lp,wire_length_um,4.36586e+06
+wren_dce_lp,power_mw,75.4008
+wren_dce_lp,setup_slack_ns,0.296371
+wren_dce_lp,synth_cells,41638
+wren_dce_lp,timed_endpoints,19149
+wren_dce_lp,wire_length_um,4.69358e+06
 wren_dce_spares,bench_cycles_per_symbol,6
 wren_dce_spares,bench_latency_cycles,12
 wren_dce_spares,bench_recovery_symbols,2436
@@ -135,20 +135,20 @@ wren_dce_spares,timed_endpoints,19076
 wren_dce_spares,wire_length_um,4.5497e+06
 wren_dce_sram2k,bench_cycles_per_symbol,6
 wren_dce_sram2k,bench_latency_cycles,12
-wren_dce_sram2k,bench_recovery_symbols,2436
-wren_dce_sram2k,cell_area_um2,463585
+wren_dce_sram2k,bench_recovery_symbols,4426
+wren_dce_sram2k,cell_area_um2,482811
 wren_dce_sram2k,core_area_um2,3.46052e+06
 wren_dce_sram2k,die_area_um2,3.58118e+06
 wren_dce_sram2k,die_aspect,1.60016
-wren_dce_sram2k,excepted_endpoints,1072
+wren_dce_sram2k,excepted_endpoints,2080
 wren_dce_sram2k,exceptions,16
-wren_dce_sram2k,hold_slack_ns,0.036227
+wren_dce_sram2k,hold_slack_ns,0.036935
 wren_dce_sram2k,latency_spread_cycles,0
 wren_dce_sram2k,max_delays_ns,13.3
 wren_dce_sram2k,multicycles,-1
 wren_dce_sram2k,period_ns,13.333
-wren_dce_sram2k,power_mw,89.4994
-wren_dce_sram2k,setup_slack_ns,0.402837
-wren_dce_sram2k,synth_cells,40942
-wren_dce_sram2k,timed_endpoints,19024
-wren_dce_sram2k,wire_length_um,4.59005e+06
+wren_dce_sram2k,power_mw,90.9994
+wren_dce_sram2k,setup_slack_ns,0.552379
+wren_dce_sram2k,synth_cells,42031
+wren_dce_sram2k,timed_endpoints,19269
+wren_dce_sram2k,wire_length_um,4.608e+06

@@ -38,32 +38,33 @@ outline of its own.
 |---|---|---|---|---|---|---|---|---|---|
 | content | | the block as frozen | one functional ECO in the carrier loop (DD1 steered by corner points only) | the base function at a faster clock | the base with 380 spare gates and flops | the ECO's change made with spares and metal only | the base function in less power | the base function in four 2 KB SRAM macros and a smaller outline | the base function in less cell area and a smaller outline |
 | core clock `clk` | 75 MHz, 5% OCV, 0.4 ns uncertainty | 75 MHz | 75 MHz | 83.33 MHz | 75 MHz | 75 MHz | 75 MHz | 75 MHz | 75 MHz |
-| sign-off, release bars | `SIGNOFF PASS` | PASS, 30 checks | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 (run r43, the revision alone) |
-| setup, worst (ss) | not negative | +0.593 ns | +0.565 ns | +0.377 ns | +0.431 ns | +0.081 ns | +0.220 ns | +0.403 ns | +0.294 ns |
-| hold, worst (ff) | not negative | +0.102 ns | +0.102 ns | +0.106 ns | +0.118 ns | +0.118 ns | +0.079 ns | +0.036 ns | +0.082 ns |
-| paths between `clk` and `pclk` | at most one core period | +2.253 ns | +2.253 ns | +1.104 ns | +2.168 ns | +2.168 ns | +0.886 ns | +2.190 ns | +0.697 ns |
-| clock insertion and skew (ss) | | 3.60, 0.30 ns | 3.60, 0.30 ns | 3.21, 0.32 ns | 3.61, 0.25 ns | 3.61, 0.25 ns | 2.56, 0.29 ns | 4.00, 0.24 ns | 3.26, 0.26 ns |
-| latency, throughput | at most 15 cycles, constant; 6 cycles a symbol | 12, 6 | 12, 6 | 12, 6 | 12, 6 | 12, 6 | 12, 6 | 12, 6 | 12, 6 |
-| outage recovery | at most 8,000 symbols | 2,436 | 2,572 | 2,472 | 2,436 | 2,572 | 2,436 | 2,436 | 2,436 |
-| cells after synthesis | about 37,000 | 40,867 | 40,599 | 42,281 | 40,867 | 40,599 | 40,648 | 40,942 | 40,089 |
-| utilization | 46% | 46.5% | 46.6% | 47.7% | 46.5% | 46.5% | 46.2% | 47.4% | 51.7% (its own target 51%) |
-| cell area, routed | area revision: at most 438,000 um2 | 461,379 um2 | 461,619 um2 | 503,180 um2 | 459,321 um2 | 459,321 um2 | 449,869 um2 | 463,585 um2 | 424,567 um2 |
+| sign-off | `SIGNOFF PASS` | PASS, 29 | PASS, 30 | not signed off | not signed off | not laid out (run r45) | PASS, 30 | PASS, 30 | PASS, 30 |
+| setup, worst (ss) | not negative | +0.611 ns | +0.611 ns | not signed off | not signed off | not laid out (run r45) | +0.296 ns | +0.552 ns | +0.253 ns |
+| hold, worst (ff) | not negative | +0.089 ns | +0.089 ns | not signed off | not signed off | not laid out (run r45) | +0.102 ns | +0.037 ns | +0.080 ns |
+| paths between `clk` and `pclk` | at most one core period | +0.738 ns | +0.738 ns | not signed off | not signed off | not laid out (run r45) | +0.464 ns | +0.962 ns | +0.552 ns |
+| clock insertion and skew (ss) | | 3.96, 0.26 ns | 3.96, 0.26 ns | not signed off | not signed off | not laid out (run r45) | 3.08, 0.28 ns | 2.95, 0.23 ns | 3.16, 0.29 ns |
+| latency, throughput | at most 15 cycles, constant; 6 cycles a symbol | 12, 6 | 12, 6 | not signed off | not signed off | not laid out (run r45) | 12, 6 | 12, 6 | 12, 6 |
+| outage recovery, worst of four sample phases | at most 8,000 symbols | 4,426 | 4,427 | not signed off | not signed off | not laid out (run r45) | 4,426 | 4,426 | 4,426 |
+| cells after synthesis | about 37,000 | 41,926 | 42,018 | not signed off | not signed off | not laid out (run r45) | 41,638 | 42,031 | 39,302 |
+| utilization | 46% | 47.5% | 47.5% | not signed off | not signed off | not laid out (run r45) | 46.7% | 47.9% | 52.0% |
+| cell area, routed | area revision: at most 438,000 um2 | 495,695 um2 | 495,889 um2 | not signed off | not signed off | not laid out (run r45) | 465,899 um2 | 482,811 um2 | 432,774 um2 |
 | die | at most 3,850,000 um2 (derivative 3,700,000, area revision 3,430,000), aspect 1.5 to 1.7 | 2449.04 x 1555.84 um (3.81 mm2), 1.574 | same | same | same | same | same | 2393.84 x 1496.00 um (3.58 mm2), 1.600 | 2283.44 x 1466.08 um (3.35 mm2), 1.558 |
 | SRAM macros | three 1024 x 8 a branch; derivative: its own plan | 6 x 1 KB, 1.22 mm2 | same | same | same | same | same | 4 x 2 KB, 1.14 mm2 | same as the base |
-| static IR drop | at most 3% | 0.49% | 0.49% | 0.54% | 0.47% | 0.47% | 0.36% | 0.47% | 0.44% |
-| power, workload run at tt | low-power: at most 85 mW; area revision: 97.0 mW | 96.63 mW | 97.03 mW | 115.05 mW | 96.83 mW | 97.21 mW | 72.99 mW | 89.50 mW | 92.32 mW |
-| bench, coverage, mutants | cycle-exact against the model; 90% lines and branches | 10 runs; 100%, 99.88%; 30/30, 20/20 | same | same | same | same | same | same | same (seed 3: 24/30, as the base) |
+| static IR drop | at most 3% | 0.48% | 0.48% | not signed off | not signed off | not laid out (run r45) | 0.37% | 0.51% | 0.43% |
+| power, workload run at tt | low-power: at most 85 mW; area revision: 97.0 mW | 101.18 mW | 101.64 mW | not signed off | not signed off | not laid out (run r45) | 75.40 mW | 91.00 mW | 91.49 mW |
+| bench, coverage, mutants | cycle-exact against the model; 90% lines and branches | 10 runs; 100%, 99.88%; mutants 100% | 10 runs; 100%, 99.89%; mutants 100% | not signed off | not signed off | not laid out (run r45) | 10 runs; 100%, 99.89%; mutants 100% | 10 runs; 100%, 99.89%; mutants 100% | 10 runs; 100%, 99.89%; mutants 100% |
 
-Figures are sign-off's, from the release run r39, which rebuilt every build to
-the DEF of its recorded run (r15 for the base and ECO, r21 for the grade, r26
-for the spare base and the metal-only ECO, r33 for the low-power revision, r38
-for the 2 KB derivative) with the same figures. The area revision's figures are
-those of its own recorded sign-off run r43, which it also passed under the
-release bars, alone; it is not yet in a release run. The low-power revision's power would be about 75.9 mW without
-its macro clock gate, whose saving rests on the macro's typical view. Sign-off
-counts no glitch power, and that revision acts where glitches are largest.
-Timing, power and IR drop through the SRAMs rest on the macro's typical view.
-Each release note gives every build's figures by target and clock.
+Figures are sign-off's, from the recorded sign-off runs of run r45, which laid
+every build out again with the start phase and the slot-counter mends; the
+clock row is the project's clock check. The outage-recovery row is the worst of
+the locked testbench's four sample phases. The metal-only ECO is not laid out
+on the new spare base (Open items), and a build marked not signed off has its
+layout and project checks of run r45 but no sign-off run yet. The low-power
+revision's macro clock gate saved about 2.9 mW in run r33, a saving that rests
+on the macro's typical view. Sign-off counts no glitch power, and that revision
+acts where glitches are largest. Timing, power and IR drop through the SRAMs
+rest on the macro's typical view. Each release note gives every build's
+figures of its release by target and clock.
 
 ## Releases
 
@@ -124,13 +125,14 @@ tape-out. No build has a `signoff/pending` row.
   within the specification (run r32).
 - The low-power array proofs run at 4 taps per branch, and the chain from the
   tap proof to the array proofs is written reasoning (run r32).
-- The low-power revision's setup margin is +0.220 ns against the base's +0.593
-  ns (run r33). Its hand-off Liberty gave a minimum period of 13.338 ns at ss
-  while the views took the layout tool's own parasitics; with sign-off's
-  extraction it gives 13.116 ns (run r36).
-- The 2 KB derivative's hold margin at ff was +0.036 ns in release 1.4 because
-  the branch-1 sample registers sat late in the clock tree and the
-  global-route repair kept only 0.05 ns of hold in hand (run r42).
+- The low-power revision's setup margin is +0.296 ns against the base's +0.611
+  ns (run r45). In release 1.4 its hand-off Liberty gave a minimum period of
+  13.338 ns at ss while the views took the layout tool's own parasitics; with
+  sign-off's extraction it gave 13.116 ns (run r36).
+- The 2 KB derivative's hold margin at ff is +0.037 ns, on the path from the
+  ports into branch 0's sample register (run r45). In release 1.4 it was
+  +0.036 ns because the branch-1 sample registers sat late in the clock tree
+  and the global-route repair kept only 0.05 ns of hold in hand (run r42).
 - The derivative's delay proof replaces the APB bridge by wires and models the
   clock gates as open, and its comparison with the base does not cover scan
   shift, macro timing or a fall from DD1 to BLIND (run r42). Its seed-3 mutant
