@@ -136,7 +136,8 @@ Sign-off
 Each build's sign-off ran with ``--record``; setup at ss and hold at ff in
 the functional mode, ``clk`` to ``pclk`` the worst ``set_max_delay`` path at
 ss, power on the workload run at tt. Every recorded DEF is the one in the
-build folder.
+build folder. The spare base's sign-off run had just begun when the session
+ended; its layout and project checks passed.
 
 =================  ============  =======  =======  =======  ======  ===========  =========  =====  ========  ========
 build              sign-off      setup    hold     clk to   synth   cell area    power      IR     recovery  DEF
@@ -144,7 +145,7 @@ build              sign-off      setup    hold     clk to   synth   cell area   
 =================  ============  =======  =======  =======  ======  ===========  =========  =====  ========  ========
 base               PASS, 29      +0.611   +0.089   +0.738   41,926      495,695     101.18  0.48%     4,426  a9cbbaca
 ECO                PASS, 30      +0.611   +0.089   +0.738   42,018      495,889     101.64  0.48%     4,427  9710790e
-speed grade        not run       -        -        -        -       -            -          -      -         -
+speed grade        PASS, 30      +0.442   +0.118   +0.774   43,267      509,375     116.51  0.55%     3,492  60ef28fd
 spare base         not run       -        -        -        -       -            -          -      -         -
 metal-only ECO     not run       -        -        -        -       -            -          -      -         -
 low-power          PASS, 30      +0.296   +0.102   +0.464   41,638      465,899      75.40  0.37%     4,426  9ce23bea

@@ -20,23 +20,23 @@ wren_dce,timed_endpoints,19201
 wren_dce,wire_length_um,4.86418e+06
 wren_dce_83mhz,bench_cycles_per_symbol,6
 wren_dce_83mhz,bench_latency_cycles,12
-wren_dce_83mhz,bench_recovery_symbols,2472
-wren_dce_83mhz,cell_area_um2,503180
+wren_dce_83mhz,bench_recovery_symbols,3492
+wren_dce_83mhz,cell_area_um2,509375
 wren_dce_83mhz,core_area_um2,3.69955e+06
 wren_dce_83mhz,die_area_um2,3.81031e+06
 wren_dce_83mhz,die_aspect,1.5741
-wren_dce_83mhz,excepted_endpoints,1154
+wren_dce_83mhz,excepted_endpoints,3050
 wren_dce_83mhz,exceptions,16
-wren_dce_83mhz,hold_slack_ns,0.106025
+wren_dce_83mhz,hold_slack_ns,0.117611
 wren_dce_83mhz,latency_spread_cycles,0
 wren_dce_83mhz,max_delays_ns,12
 wren_dce_83mhz,multicycles,-1
 wren_dce_83mhz,period_ns,12
-wren_dce_83mhz,power_mw,115.053
-wren_dce_83mhz,setup_slack_ns,0.377319
-wren_dce_83mhz,synth_cells,42281
-wren_dce_83mhz,timed_endpoints,20166
-wren_dce_83mhz,wire_length_um,5.23591e+06
+wren_dce_83mhz,power_mw,116.513
+wren_dce_83mhz,setup_slack_ns,0.441644
+wren_dce_83mhz,synth_cells,43267
+wren_dce_83mhz,timed_endpoints,20411
+wren_dce_83mhz,wire_length_um,5.26197e+06
 wren_dce_area,bench_cycles_per_symbol,6
 wren_dce_area,bench_latency_cycles,12
 wren_dce_area,bench_recovery_symbols,4426

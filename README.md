@@ -38,21 +38,21 @@ outline of its own.
 |---|---|---|---|---|---|---|---|---|---|
 | content | | the block as frozen | one functional ECO in the carrier loop (DD1 steered by corner points only) | the base function at a faster clock | the base with 380 spare gates and flops | the ECO's change made with spares and metal only | the base function in less power | the base function in four 2 KB SRAM macros and a smaller outline | the base function in less cell area and a smaller outline |
 | core clock `clk` | 75 MHz, 5% OCV, 0.4 ns uncertainty | 75 MHz | 75 MHz | 83.33 MHz | 75 MHz | 75 MHz | 75 MHz | 75 MHz | 75 MHz |
-| sign-off | `SIGNOFF PASS` | PASS, 29 | PASS, 30 | not signed off | not signed off | not laid out (run r45) | PASS, 30 | PASS, 30 | PASS, 30 |
-| setup, worst (ss) | not negative | +0.611 ns | +0.611 ns | not signed off | not signed off | not laid out (run r45) | +0.296 ns | +0.552 ns | +0.253 ns |
-| hold, worst (ff) | not negative | +0.089 ns | +0.089 ns | not signed off | not signed off | not laid out (run r45) | +0.102 ns | +0.037 ns | +0.080 ns |
-| paths between `clk` and `pclk` | at most one core period | +0.738 ns | +0.738 ns | not signed off | not signed off | not laid out (run r45) | +0.464 ns | +0.962 ns | +0.552 ns |
-| clock insertion and skew (ss) | | 3.96, 0.26 ns | 3.96, 0.26 ns | not signed off | not signed off | not laid out (run r45) | 3.08, 0.28 ns | 2.95, 0.23 ns | 3.16, 0.29 ns |
-| latency, throughput | at most 15 cycles, constant; 6 cycles a symbol | 12, 6 | 12, 6 | not signed off | not signed off | not laid out (run r45) | 12, 6 | 12, 6 | 12, 6 |
-| outage recovery, worst of four sample phases | at most 8,000 symbols | 4,426 | 4,427 | not signed off | not signed off | not laid out (run r45) | 4,426 | 4,426 | 4,426 |
-| cells after synthesis | about 37,000 | 41,926 | 42,018 | not signed off | not signed off | not laid out (run r45) | 41,638 | 42,031 | 39,302 |
-| utilization | 46% | 47.5% | 47.5% | not signed off | not signed off | not laid out (run r45) | 46.7% | 47.9% | 52.0% |
-| cell area, routed | area revision: at most 438,000 um2 | 495,695 um2 | 495,889 um2 | not signed off | not signed off | not laid out (run r45) | 465,899 um2 | 482,811 um2 | 432,774 um2 |
+| sign-off | `SIGNOFF PASS` | PASS, 29 | PASS, 30 | PASS, 30 | not signed off | not laid out (run r45) | PASS, 30 | PASS, 30 | PASS, 30 |
+| setup, worst (ss) | not negative | +0.611 ns | +0.611 ns | +0.442 ns | not signed off | not laid out (run r45) | +0.296 ns | +0.552 ns | +0.253 ns |
+| hold, worst (ff) | not negative | +0.089 ns | +0.089 ns | +0.118 ns | not signed off | not laid out (run r45) | +0.102 ns | +0.037 ns | +0.080 ns |
+| paths between `clk` and `pclk` | at most one core period | +0.738 ns | +0.738 ns | +0.774 ns | not signed off | not laid out (run r45) | +0.464 ns | +0.962 ns | +0.552 ns |
+| clock insertion and skew (ss) | | 3.96, 0.26 ns | 3.96, 0.26 ns | 3.58, 0.22 ns | not signed off | not laid out (run r45) | 3.08, 0.28 ns | 2.95, 0.23 ns | 3.16, 0.29 ns |
+| latency, throughput | at most 15 cycles, constant; 6 cycles a symbol | 12, 6 | 12, 6 | 12, 6 | not signed off | not laid out (run r45) | 12, 6 | 12, 6 | 12, 6 |
+| outage recovery, worst of four sample phases | at most 8,000 symbols | 4,426 | 4,427 | 3,492 | not signed off | not laid out (run r45) | 4,426 | 4,426 | 4,426 |
+| cells after synthesis | about 37,000 | 41,926 | 42,018 | 43,267 | not signed off | not laid out (run r45) | 41,638 | 42,031 | 39,302 |
+| utilization | 46% | 47.5% | 47.5% | 47.8% | not signed off | not laid out (run r45) | 46.7% | 47.9% | 52.0% |
+| cell area, routed | area revision: at most 438,000 um2 | 495,695 um2 | 495,889 um2 | 509,375 um2 | not signed off | not laid out (run r45) | 465,899 um2 | 482,811 um2 | 432,774 um2 |
 | die | at most 3,850,000 um2 (derivative 3,700,000, area revision 3,430,000), aspect 1.5 to 1.7 | 2449.04 x 1555.84 um (3.81 mm2), 1.574 | same | same | same | same | same | 2393.84 x 1496.00 um (3.58 mm2), 1.600 | 2283.44 x 1466.08 um (3.35 mm2), 1.558 |
 | SRAM macros | three 1024 x 8 a branch; derivative: its own plan | 6 x 1 KB, 1.22 mm2 | same | same | same | same | same | 4 x 2 KB, 1.14 mm2 | same as the base |
-| static IR drop | at most 3% | 0.48% | 0.48% | not signed off | not signed off | not laid out (run r45) | 0.37% | 0.51% | 0.43% |
-| power, workload run at tt | low-power: at most 85 mW; area revision: 97.0 mW | 101.18 mW | 101.64 mW | not signed off | not signed off | not laid out (run r45) | 75.40 mW | 91.00 mW | 91.49 mW |
-| bench, coverage, mutants | cycle-exact against the model; 90% lines and branches | 10 runs; 100%, 99.88%; mutants 100% | 10 runs; 100%, 99.89%; mutants 100% | not signed off | not signed off | not laid out (run r45) | 10 runs; 100%, 99.89%; mutants 100% | 10 runs; 100%, 99.89%; mutants 100% | 10 runs; 100%, 99.89%; mutants 100% |
+| static IR drop | at most 3% | 0.48% | 0.48% | 0.55% | not signed off | not laid out (run r45) | 0.37% | 0.51% | 0.43% |
+| power, workload run at tt | low-power: at most 85 mW; area revision: 97.0 mW | 101.18 mW | 101.64 mW | 116.51 mW | not signed off | not laid out (run r45) | 75.40 mW | 91.00 mW | 91.49 mW |
+| bench, coverage, mutants | cycle-exact against the model; 90% lines and branches | 10 runs; 100%, 99.88%; mutants 100% | 10 runs; 100%, 99.89%; mutants 100% | 10 runs; 100%, 99.89%; mutants 100% | not signed off | not laid out (run r45) | 10 runs; 100%, 99.89%; mutants 100% | 10 runs; 100%, 99.89%; mutants 100% | 10 runs; 100%, 99.89%; mutants 100% |
 
 Figures are sign-off's, from the recorded sign-off runs of run r45, which laid
 every build out again with the start phase and the slot-counter mends; the
@@ -155,6 +155,8 @@ tape-out. No build has a `signoff/pending` row.
   proved against the base's, and its seed-3 mutant draw fails as the base's
   does (run r44).
 
+- The spare base of run r45 has its layout and project checks but no sign-off
+  run yet: the run had just begun when the session ended (run r45).
 - The start phase was run at the locked testbench's four sample phases (the
   peaks on either sample and halfway between them) and seeds 2 to 5 and 7,
   not at other sample offsets or channels. Its recovery figure holds with the
