@@ -425,7 +425,7 @@ otherwise; a dash is a figure that the stage does not give.
      - 424,567 um2 (92.0% of the base), 3.348 mm2 die, 92.32 mW; DEF c971fe87
    * - `r45 <r45_start_phase.rst>`_
      - 151914f
-     - start phase and slot-counter mends in every build; every build but the metal-only ECO laid out again and signed off with --record (see the record); make ci 35 of 35 in 12 min
+     - start phase and slot-counter mends in every build; every build but the metal-only ECO laid out again, and all but it and the spare base signed off with --record (SIGNOFF PASS); make ci 35 of 35 in 12 min
      - +0.611
      - 0.00
      - +0.089

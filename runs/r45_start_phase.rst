@@ -1,5 +1,5 @@
-r45: start phase, slot-counter mends, and every build laid out and signed off again
-===================================================================================
+r45: start phase, slot-counter mends, and the builds laid out and signed off again
+==================================================================================
 
 The locked testbench's recovery run now runs at four sample phases: both
 pairings of a symbol's two samples, with the pulse peaks on the samples and
