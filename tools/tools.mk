@@ -14,6 +14,9 @@ export LAYOUT_POWER_HOOK := tools/layout_power.tcl
 # laypnr's own settings for a revision that gives the slack it does not need back for cell area,
 # sourced by the layout stages where the settings set area_recovery.
 export LAYOUT_AREA_HOOK := tools/layout_area.tcl
+# laypnr's own commands for per-net routing layers and for the check of a metal-only change's
+# wires, sourced by flow/timing.tcl and the metal-only stages.
+export LAYOUT_NETS_HOOK := tools/layout_nets.tcl
 
 # LOG CHECKS
 # Messages by which laypnr reports a constraint whose object list matched nothing.
