@@ -142,7 +142,8 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha256
 	@grep -h '^place:\|^scan:' $(FLOW_DIR)/place.log
 
 # CLOCK TREE
-TIMING_INPUTS := flow/settings.tcl $(FLOW_SETTINGS) $(LAYOUT_POWER_INPUTS) $(LAYOUT_AREA_INPUTS) flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
+TIMING_INPUTS := flow/settings.tcl $(FLOW_SETTINGS) $(LAYOUT_POWER_INPUTS) $(LAYOUT_AREA_INPUTS) $(LAYOUT_NETS_HOOK) flow/timing.tcl \
+    $(FUNC_SDC) $(SHIFT_SDC)
 
 $(FLOW_DIR)/cts.sha256: FORCE | $(FLOW_DIR)/place.odb
 	$(call write_stamp,$(FLOW_DIR)/place.odb flow/cts.tcl $(TIMING_INPUTS),$(LAYOUT))

@@ -10,7 +10,8 @@ set ::clock_tree_built 1
 read_timing_constraints
 set block [ord::get_db_block]
 
-set wiring_faults [check_wiring]
+source $::env(LAYOUT_NETS_HOOK)
+set wiring_faults [wiring_faults]
 puts "eco: $wiring_faults wiring faults in the spliced wires"
 
 write_db $out_dir/final.odb

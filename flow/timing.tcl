@@ -64,6 +64,9 @@ proc hold_low_layer_nets {} {
     set nets {}
     foreach pattern $low_layer_nets { lappend nets {*}[get_nets -quiet $pattern] }
     foreach pattern $low_layer_pins { lappend nets {*}[get_nets -quiet -of_objects [get_pins -quiet $pattern]] }
-    if {[llength $nets]} { set_net_routing -layers $low_layers $nets }
+    if {[llength $nets]} {
+        source $::env(LAYOUT_NETS_HOOK)
+        hold_net_layers $low_layers $nets
+    }
     return [llength $nets]
 }

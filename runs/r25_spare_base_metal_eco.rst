@@ -109,7 +109,7 @@ electrical                 fail         fail         pass         pass
 The ten via3 and met4 changes of attempt 3 are old met4 pieces of nets that
 the change routes again. via3 and met4 are therefore left open in the frozen
 check, with li1, mcon, via4 and met5 held. One ring of wire is left on net
-``_1913_`` on met1 (``check_wiring``), which neither the router's check nor
+``_1913_`` on met1 (the layout tool's wiring check), which neither the router's check nor
 sign-off counts.
 
 Not checked here: the whole sign-off of the final layouts, the mask list and
