@@ -131,11 +131,20 @@ puts "route_eco: wires removed from $cleared of [dict size $changed_nets] change
 set route_time_limit 5400
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
     -output_drc $out_dir/route_eco_drc.rpt -droute_time_limit $route_time_limit
+# Nets over the antenna limits are repaired with the global-route stage's margin. Where the settings
+# give antenna_route_margin, a first round also repairs the nets within that share below the limits.
+set margin_round [expr {$antenna_route_margin > 0}]
 foreach round {1 2 3} {
     set antennas [check_antennas]
-    if {$antennas == 0} break
-    puts "route_eco: antenna round $round, $antennas violations"
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    if {$antennas == 0 && !$margin_round} break
+    if {$antennas == 0} {
+        set repaired [repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $antenna_route_margin]
+        puts "route_eco: antenna round $round, $repaired repairs within $antenna_route_margin % of the limits"
+    } else {
+        puts "route_eco: antenna round $round, $antennas violations"
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    }
+    set margin_round 0
     detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
         -output_drc $out_dir/route_eco_drc.rpt -droute_time_limit $route_time_limit
 }

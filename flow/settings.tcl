@@ -61,6 +61,9 @@ set clock_layers met3-met4
 set low_layer_nets {}                           ;# routed on low_layers only (flow/timing.tcl)
 set low_layer_pins {}
 set low_layers met1-met3
+# Share below the antenna limits at which the routed repair stage (flow/route_eco.tcl) repairs a
+# net that the layout's own check passes, in percent. 0 repairs only nets over the limits.
+set antenna_route_margin 0
 # Share of each layer's tracks that global routing holds back (flow/global_route.tcl). With the
 # start phase's 1,060 more cells, three horizontal gcell edges in the logic band stood one track
 # over, at another place after each placement change (run r45). met3 and met4, the upper layers,

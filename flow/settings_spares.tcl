@@ -72,6 +72,13 @@ set case_port_buffers {rst_n}
 set low_layer_nets {spare_*}
 set low_layer_pins {u_carrier.u_phase_detector.pe*/D}
 
+# ANTENNA MARGIN
+# Sign-off's antenna check found a met3 side-area ratio of 400.00 against 400 on one net of the
+# spare base, where the layout's own check found none (run r46). The routed repair stage therefore
+# repairs nets from 2 % below the limits here: 27 nets took a layer jump and one a diode. The other
+# builds passed sign-off's check without the margin.
+set antenna_route_margin 2
+
 # METAL-ONLY CHANGES
 # A change on the spare base routes its nets on met1 to met3 alone, so that via3, met4, via4 and
 # met5 stay as they are, with li1 and mcon beneath.
