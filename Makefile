@@ -572,7 +572,7 @@ checks-fail: xcheck-fails regcheck-fails registers-check-fails control-check-fai
 # The bad-input runs of the checks on routed databases, outside CI since they need the whole flow.
 .PHONY: routed-checks-fail
 routed-checks-fail: check-clocks-fails report-sram-capture-fails eco-scan-sim-fails eco-equivalence-fails \
-    eco-cones-fails power-units-fails
+    eco-equivalence-port-fails eco-cones-fails power-units-fails
 
 # EQUIVALENCE
 # The placed netlist against the RTL, in functional mode: scan_en and test_mode held low and the
@@ -743,6 +743,18 @@ eco-equivalence-fails: $(FLOW_DIR)/final.odb | $(ECO_NETLIST)
 	$(call prove_eco,$(FLOW_DIR)/final.v,$(ECO_EQ_BAD_DIR))
 	test "$$(cat $(ECO_EQ_BAD_DIR)/status)" -eq 1
 	@echo "eco-equivalence found the base netlist unequal to the ECO RTL, as it must"
+
+# The same proof of the routed ECO netlist with the drivers of two read-data bits traded
+# (tests/cases/eco_netlist_prdata_swap.sed) must find a difference too (exit 1). The base netlist's
+# difference lies in DD1 alone, which no short run from reset reaches.
+ECO_EQ_PORT_DIR := $(realpath $(BUILD))/eco/equivalence_port_bad
+.PHONY: eco-equivalence-port-fails
+eco-equivalence-port-fails: $(ECO_FLOW_DIR)/final.odb | $(ECO_NETLIST)
+	sed -f tests/cases/eco_netlist_prdata_swap.sed $(ECO_FLOW_DIR)/final.v > $(BUILD)/eco/final_prdata_swap.v
+	! cmp -s $(ECO_FLOW_DIR)/final.v $(BUILD)/eco/final_prdata_swap.v
+	$(call prove_eco,$(BUILD)/eco/final_prdata_swap.v,$(ECO_EQ_PORT_DIR))
+	test "$$(cat $(ECO_EQ_PORT_DIR)/status)" -eq 1
+	@echo "eco-equivalence found the ECO netlist with two read-data bits traded unequal to the ECO RTL, as it must"
 
 # ECO PICTURES
 # The carrier loop around the new cells, before and after the ECO, new cells in orange.
