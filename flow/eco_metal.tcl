@@ -512,21 +512,48 @@ proc changed_slack {pins scene} {
 # Every changed net is routed again whole, from its pins' contacts. A net that only gained pins
 # could keep its old wires and gain branches, but the router then ran the whole net again beside
 # them, in loops, and ended branches on no joint of the old wire (run r25).
+# A changed net that had wires above low_layers in the spare base is listed in eco_upper_nets.txt,
+# and may use them again (flow/eco_metal_route.tcl).
 set changed_nets [dict keys $touched_nets]
 set channel [open $out_dir/eco_changed_nets.txt w]
 puts $channel [join $changed_nets "\n"]
 close $channel
+set top_low [[ord::get_db_tech] findLayer [lindex [split $low_layers -] 1]]
+set upper_nets {}
 foreach net_name $changed_nets {
     set wire [[$block findNet $net_name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$wire eq "NULL"} continue
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set upper 0
+    while {!$upper && [$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            set layer [$via getTopLayer]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] > [$top_low getRoutingLevel]} { set upper 1 }
+    }
+    if {$upper} { lappend upper_nets $net_name }
+    odb::dbWire_destroy $wire
 }
+set channel [open $out_dir/eco_upper_nets.txt w]
+puts $channel [join $upper_nets "\n"]
+close $channel
 set channel [open $out_dir/eco_pin_vias.txt w]
 dict for {pin via} $pin_vias { puts $channel "$pin\t[join $via \t]" }
 close $channel
-puts "eco: [llength $changed_nets] changed nets, [dict size $pin_vias] pin contacts held"
+puts "eco: [llength $changed_nets] changed nets, [llength $upper_nets] of them above [lindex [split $low_layers -] 1], [dict size $pin_vias] pin contacts held"
 write_def $out_dir/eco_patched.def
 
 set_routing_layers -signal $eco_signal_layers -clock $clock_layers
+source $::env(LAYOUT_NETS_HOOK)
+hold_net_layers $low_layers [lmap net_name $changed_nets {
+    if {[lsearch -exact $upper_nets $net_name] >= 0} continue
+    get_nets $net_name
+}]
 global_route -start_incremental
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing

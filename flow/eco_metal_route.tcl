@@ -89,9 +89,25 @@ dict for {net_name -} $changed {
 puts "eco_route: [llength $held_nets] nets held as special nets, [dict size $changed] changed nets, $stubs pin contacts"
 
 # ROUTING
-# Only metal and via layers up to met3 take the changed nets, so that via3 and met4 stay as
-# they are with met5.
+# The changed nets take metal and via layers up to the top of eco_signal_layers, so that via4 and
+# met5 stay as they are. A changed net that stayed within low_layers in the spare base stays there
+# again, so that via3 and met4 change only on the nets that had them (eco_upper_nets.txt).
 set_routing_layers -signal $eco_signal_layers -clock $eco_signal_layers
+set upper [dict create]
+set channel [open $out_dir/eco_upper_nets.txt]
+foreach name [split [string trim [read $channel]] "\n"] { dict set upper $name 1 }
+close $channel
+set low_nets {}
+dict for {net_name -} $changed {
+    if {[dict exists $upper $net_name]} continue
+    set net [get_nets -quiet $net_name]
+    if {$net eq ""} { error "eco_route: changed net $net_name not found" }
+    lappend low_nets $net
+}
+source $::env(LAYOUT_NETS_HOOK)
+hold_net_layers $low_layers $low_nets
+puts "eco_route: [dict size $upper] changed nets up to [lindex [split $eco_signal_layers -] 1],\
+    [llength $low_nets] held to $low_layers"
 global_route -verbose
 detailed_route -bottom_routing_layer [lindex [split $eco_signal_layers -] 0] \
     -top_routing_layer [lindex [split $eco_signal_layers -] 1] -output_drc $out_dir/eco_route_drc.rpt

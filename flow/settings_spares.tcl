@@ -80,6 +80,9 @@ set low_layer_pins {u_carrier.u_phase_detector.pe*/D}
 set antenna_route_margin 2
 
 # METAL-ONLY CHANGES
-# A change on the spare base routes its nets on met1 to met3 alone, so that via3, met4, via4 and
-# met5 stay as they are, with li1 and mcon beneath.
-set eco_signal_layers met1-met3
+# A change on the spare base routes its nets on met1 to met4, so that via4 and met5 stay as they
+# are, with li1 and mcon beneath. A changed net that stayed within low_layers in the spare base
+# stays there again (flow/eco_metal_route.tcl). With every changed net on met1 to met3, a 380 um
+# scan-data net that had used met4 broke the met2 antenna rule (side-area ratio 493 against 400),
+# and with every net free to use met4, a tie net broke the met3 rule (655) instead (run r46).
+set eco_signal_layers met1-met4
