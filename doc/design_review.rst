@@ -12,7 +12,8 @@ the 2-kilobyte SRAM derivative's plan start at S1 (its review's cases D1 to D5, 
 that order), and the row of the review of release 1.3 is Q1. The rows of the
 review of release 1.4 start at B1, and those of the area-recovery revision's
 plan at A1. The rows of the outage-recovery and slot-counter faults found after
-release 1.4 start at O1.
+release 1.4 start at O1; O6 and O7 are layout faults that the layout and
+sign-off runs of the spare base and the metal-only ECO found with them.
 
 .. list-table::
    :header-rows: 1
@@ -750,3 +751,20 @@ release 1.4 start at O1.
      - The interface notes give the limit: with a slower ``clk`` the first
        transfer waits three ``clk`` cycles after ``rst_n``.
      - reasoning from the RTL; not simulated at the slower clock
+   * - O6
+     - On the start-phase spare base, the metal-only change routed a 380 um
+       scan-data net again on met1 to met3, which had run on met4 before, and
+       broke the met2 antenna rule (493 against 400). With met4 open to every
+       changed net, a tie net broke the met3 rule instead.
+     - high
+     - The changed nets that had met4 wires in the spare base may use met4
+       again, and the others stay on met1 to met3.
+     - the change's own antenna check; the metal-only ECO's sign-off (r46)
+   * - O7
+     - Sign-off's antenna check found one net of the start-phase spare base at
+       a met3 ratio of 400.00 against 400, which the layout's own check
+       passed.
+     - medium
+     - The spare base's routed repair stage repairs the nets within 2% of the
+       antenna limits.
+     - sign-off's antenna check on the new spare base (r46)

@@ -935,11 +935,15 @@ revisions.
 Antenna repair
 --------------
 
-A metal-only change repairs an antenna violation first by a layer jump, which
-the router makes within met1 to met3. Where that is not enough, the diode of
-an unused spare gate is rewired onto the failing net, in metal, and the
-gate's output is left open. A diode's pin never floats, because in the base
-every diode hangs on its gate's output.
+A metal-only change keeps to the antenna rules by its choice of layers and
+branches, since it can add no diode. A changed net that had wires above met3
+in the spare base may use met4 again, so that a long net runs high and its
+pieces on met1 to met3 stay short; every other changed net stays on met1 to
+met3. A new branch that would run more than 80 um from every old pin of its
+net (40 um for a weak driver, see Timing margin) is isolated behind a spare
+buffer near the driver, or, where none is free within reach, an and2 with
+both inputs on the net. The change stage fails where an antenna violation
+is left.
 
 Timing margin
 -------------
@@ -970,7 +974,8 @@ Metal-only change
 3. In a scratch session from that DEF, every other net becomes a special net
    with its wires as fixed shapes, each pin of a changed net is replaced by
    the met1 pad of its contact, and the router routes the changed nets on
-   met1 to met3.
+   met1 to met4, holding to met1 to met3 each changed net that stayed there
+   in the spare base.
 4. ``scripts/def_splice.py`` puts the routed wires and the contacts into the
    patched DEF, joins the router's ends to the contacts' centres, and the
    final database, netlist and parasitics are written from it.
@@ -978,7 +983,8 @@ Metal-only change
 No cell is added, moved, removed or resized. ``signoff/wren_dce_eco_metal.toml``
 holds the base layers, the clock tree, ports, pins, outline, and the layers
 li1, mcon, via4 and met5 to the spare base. via3 and met4 stay open, because a
-changed net is routed again whole and some ran on met4 in the base.
+changed net is routed again whole, and those that ran on met4 in the spare
+base may use it again.
 ``make mask-list`` compares the two GDS files layer by layer.
 
 Low-power revision

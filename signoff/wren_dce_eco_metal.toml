@@ -161,14 +161,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # The change is made on the routed spare base with its spares and metal alone: the same cells in
 # the same places, fill included, and the same clock tree. li1 and mcon stay as they are, since
 # every rewired pin keeps the contact that it had in the spare base, and so do via4 and met5,
-# since the change routes on met1 to met3. via3 and met4 stay open, because each net that gains or
-# loses a pin is routed again whole, and ten such nets ran part of their length on met4 in the
-# spare base.
+# since the change routes on met1 to met4. via3 and met4 stay open, because each net that gains or
+# loses a pin is routed again whole, and the changed nets that ran part of their length on met4 in
+# the spare base (12 in run r46) may use it again.
 [frozen]
 start = "build/spares/flow/final.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["li1", "mcon", "via4", "met5"]
-reason = "both revisions share one set of base-layer masks, so the ECO rewires spare cells in metal and via layers only, routing the changed nets on met1 to met3 with every other net held"
+reason = "both revisions share one set of base-layer masks, so the ECO rewires spare cells in metal and via layers only, routing the changed nets on met1 to met4, and on met1 to met3 those that stayed there in the spare base, with every other net held"
 
 # DISTURBANCE
 [[goal]]
