@@ -432,3 +432,12 @@ otherwise; a dash is a figure that the stage does not give.
      - 0
      - 0
      - base 41,926 cells, 495,695 um2, 101.18 mW, recovery 4,426 symbols at the worst of four sample phases
+   * - `r46 <r46_spares_metal_eco.rst>`_
+     - a8c1be1
+     - spare base laid out again with a 2% antenna margin and signed off; metal-only ECO laid out again, met4 open to the changed nets that had it, and signed off (both SIGNOFF PASS with --record, 30 checks); the other six builds' DEFs reproduced byte for byte; make ci 35 of 35 in 16 min
+     - +0.212
+     - 0.00
+     - +0.034
+     - 0
+     - 0
+     - metal-only ECO 42,018 cells, 482,862 um2, 98.95 mW, recovery 4,427 symbols; 49 of 380 spares used

@@ -78,23 +78,23 @@ wren_dce_eco,timed_endpoints,19201
 wren_dce_eco,wire_length_um,4.86592e+06
 wren_dce_eco_metal,bench_cycles_per_symbol,6
 wren_dce_eco_metal,bench_latency_cycles,12
-wren_dce_eco_metal,bench_recovery_symbols,2572
-wren_dce_eco_metal,cell_area_um2,459321
+wren_dce_eco_metal,bench_recovery_symbols,4427
+wren_dce_eco_metal,cell_area_um2,482862
 wren_dce_eco_metal,core_area_um2,3.69955e+06
 wren_dce_eco_metal,die_area_um2,3.81031e+06
 wren_dce_eco_metal,die_aspect,1.5741
-wren_dce_eco_metal,excepted_endpoints,1074
+wren_dce_eco_metal,excepted_endpoints,2082
 wren_dce_eco_metal,exceptions,16
-wren_dce_eco_metal,hold_slack_ns,0.118217
+wren_dce_eco_metal,hold_slack_ns,0.033566
 wren_dce_eco_metal,latency_spread_cycles,0
 wren_dce_eco_metal,max_delays_ns,13.3
 wren_dce_eco_metal,multicycles,-1
 wren_dce_eco_metal,period_ns,13.333
-wren_dce_eco_metal,power_mw,97.2136
-wren_dce_eco_metal,setup_slack_ns,0.080641
-wren_dce_eco_metal,synth_cells,40599
-wren_dce_eco_metal,timed_endpoints,19076
-wren_dce_eco_metal,wire_length_um,4.55266e+06
+wren_dce_eco_metal,power_mw,98.9457
+wren_dce_eco_metal,setup_slack_ns,0.212069
+wren_dce_eco_metal,synth_cells,42018
+wren_dce_eco_metal,timed_endpoints,19321
+wren_dce_eco_metal,wire_length_um,4.68683e+06
 wren_dce_lp,bench_cycles_per_symbol,6
 wren_dce_lp,bench_latency_cycles,12
 wren_dce_lp,bench_recovery_symbols,4426
@@ -116,23 +116,23 @@ wren_dce_lp,timed_endpoints,19149
 wren_dce_lp,wire_length_um,4.69358e+06
 wren_dce_spares,bench_cycles_per_symbol,6
 wren_dce_spares,bench_latency_cycles,12
-wren_dce_spares,bench_recovery_symbols,2436
-wren_dce_spares,cell_area_um2,459321
+wren_dce_spares,bench_recovery_symbols,4426
+wren_dce_spares,cell_area_um2,482862
 wren_dce_spares,core_area_um2,3.69955e+06
 wren_dce_spares,die_area_um2,3.81031e+06
 wren_dce_spares,die_aspect,1.5741
-wren_dce_spares,excepted_endpoints,1074
+wren_dce_spares,excepted_endpoints,2082
 wren_dce_spares,exceptions,16
-wren_dce_spares,hold_slack_ns,0.11816
+wren_dce_spares,hold_slack_ns,0.033458
 wren_dce_spares,latency_spread_cycles,0
 wren_dce_spares,max_delays_ns,13.3
 wren_dce_spares,multicycles,-1
 wren_dce_spares,period_ns,13.333
-wren_dce_spares,power_mw,96.834
-wren_dce_spares,setup_slack_ns,0.431452
-wren_dce_spares,synth_cells,40867
-wren_dce_spares,timed_endpoints,19076
-wren_dce_spares,wire_length_um,4.5497e+06
+wren_dce_spares,power_mw,98.4593
+wren_dce_spares,setup_slack_ns,0.423025
+wren_dce_spares,synth_cells,41926
+wren_dce_spares,timed_endpoints,19321
+wren_dce_spares,wire_length_um,4.6825e+06
 wren_dce_sram2k,bench_cycles_per_symbol,6
 wren_dce_sram2k,bench_latency_cycles,12
 wren_dce_sram2k,bench_recovery_symbols,4426

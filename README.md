@@ -38,28 +38,27 @@ outline of its own.
 |---|---|---|---|---|---|---|---|---|---|
 | content | | the block as frozen | one functional ECO in the carrier loop (DD1 steered by corner points only) | the base function at a faster clock | the base with 380 spare gates and flops | the ECO's change made with spares and metal only | the base function in less power | the base function in four 2 KB SRAM macros and a smaller outline | the base function in less cell area and a smaller outline |
 | core clock `clk` | 75 MHz, 5% OCV, 0.4 ns uncertainty | 75 MHz | 75 MHz | 83.33 MHz | 75 MHz | 75 MHz | 75 MHz | 75 MHz | 75 MHz |
-| sign-off | `SIGNOFF PASS` | PASS, 29 | PASS, 30 | PASS, 30 | not signed off | not laid out (run r45) | PASS, 30 | PASS, 30 | PASS, 30 |
-| setup, worst (ss) | not negative | +0.611 ns | +0.611 ns | +0.442 ns | not signed off | not laid out (run r45) | +0.296 ns | +0.552 ns | +0.253 ns |
-| hold, worst (ff) | not negative | +0.089 ns | +0.089 ns | +0.118 ns | not signed off | not laid out (run r45) | +0.102 ns | +0.037 ns | +0.080 ns |
-| paths between `clk` and `pclk` | at most one core period | +0.738 ns | +0.738 ns | +0.774 ns | not signed off | not laid out (run r45) | +0.464 ns | +0.962 ns | +0.552 ns |
-| clock insertion and skew (ss) | | 3.96, 0.26 ns | 3.96, 0.26 ns | 3.58, 0.22 ns | not signed off | not laid out (run r45) | 3.08, 0.28 ns | 2.95, 0.23 ns | 3.16, 0.29 ns |
-| latency, throughput | at most 15 cycles, constant; 6 cycles a symbol | 12, 6 | 12, 6 | 12, 6 | not signed off | not laid out (run r45) | 12, 6 | 12, 6 | 12, 6 |
-| outage recovery, worst of four sample phases | at most 8,000 symbols | 4,426 | 4,427 | 3,492 | not signed off | not laid out (run r45) | 4,426 | 4,426 | 4,426 |
-| cells after synthesis | about 37,000 | 41,926 | 42,018 | 43,267 | not signed off | not laid out (run r45) | 41,638 | 42,031 | 39,302 |
-| utilization | 46% | 47.5% | 47.5% | 47.8% | not signed off | not laid out (run r45) | 46.7% | 47.9% | 52.0% |
-| cell area, routed | area revision: at most 438,000 um2 | 495,695 um2 | 495,889 um2 | 509,375 um2 | not signed off | not laid out (run r45) | 465,899 um2 | 482,811 um2 | 432,774 um2 |
+| sign-off | `SIGNOFF PASS` | PASS, 29 | PASS, 30 | PASS, 30 | PASS, 30 | PASS, 30 | PASS, 30 | PASS, 30 | PASS, 30 |
+| setup, worst (ss) | not negative | +0.611 ns | +0.611 ns | +0.442 ns | +0.423 ns | +0.212 ns | +0.296 ns | +0.552 ns | +0.253 ns |
+| hold, worst (ff) | not negative | +0.089 ns | +0.089 ns | +0.118 ns | +0.033 ns | +0.034 ns | +0.102 ns | +0.037 ns | +0.080 ns |
+| paths between `clk` and `pclk` | at most one core period | +0.738 ns | +0.738 ns | +0.774 ns | +0.763 ns | +0.763 ns | +0.464 ns | +0.962 ns | +0.552 ns |
+| clock insertion and skew (ss) | | 3.96, 0.26 ns | 3.96, 0.26 ns | 3.58, 0.22 ns | 4.13, 0.31 ns | 4.21, 0.33 ns | 3.08, 0.28 ns | 2.95, 0.23 ns | 3.16, 0.29 ns |
+| latency, throughput | at most 15 cycles, constant; 6 cycles a symbol | 12, 6 | 12, 6 | 12, 6 | 12, 6 | 12, 6 | 12, 6 | 12, 6 | 12, 6 |
+| outage recovery, worst of four sample phases | at most 8,000 symbols | 4,426 | 4,427 | 3,492 | 4,426 | 4,427 | 4,426 | 4,426 | 4,426 |
+| cells after synthesis | about 37,000 | 41,926 | 42,018 | 43,267 | 41,926 | 42,018 | 41,638 | 42,031 | 39,302 |
+| utilization | 46% | 47.5% | 47.5% | 47.8% | 47.1% | 47.1% | 46.7% | 47.9% | 52.0% |
+| cell area, routed | area revision: at most 438,000 um2 | 495,695 um2 | 495,889 um2 | 509,375 um2 | 482,862 um2 | 482,862 um2 | 465,899 um2 | 482,811 um2 | 432,774 um2 |
 | die | at most 3,850,000 um2 (derivative 3,700,000, area revision 3,430,000), aspect 1.5 to 1.7 | 2449.04 x 1555.84 um (3.81 mm2), 1.574 | same | same | same | same | same | 2393.84 x 1496.00 um (3.58 mm2), 1.600 | 2283.44 x 1466.08 um (3.35 mm2), 1.558 |
 | SRAM macros | three 1024 x 8 a branch; derivative: its own plan | 6 x 1 KB, 1.22 mm2 | same | same | same | same | same | 4 x 2 KB, 1.14 mm2 | same as the base |
-| static IR drop | at most 3% | 0.48% | 0.48% | 0.55% | not signed off | not laid out (run r45) | 0.37% | 0.51% | 0.43% |
-| power, workload run at tt | low-power: at most 85 mW; area revision: 97.0 mW | 101.18 mW | 101.64 mW | 116.51 mW | not signed off | not laid out (run r45) | 75.40 mW | 91.00 mW | 91.49 mW |
-| bench, coverage, mutants | cycle-exact against the model; 90% lines and branches | 10 runs; 100%, 99.88%; mutants 100% | 10 runs; 100%, 99.89%; mutants 100% | 10 runs; 100%, 99.89%; mutants 100% | not signed off | not laid out (run r45) | 10 runs; 100%, 99.89%; mutants 100% | 10 runs; 100%, 99.89%; mutants 100% | 10 runs; 100%, 99.89%; mutants 100% |
+| static IR drop | at most 3% | 0.48% | 0.48% | 0.55% | 0.48% | 0.48% | 0.37% | 0.51% | 0.43% |
+| power, workload run at tt | low-power: at most 85 mW; area revision: 97.0 mW | 101.18 mW | 101.64 mW | 116.51 mW | 98.46 mW | 98.95 mW | 75.40 mW | 91.00 mW | 91.49 mW |
+| bench, coverage, mutants | cycle-exact against the model; 90% lines and branches | 10 runs; 100%, 99.88%; mutants 100% | 10 runs; 100%, 99.89%; mutants 100% | 10 runs; 100%, 99.89%; mutants 100% | 10 runs; 100%, 99.88%; mutants 100% | 10 runs; 100%, 99.89%; mutants 97% | 10 runs; 100%, 99.89%; mutants 100% | 10 runs; 100%, 99.89%; mutants 100% | 10 runs; 100%, 99.89%; mutants 100% |
 
 Figures are sign-off's, from the recorded sign-off runs of run r45, which laid
-every build out again with the start phase and the slot-counter mends; the
-clock row is the project's clock check. The outage-recovery row is the worst of
-the locked testbench's four sample phases. The metal-only ECO is not laid out
-on the new spare base (Open items), and a build marked not signed off has its
-layout and project checks of run r45 but no sign-off run yet. The low-power
+every build out again with the start phase and the slot-counter mends, and of
+run r46 for the spare base and the metal-only ECO; the clock row is the
+project's clock check. The outage-recovery row is the worst of the locked
+testbench's four sample phases. The low-power
 revision's macro clock gate saved about 2.9 mW in run r33, a saving that rests
 on the macro's typical view. Sign-off counts no glitch power, and that revision
 acts where glitches are largest. Timing, power and IR drop through the SRAMs
@@ -81,8 +80,8 @@ figures of its release by target and clock.
 - **1.1** (tag `v1.1`, run r24) adds the 83.33 MHz speed grade.
 - **1.0** (tag `v1.0`, runs r15 and r17) is the base and ECO revisions.
 
-The layouts of run r45, with the start phase and the slot-counter mends, are
-in no release. Release 1.5, which was to add the area-recovery revision, was
+The layouts of runs r45 and r46, with the start phase and the slot-counter
+mends, are in no release. Release 1.5, which was to add the area-recovery revision, was
 not made. The release notes (wren_dce release 1.0 to 1.4) say what each closed
 and left open. The integration notes say which build to take for which clock and
 tape-out. No build has a `signoff/pending` row.
@@ -106,14 +105,11 @@ tape-out. No build has a `signoff/pending` row.
   cleared by the share of tracks held back (run r45). A low-density strip west
   of the carrier region cleared two of them but added two levels to the clock
   tree (run r45).
-- The metal-only ECO is not laid out on run r45's spare base. Its patch cells
-  outside the spare mix are now rebuilt from mix functions, and long new
-  branches are isolated, but one changed net, a 380 um scan-data net that the
-  change routes again on met1 to met3, breaks the met2 antenna rule (493
-  against 400). Metal bridges in the final session broke the routing, and a
-  route on met4 would give up holding via3 and met4. Its sign-off on the new
-  RTL is not run (run r45). In release 1.4 it did not hold via3 and met4 (67
-  via3 cuts go), with a setup margin of +0.081 ns (runs r26 and r29).
+- The metal-only ECO changes via3 and met4 on the 12 changed nets that ran
+  on met4 in the spare base: on met1 to met3 alone one of them, a 380 um
+  scan-data net, broke the met2 antenna rule (493 against 400). Its masks
+  li1, mcon, via4 and met5 and every base layer are the spare base's (run
+  r46).
 - The metal-only ECO's wire splice joins ends by rules of its own, and the
   spare report finds tie cells by name (run r26).
 - In the low-power revision an enable held open restores the base's loads and
@@ -155,8 +151,10 @@ tape-out. No build has a `signoff/pending` row.
   proved against the base's, and its seed-3 mutant draw fails as the base's
   does (run r44).
 
-- The spare base of run r45 has its layout and project checks but no sign-off
-  run yet: the run had just begun when the session ended (run r45).
+- Only the spare base repairs antennas within a margin (2%) of the limits,
+  since sign-off's antenna check found one of its nets at 400.00 against 400
+  where the layout's own check passed it. The other builds passed sign-off's
+  check without the margin (runs r45 and r46).
 - The start phase was run at the locked testbench's four sample phases (the
   peaks on either sample and halfway between them) and seeds 2 to 5 and 7,
   not at other sample offsets or channels. Its recovery figure holds with the
@@ -173,10 +171,12 @@ tape-out. No build has a `signoff/pending` row.
   later needs reference strobes in two cycles in a row, itself a strobe
   error. If
   sign-off's mutant draw picks it, it survives (run r45).
-- The eco-equivalence bad case (the base netlist against the ECO RTL) now ends
+- The eco-equivalence bad case (the base netlist against the ECO RTL) ends
   with no answer: the prover names the 17 differing error-register inputs but
-  finds no trace from reset within its budget, so `make routed-checks-fail`
-  fails there (run r45).
+  finds no trace, since the difference lies in DD1 alone, so `make
+  routed-checks-fail` fails there (runs r45 and r46). `make
+  eco-equivalence-port-fails`, the same proof on the routed ECO netlist with
+  two read-data bits traded, finds its difference (run r46).
 - The model loads the macro's last word on a colliding read that finds the
   branch filled where the RTL keeps the capture register; this was found by
   reading both files and is not simulated.
