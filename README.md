@@ -206,7 +206,7 @@ which judges every result. Only its `SIGNOFF PASS` is signed off.
 
 | command | does |
 |---|---|---|
-| `make ci` | the landing checks: function sign-off of every RTL, unit proofs, the flow through placement with its equivalence proof and early sign-off, and the bad-input cases, in three lanes side by side (35 steps, 12 min in a clean clone while a sign-off ran, run r45) |
+| `make ci` | the landing checks: function sign-off of every RTL, unit proofs, the flow through placement with its equivalence proof and early sign-off, and the bad-input cases, in three lanes side by side (35 steps, 16 min in a clean clone while a sign-off ran, run r46) |
 | `make place`, `make route`, `make gds` | the base flow up to a stage; a stage reruns when its inputs' content changes |
 | `make grade-TARGET`, `make spares-TARGET`, `make lp-TARGET`, `make sram2k-TARGET`, `make area-TARGET` | any flow or check target on the speed grade (`build/83mhz`), the spare base (`build/spares`), the low-power revision (`build/lp`), the 2 KB derivative (`build/sram2k`) or the area-recovery revision (`build/area`) |
 | `make eco`, `make eco-metal` | the ECO on the routed base, and the metal-only ECO on the routed spare base |
