@@ -148,8 +148,10 @@ Not run and open
 ----------------
 
 * ``make eco-equivalence-fails`` ends with no answer (above), so ``make
-  routed-checks-fail`` and ``make signoff`` fail there. The other bad cases
-  of ``make routed-checks-fail`` were not run again in this run.
+  routed-checks-fail`` and ``make signoff`` fail there. It was not run again
+  in this run. Every other bad case of ``make routed-checks-fail`` ran on this
+  run's tree and failed as it must: clocks, SRAM capture, ECO scan shift, the
+  traded read-data bits, the cone matcher's false cuts and power by unit.
 * Only the spare base repairs antennas within a margin of the limits. The
   other builds passed sign-off's antenna check in run r45 without one; a new
   layout of any of them could meet the same rounding.
