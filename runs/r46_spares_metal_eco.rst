@@ -97,9 +97,10 @@ ECO equivalence bad cases
 -------------------------
 
 The bad case of ``make eco-equivalence-fails``, the base netlist against the
-ECO RTL, still ends with no answer (exit 2): the prover names the 17
-differing inputs of the error registers but finds no trace, since the
-difference lies in DD1 alone. It stays in ``make routed-checks-fail`` as a
+ECO RTL, ended with no answer (exit 2) in run r45: the prover named the 17
+differing inputs of the error registers but found no trace, since the
+difference lies in DD1 alone. Neither the base netlist nor the ECO RTL has
+changed since, and it was not run again. It stays in ``make routed-checks-fail`` as a
 listed miss. ``make eco-equivalence-port-fails`` runs the same proof on the
 routed ECO netlist with the drivers of ``prdata[0]`` and ``prdata[1]``
 traded: the prover finds the difference at ``prdata[0]`` and exits 1, in

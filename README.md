@@ -174,7 +174,7 @@ tape-out. No build has a `signoff/pending` row.
 - The eco-equivalence bad case (the base netlist against the ECO RTL) ends
   with no answer: the prover names the 17 differing error-register inputs but
   finds no trace, since the difference lies in DD1 alone, so `make
-  routed-checks-fail` fails there (runs r45 and r46). `make
+  routed-checks-fail` fails there (run r45). `make
   eco-equivalence-port-fails`, the same proof on the routed ECO netlist with
   two read-data bits traded, finds its difference (run r46).
 - The model loads the macro's last word on a colliding read that finds the
