@@ -34,10 +34,11 @@ Which build to take
 
 The figures in these notes are those of the layouts of release 1.4 and of the
 area-recovery revision's run r43. Every build has since been laid out again
-with the start phase and the slot-counter mends (run r45); those layouts are
-not yet in a release, and their sign-off figures are in the README. The views
-were written again from them, but the comparisons between builds below were
-not repeated.
+with the start phase and the slot-counter mends (runs r45 and r46); those
+layouts are not yet in a release, and their sign-off figures are in the
+README. The views were written again from them, but the comparisons between
+builds below were not repeated, except the metal-only ECO's against the spare
+base (run r46).
 
 ==========================  ===============================================
 ``clk`` at the top level    build
@@ -113,7 +114,7 @@ for the base function, and the metal-only ECO revision
 (``build/views/eco_metal``) for the DD1 corner-point gate. The 1.0 base and ECO
 revisions stay released as they are, but they need two full mask sets.
 
-The mask list of the two GDS files (``make mask-list``, runs r26 and r27) gives the
+The mask list of the two GDS files (``make mask-list``, run r46) gives the
 masks that the pair shares and those that differ:
 
 =====================================  =======================================
@@ -123,18 +124,20 @@ every layer below li1, li1 (67/20),    shared: no shape differs
 mcon (67/44), via4 (71/44), met5
 (72/20), and every pin, label and
 marker layer
-met1 (68/20), via (68/44), met2        differ, over 395, 19, 786, 18 and 942
-(69/20), via2 (69/44), met3 (70/20)    um2 of changed area
-via3 (70/44), met4 (71/20)             differ, over 2.7 and 403 um2: 67 via3
-                                       cuts and their met4 pieces go, none
-                                       is added
+met1 (68/20), via (68/44), met2        differ, over 435, 20, 849, 20 and
+(69/20), via2 (69/44), met3 (70/20)    1,119 um2 of changed area
+via3 (70/44), met4 (71/20)             differ, over 3.8 and 360 um2: the 12
+                                       changed nets that ran on met4 in the
+                                       spare base may use it again; 47 via3
+                                       cuts go and 47 are added
 =====================================  =======================================
 
 No cell is added, moved, removed or resized between the two. The LEF of the
-metal-only ECO is that of the spare base, antenna figures included, and its
-timing views differ from the spare base's by at most 5 ps per arc, except the
-minimum period at ss (13.253 against 12.902 ns) and at tt (6.811 against 6.686
-ns), which follows the changed paths (run r42).
+metal-only ECO is that of the spare base, antenna figures included, its 173
+routed pins are identical, and its timing views differ from the spare base's
+by at most 4 ps per arc, except the minimum period at ss (13.121 against
+12.912 ns), which follows the changed paths (``scripts/compare_views.py``,
+run r46).
 
 The spare base against the 1.0 base, compared with ``scripts/compare_views.py``
 in run r42:

@@ -89,6 +89,11 @@ via3, met4                             differ (allowed), over 3.8 and 360 um2:
                                        47 via3 cuts go and 47 are added
 =====================================  =======================================
 
+``scripts/compare_views.py`` on the two builds' new hand-off views: the same
+LEF, antenna figures included, the same 173 routed pins, and every timing arc
+within 4 ps at the three corners, except the minimum period at ss (13.121
+against 12.912 ns), which follows the changed paths.
+
 ``doc/eco_metal_spares.png`` shows the used spares at the error registers,
 ``doc/layout_spares.png`` the whole spare base with every spare (both from
 ``make spares-pictures`` on this run's layouts).
