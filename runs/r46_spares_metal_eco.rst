@@ -128,6 +128,18 @@ low-power          PASS, 30      +0.296   +0.102   +0.464   41,638      465,899 
 area revision      PASS, 30      +0.253   +0.080   +0.552   39,302      432,774      91.49  0.43%     4,426  9e2bf418
 =================  ============  =======  =======  =======  ======  ===========  =========  =====  ========  ========
 
+Excerpts of the three sign-off runs of this run, in order (the first on the
+spare base of run r45)::
+
+    FAIL  antenna      0 of 1 items passed, 144 s
+            fail nets: 1 nets break an antenna rule: net10680 on met3 at
+            remap10839/A (ratio 400.00, at most 400.00)
+    SIGNOFF FAIL wren_dce_spares (not signed off): 29 passed; failed: antenna
+
+    SIGNOFF PASS wren_dce_spares: 30 passed; not applicable: rebuilt, levels, faults, record
+
+    SIGNOFF PASS wren_dce_eco_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+
 The spare base and metal-only ECO rows are this run's recorded sign-off runs;
 the other six are run r45's, whose DEFs this run's layouts reproduced.
 
